@@ -1,0 +1,473 @@
+.. ==========================================================================
+.. plan.rst : Llanes-PSP specification, floorplan and clocking
+.. ==========================================================================
+
+===========================================
+Llanes-PSP Per-Survivor Phase Tracker
+===========================================
+
+1. Design
+=========
+
+Llanes-PSP tracks the joint phase noise of a 2x2 line-of-sight MIMO
+backhaul link in which each radio has its own free-running oscillator.
+After the equalizer, stream A and stream B each carry a 1024-QAM symbol
+per symbol period. The block runs a 64-state per-survivor trellis over a
+transmit-side and a receive-side differential phase offset, one trellis
+per block of 64 symbol pairs, on eight engines in parallel, and delivers
+hard decisions with reliabilities to the FEC decoder.
+
+The design is implemented in ASAP7 at 800 MHz on two levels. The
+partition ``psp_engine`` is hardened once and placed eight times. The
+top ``llanes_psp`` holds the spine logic and the instances ``u_engine0``
+to ``u_engine7``.
+
+The table below gives the planned sizes.
+
+=============  ================  ===================  ======
+Level          Module            Planned cells        SRAMs
+=============  ================  ===================  ======
+Partition      ``psp_engine``    26,000               6
+Top            ``llanes_psp``    14,000 of its own    0
+Whole block                      about 222,000        48
+=============  ================  ===================  ======
+
+Each engine contains ``P`` state processors. ``P`` is 4, and the RTL is
+written for that value (section 4.6).
+
+2. Signal Processing
+====================
+
+The reference model (``model/psp_model.py``) is bit-exact to this section.
+All shifts written ``>>>`` are arithmetic (floor) shifts of two's
+complement values. ``sat(x, n)`` clamps ``x`` to the range of an ``n``-bit
+signed number.
+
+2.1 Symbols and pairs
+---------------------
+
+A symbol is a signed 12-bit I and a signed 12-bit Q value with 6
+fractional bits, so one constellation unit is 64 LSB. The 1024-QAM
+points lie at the odd integers -31 to +31 on each axis. A symbol pair is
+one symbol of stream A and one of stream B, taken in the same symbol
+period. It is packed into 48 bits as follows.
+
+=========  ============
+Bits       Field
+=========  ============
+[11:0]     A, I
+[23:12]    A, Q
+[35:24]    B, I
+[47:36]    B, Q
+=========  ============
+
+2.2 Blocks
+----------
+
+Pairs are numbered ``r = 0, 1, 2, ...`` in arrival order after reset.
+Block ``j`` is the window of pairs ``48j`` to ``48j+63``. Its positions 0
+to 7 are warm-up, 8 to 55 are kept and 56 to 63 are tail. Block ``j``
+runs on engine ``j mod 8``. Consecutive blocks overlap by 16 pairs, so
+pair ``r`` with ``r mod 48 < 16`` and ``r >= 48`` belongs to two blocks.
+
+The kept pairs of block ``j`` are pairs ``48j+8`` to ``48j+55``. The
+first eight pairs after reset therefore serve only as warm-up of block 0
+and are never decided. The output stream is pair 8, 9, 10, ... in order.
+A pair is decided only once its whole window has arrived, so the last 8
+pairs received are not decided until more input follows.
+
+2.3 Trellis
+-----------
+
+A state ``s = 8a + b`` holds a transmit offset ``a`` and a receive offset
+``b``, each 0 to 7. The hypothesis phases of state ``s``, in units of
+1/1024 of a turn, are
+
+::
+
+   hA(s) = 128 (a + b) mod 1024
+   hB(s) = 128 (a - b) mod 1024
+
+so each offset step is 45 degrees and the torus closes exactly.
+
+The predecessors of ``s`` are the nine states
+``w = ((a + da) mod 8, (b + db) mod 8)`` with ``da, db`` in ``{-1, 0, +1}``.
+The predecessor index is ``k = 3 (da + 1) + (db + 1)``, 0 to 8, so index
+4 is ``s`` itself. The transition cost is
+
+::
+
+   TC(k) = tc (|da| + |db|)
+
+where ``tc`` is the CFG register's TC field (reset value 4).
+
+Each state holds a path metric ``PM`` (12 bits, unsigned) and a fine
+estimate pair ``fA``, ``fB`` (each 7 bits, signed, in 1/1024 turn). At
+step 0 of a block every state reads ``PM = 0``, ``fA = fB = 0`` as its
+own and its predecessors' values. No block reads another block's
+metrics.
+
+2.4 Step
+--------
+
+Step ``t`` (0 to 63) of a block takes the pair at window position ``t``.
+For each state ``s``, using the values that the states held after step
+``t-1``, the state processor computes the following.
+
+De-rotation. For stream X in {A, B}, with ``x = (xI, xQ)`` the input:
+
+::
+
+   phi  = (hX(s) + fX(s)) mod 1024          (10 bits)
+   q    = phi[9:8]
+   r    = phi[7:0]
+   C    = COS[r],  S = SIN[r]               (9-bit unsigned tables)
+   uI   = (xI C + xQ S) >>> 8
+   uQ   = (xQ C - xI S) >>> 8
+   (vI, vQ) = (uI, uQ), (uQ, -uI), (-uI, -uQ), (-uQ, uI)   for q = 0, 1, 2, 3
+
+with ``COS[r] = floor(256 cos(2 pi r / 1024) + 0.5)`` and
+``SIN[r] = floor(256 sin(2 pi r / 1024) + 0.5)`` for ``r`` = 0 to 255.
+``vI`` and ``vQ`` are 14-bit signed values.
+
+Slicing. For each of ``v = vI`` and ``v = vQ``:
+
+::
+
+   i = clamp((v >>> 7) + 16, 0, 31)         (decision index, 5 bits)
+   d = 2 i - 31                             (decision point)
+   e = sat(v - 64 d, 8)                     (slicer error, 8 bits)
+
+The stream's 10-bit hard decision is ``{iQ, iI}`` (``iI`` in bits 4:0) and
+its metric term is ``m = min(15, (eI^2 + eQ^2) >> 9)``, 4 bits.
+
+Branch metric. ``BM(s) = mA + mB``, 0 to 30.
+
+Phase error. For each stream, with ``dI``, ``dQ`` the decision points:
+
+::
+
+   x    = vQ dI - vI dQ                     (signed)
+   L    = floor(log2(dI^2 + dQ^2))          (1 to 10)
+   pe   = sat((5 x) >>> (L + 2), 7)
+
+``pe`` approximates the residual phase of the stream in 1/1024 turn.
+
+Add-compare-select. For each predecessor index ``k``, the candidate is
+``PM(w_k) + TC(k)``. The winner ``w`` is the candidate with the smallest
+value, and among equal values the one with the smallest ``k``. The new
+metric is
+
+::
+
+   PM'(s) = PM(w) + TC(k_w) + BM(s)
+
+which never exceeds 64 (30 + 2 x 15) = 3,840 and so never wraps.
+
+Fine-estimate update. The phase error of ``s`` was measured against the
+estimate of ``s``, and the survivor continues from ``w``. The new
+estimate is the mean of the winner's estimate and the phase that ``s``
+measured:
+
+::
+
+   fX'(s) = sat((fX(w) + fX(s) + peX) >>> 1, 7)      X in {A, B}
+
+This is the winner's estimate moved by half of the error taken against
+the winner's own estimate, ``(peX + fX(s) - fX(w))``.
+
+Trellis entry. State ``s`` stores a 32-bit entry for step ``t`` (section
+4.3):
+
+=========  ==========================
+Bits       Field
+=========  ==========================
+[3:0]      predecessor index ``k_w``
+[13:4]     stream A decision {iQ, iI}
+[23:14]    stream B decision {iQ, iI}
+[27:24]    stream A term ``mA``
+[31:28]    stream B term ``mB``
+=========  ==========================
+
+2.5 Decision and traceback
+--------------------------
+
+After step 63 the best state is the one with the smallest ``PM'``. Ties
+go to the state visited first in the step order of section 4.2 (slot,
+then lane). Traceback starts from the best state at step 63 and, for
+``t`` = 63 down to 8, reads the entry of the current state at step ``t``
+and moves to its predecessor. The entries read at steps 55 down to 8 give
+the decisions of window positions 55 to 8. A stream's reliability is
+``17 (15 - m)``, 8 bits, from its own term.
+
+An output pair is 36 bits:
+
+=========  ==============================
+Bits       Field
+=========  ==============================
+[9:0]      stream A decision {iQ, iI}
+[17:10]    stream A reliability
+[27:18]    stream B decision {iQ, iI}
+[35:28]    stream B reliability
+=========  ==============================
+
+3. Clocks, Resets and Modes
+===========================
+
+3.1 Clocks
+----------
+
+The two clocks are asynchronous to each other.
+
+=========  ======  =====================  ===========  ===================================
+Clock      Port    func and mbist         shift        Domain
+=========  ======  =====================  ===========  ===================================
+``clk``    clk     1.25 ns (800 MHz)      10 ns        everything but the APB slave
+``pclk``   pclk    10 ns (100 MHz)        10 ns        APB slave and control registers
+=========  ======  =====================  ===========  ===================================
+
+Every crossing passes a two-flop synchronizer or a register that a
+synchronized flag qualifies, and is bounded by a ``set_max_delay`` of one
+``clk`` period.
+
+3.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Each is asserted asynchronously at its port and released through a
+two-flop reset synchronizer in the spine. All other flops use a
+synchronous reset, because the kit has no scan flop with an asynchronous
+reset. ``in_ready``, ``out_valid`` and ``apb_pready`` are each ANDed
+after their flop with their domain's synchronized reset, so they fall in
+the cycle in which the reset is asserted.
+
+The ``clk`` reset reaches the engines through one register per engine
+row (section 5.2) and one port register in the engine. Each clock gate
+passes the clock while its domain's reset is asserted, which adds the
+gate's latch cycle.
+
+The minimum reset lengths are derived below.
+
+=============================================  ==========  ==========
+Item                                           ``rst_n``   ``presetn``
+=============================================  ==========  ==========
+Reset synchronizer                             2           2
+Spine row stages to the farthest engine        4           0
+Engine port register and internal register     2           0
+Clock-gate latch                               1           1
+Pipeline flush inside an engine                6           0
+Margin                                         1           1
+Minimum length, cycles of the domain's clock   16          4
+Minimum length, ns                             20          40
+=============================================  ==========  ==========
+
+A reset of ``clk`` alone empties the block: the skid buffer, the
+distributor, every engine, the collector and the MBIST controller
+return to their reset state, and every beat in flight is discarded. The
+control registers keep their values. STATUS reads 0 and the FAIL
+registers read 0 until an MBIST run completes. A reset of ``pclk``
+alone returns the control registers to their reset values and ends any
+APB access in progress without completing it. Traffic on ``clk``
+continues. A change of CFG.TC reaches the engines within eight ``clk``
+cycles, so software changes it only while the block is empty.
+
+After a reset ends, the first transfer can take place on the first
+rising edge at which the port's ready (or, for APB, the access phase)
+is high. No port accepts a transfer while the logic behind it is in
+reset.
+
+3.3 Modes
+---------
+
+=========  =============  ===========  ==============  ==============================
+Mode       ``test_mode``  ``scan_en``  MBIST active    Clocks
+=========  =============  ===========  ==============  ==============================
+func       0              0            0               clk 1.25 ns, pclk 10 ns
+mbist      0              0            1               clk 1.25 ns, pclk 10 ns
+shift      1              1            don't care      clk 10 ns, pclk 10 ns
+=========  =============  ===========  ==============  ==============================
+
+The MBIST-active state is a ``clk``-domain flop of the MBIST controller
+(section 6.1), carried to every collar over the BIST bus. The collar
+select and the engines' functional hold are both taken from it, so the
+collars return to functional use in the same cycle in which the
+functional logic leaves reset. The ``func`` and ``mbist`` sign-off SDCs
+hold its copy in each engine by case analysis.
+
+4. Engine
+=========
+
+4.1 Units
+---------
+
+==========================  ===========================================================
+Unit                        Function
+==========================  ===========================================================
+``psp_capture``             port registers of the input, staging register, queue writes, credits
+``psp_acs_core``            step control, ``P`` state processors, metric file, trellis writes, best state
+``psp_state_proc``          one state processor: de-rotation, slicers, terms, ACS, update
+``psp_metric_file``         ``PM``, ``fA``, ``fB`` of 64 states, two banks by step parity
+``psp_traceback``           one step a cycle from the best state, reorder writes
+``psp_output``              reorder reads, output beats, block-ready pulses
+``psp_sram_*``              SRAM wrappers with their collars
+==========================  ===========================================================
+
+4.2 Step order and pipeline
+---------------------------
+
+A step has 16 slots, one a cycle. Slot ``n`` (0 to 15) processes the four
+states of row ``a = ORDER[n >> 1]`` and columns ``b = 4 (n & 1) + l`` for
+lane ``l`` = 0 to 3, one state per state processor. ``ORDER`` is
+0, 1, 7, 2, 6, 3, 5, 4, so that any two neighbouring rows lie at most
+five slots apart. The position of row ``a`` in ``ORDER`` is written
+``POS[a]`` (0, 1, 3, 5, 7, 6, 4, 2 for ``a`` = 0 to 7).
+
+The recursion, from reading the predecessors' metrics to the new metric
+being readable, takes five cycles. A row's metrics are written at least
+six cycles before the first slot of the next step that reads them, and
+steps and blocks follow each other with no idle cycle. Step ``t`` reads
+bank ``(t+1) mod 2`` and writes bank ``t mod 2``.
+
+4.3 Trellis memory
+------------------
+
+The entries of slot ``n`` of step ``t`` (8 to 63) form one 128-bit word,
+lane ``l`` in bits ``32l+31:32l``. The word goes to SRAM ``u_trellis[n mod
+4]`` at address ``4 (t - 8) + (n >> 2)``. Warm-up steps are not written.
+Steps 8 to 63 use 224 words of each SRAM.
+
+For traceback the entry of state ``(a, b)`` at step ``t`` is found from
+``n = 2 POS[a] + b[2]``: SRAM ``n mod 4``, address ``4 (t - 8) + (n >> 2)``
+and lane ``b[1:0]``. Traceback reads all four SRAMs at that address and
+selects afterwards. The next block writes no trellis word in its first
+128 cycles (its warm-up), and traceback of the previous block uses 61 of
+them, so a macro never sees a read and a write in one cycle.
+
+4.4 Input queue
+---------------
+
+``u_queue`` holds four windows of 64 pairs, one pair per word in bits
+47:0 (bits 63:48 are written 0). Window slot ``q`` occupies addresses
+``64q`` to ``64q+63``. A captured beat is held in a two-pair staging
+register and written in two cycles. The step read, one per step, has
+priority over a staging write. A window slot is returned to the
+distributor by one ``in_credit`` pulse once the last pair of its window
+has been read.
+
+4.5 Reorder and output
+----------------------
+
+``u_reorder`` holds four output slots of 48 pairs, pair ``p`` of slot
+``q`` at address ``64q + p`` in bits 35:0. A block starts only when its
+whole window is in the queue and an output slot is free. Traceback
+writes positions 55 down to 8 as pairs 47 down to 0. When it has
+written the last one, the engine pulses ``out_block``. Each ``out_req``
+pulse asks for the next beat of the oldest complete slot. The engine
+reads two words and returns one beat, in request order. A traceback
+write has priority over an output read on the single port. A slot is
+free again once its 24th beat has been sent.
+
+4.6 Size and the choice of ``P``
+--------------------------------
+
+A step takes ``ceil(64/P)`` cycles, so the sustained rate per stream is
+``8 x 800 MHz / ceil(64/P) x 48/64``.
+
+=====  ================  ==================  =================
+P      Cycles per step   Cycles per block    Msym/s per stream
+=====  ================  ==================  =================
+3      22                1,408               218
+4      16                1,024               300
+5      13                832                 369
+6      11                704                 436
+=====  ================  ==================  =================
+
+The rate of 300 Msym/s at ``P = 4`` holds because an engine starts its
+next block in the cycle after its last slot. The first synthesis count
+and the choice it supports are recorded in ``runs/``.
+
+5. Spine
+========
+
+5.1 Distributor
+---------------
+
+Input beats enter a two-entry skid buffer behind a registered
+``in_ready``. The distributor takes at most one beat from it every three
+cycles. Beat ``n`` (counted from reset) holds pairs ``2n`` and ``2n+1``,
+so window ``j`` is beats ``24j`` to ``24j+31``. Each beat goes up the
+spine to all engines with a valid bit and a start bit per engine. Engine
+``j mod 8`` captures beats ``24j`` to ``24j+31``, and beat ``24j`` carries
+its start bit. The distributor holds a count of free window slots per
+engine, 4 after reset, takes one when it sends a start bit and gets one
+back for each ``in_credit`` pulse. A beat that starts a window waits in
+the skid buffer until its engine has a free slot.
+
+5.2 Row stages
+--------------
+
+Engine ``k`` sits in row ``k >> 1``. Every bus between the spine's foot
+and an engine passes one register per row on its way up or down, so an
+engine in row ``r`` sees the distributor's outputs ``r + 1`` cycles late.
+This holds for the input broadcast, the request lines and the output
+chain, the BIST bus, the configuration and the reset.
+
+5.3 Collector
+-------------
+
+The collector takes blocks from engines 0, 1, ..., 7, 0, ... in turn.
+For the current engine it waits for an ``out_block`` pulse (counted per
+engine), sends 24 ``out_req`` pulses at most one every two cycles while
+its 16-entry FIFO has room for every beat requested, and moves to the
+next engine once all 24 beats have arrived. The output register at the
+pin loads from the FIFO whenever it is empty or ``out_ready`` is high.
+
+6. Memories and Test
+====================
+
+6.1 MBIST
+---------
+
+An APB write that sets CTRL.MBIST_RUN starts the controller on ``clk``
+once the rising edge of the bit has crossed. While the run is active,
+every engine holds its logic outside the collars in synchronous reset,
+the distributor and collector are held likewise, and ``in_ready`` and
+``out_valid`` are low. The run writes and reads all 48 SRAMs in parallel
+with March C-:
+
+::
+
+   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+once with a solid background (data 0 is all zeros) and once with a
+checkerboard (bit ``i`` of data 0 at address ``x`` is ``(i + x) mod 2``).
+Each operation takes one cycle, so a run takes 5,120 cycles plus the
+drain of the BIST bus. Each command carries the expected data as a
+polarity and a background bit, so every collar compares locally one
+cycle after its read. Each collar keeps a sticky fail flag, cleared by
+the command that begins the run. Beats in flight when MBIST starts are
+discarded. When the run ends, the engines, distributor and collector
+leave reset empty in the same cycle in which their collars return to
+functional use, and the next input pair is numbered 0 as after a reset
+(section 2.2).
+
+6.2 Collars
+-----------
+
+On the input side one mux selects between the functional and the BIST
+address, data, write enable and chip enable. The chip enable is also
+forced low while ``test_mode`` is 1. On the output side one mux selects
+between the macro's data and the bypass flops while ``test_mode`` is 1.
+The bypass flops capture the macro's inputs at its pins, with the
+address and controls folded by XOR into the data bits. The BIST
+comparator reads the output of the bypass mux, so the bypass flops
+control it in scan.
+
+6.3 Scan
+--------
+
+Every flop except the reset synchronizers' is a scan flop. Chains hold
+at most 300 flops, balanced, each of one clock domain. The engine has
+``ENGINE_CHAINS`` chains and the spine ``SPINE_CHAINS``, all brought to
+the top's ``scan_in`` and ``scan_out`` ports. Since the kit's scan flop
+has only an inverted output, a chain inverts between flops.

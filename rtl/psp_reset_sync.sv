@@ -1,0 +1,25 @@
+// ==========================================================================
+// psp_reset_sync.sv : reset synchronizer, asynchronous assertion
+// ==========================================================================
+
+module psp_reset_sync (
+  input  logic clk,
+  input  logic arst_n,
+  output logic rst_n
+);
+
+  logic meta;
+
+  // These two flops are the only ones with an asynchronous reset; they
+  // are left out of the scan chains.
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      meta  <= 1'b0;
+      rst_n <= 1'b0;
+    end else begin
+      meta  <= 1'b1;
+      rst_n <= meta;
+    end
+  end
+
+endmodule

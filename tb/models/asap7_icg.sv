@@ -1,0 +1,21 @@
+// ==========================================================================
+// asap7_icg.sv : simulation model of the kit's clock gate
+// ==========================================================================
+
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic open_q;
+
+  always_latch begin
+    if (!CLK)
+      open_q = ENA | SE;
+  end
+
+  assign GCLK = CLK & open_q;
+
+endmodule
