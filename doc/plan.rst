@@ -79,16 +79,22 @@ pairs received are not decided until more input follows.
 2.3 Trellis
 -----------
 
-A state ``s = 8a + b`` holds a transmit offset ``a`` and a receive offset
-``b``, each 0 to 7. The hypothesis phases of state ``s``, in units of
-1/1024 of a turn, are
+A state ``s = 8a + b`` holds a transmit-side offset ``a`` and a
+receive-side offset ``b``, each 0 to 7. After the equalizer the first
+rotates stream A and the second stream B, so the hypothesis phases of
+state ``s``, in units of 1/1024 of a turn, are
 
 ::
 
-   hA(s) = 128 (a + b) mod 1024
-   hB(s) = 128 (a - b) mod 1024
+   hA(s) = 32 a
+   hB(s) = 32 b
 
-so each offset step is 45 degrees and the torus closes exactly.
+Each offset step is 11.25 degrees, and the eight levels span a quarter
+turn, which is the rotational symmetry of the constellation. The torus
+therefore closes without a jump in the metric. A survivor that crosses
+the wrap turns its decisions by a quarter turn, and the FEC decoder's
+frame alignment resolves that ambiguity as it does for the modem's own
+carrier loop.
 
 The predecessors of ``s`` are the nine states
 ``w = ((a + da) mod 8, (b + db) mod 8)`` with ``da, db`` in ``{-1, 0, +1}``.
@@ -148,10 +154,11 @@ Phase error. For each stream, with ``dI``, ``dQ`` the decision points:
 ::
 
    x    = vQ dI - vI dQ                     (signed)
-   L    = floor(log2(dI^2 + dQ^2))          (1 to 10)
-   pe   = sat((5 x) >>> (L + 2), 7)
+   pe   = sat(x >>> 8, 7)
 
-``pe`` approximates the residual phase of the stream in 1/1024 turn.
+``x`` is the residual phase weighted by the energy of the decided point,
+which is the maximum-likelihood weighting. The shift of 8 scales it to
+1/1024 turn for a point of the constellation's mean energy (682 units).
 
 Add-compare-select. For each predecessor index ``k``, the candidate is
 ``PM(w_k) + TC(k)``. The winner ``w`` is the candidate with the smallest
@@ -200,7 +207,7 @@ and moves to its predecessor. The entries read at steps 55 down to 8 give
 the decisions of window positions 55 to 8. A stream's reliability is
 ``17 (15 - m)``, 8 bits, from its own term.
 
-An output pair is 36 bits:
+An output pair is 36 bits, as follows.
 
 =========  ==============================
 Bits       Field
@@ -210,6 +217,16 @@ Bits       Field
 [27:18]    stream B decision {iQ, iI}
 [35:28]    stream B reliability
 =========  ==============================
+
+2.6 Tracking range
+------------------
+
+Every block starts from fine estimates of zero, and its warm-up must pull
+each stream onto the nearest hypothesis. The decision-directed update
+does so reliably only while the residual phase of each stream lies
+within about 2 degrees of a hypothesis at the start of the block. Beyond
+that, outer points are misdecided during warm-up and the survivor can
+lock falsely. The figures are in ``runs/``.
 
 3. Clocks, Resets and Modes
 ===========================

@@ -1,0 +1,34 @@
+# ==========================================================================
+# psp_engine_mbist.sdc : engine MBIST mode, 800 MHz
+# ==========================================================================
+
+source constraints/psp_common.sdc
+
+# --------------------------------------------------------------------------
+# Clocks
+# --------------------------------------------------------------------------
+create_clock -name clk -period 1250 [get_ports clk]
+
+# --------------------------------------------------------------------------
+# Mode
+# --------------------------------------------------------------------------
+# Scan is off and the collars' bypass muxes pass the macro outputs.
+set_case_analysis 0 [get_ports test_mode]
+
+# The chains capture, and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+set bist_active_pin [register_output bist_active_q]
+
+# An MBIST run is active throughout this mode. Holding the port register of
+# bist_active at 1 selects the BIST side of every collar and holds the
+# logic outside the collars in reset, so only the March paths are timed.
+set_case_analysis [register_output_value $bist_active_pin 1] $bist_active_pin
+
+# --------------------------------------------------------------------------
+# Environment and data ports
+# --------------------------------------------------------------------------
+source constraints/psp_engine_common.sdc
+source constraints/psp_engine_ports.sdc
+
+# The scan ports take drive and load only, since the chains hold here.

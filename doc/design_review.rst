@@ -1,0 +1,233 @@
+.. ==========================================================================
+.. design_review.rst : review findings and their coverage
+.. ==========================================================================
+
+==========================
+Llanes-PSP Design Review
+==========================
+
+1. Scope
+========
+
+The architecture was reviewed before design work against the
+requirements alone. Each finding below was shown on a concrete failing
+case. The table gives the case, its severity, the fix now in the
+specification (``doc/plan.rst``) and the test or run that covers it. A
+second reading of the specification added the rows C1 to C5. The status
+column says whether the covering test or run exists and what it showed.
+
+2. Findings
+===========
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - ``in_valid`` held high gives an engine 64 pairs in 32 cycles, but
+       its single-port queue takes one pair a cycle, so half the pairs
+       are lost and the step read starves.
+     - The distributor accepts at most one beat every three cycles, and
+       each engine stages a beat in a two-pair register behind a step
+       read of higher priority.
+     - Bench runs ``burst`` (back-to-back input after reset and after a
+       long output stall) and ``workload`` (full input pressure).
+   * - R2
+     - high
+     - With every port registered, ``out_ready`` reaches the collector a
+       cycle late, so a beat is sent twice or lost at the first stall.
+     - The output is a register loaded under the ready pin, and the
+       input enters a two-entry skid buffer behind a registered ready.
+     - Bench run ``backpressure`` (ready toggling every cycle and held
+       low for long stretches).
+   * - R3
+     - high
+     - A registered ``scan_en`` or ``test_mode`` enters a chain or
+       reaches the engines two cycles late, so no chain shifts intact.
+     - Both are buffered static nets, exempt from the port-register
+       rule, with the clocks, resets and chain ends.
+     - The scan shift simulation through every chain on the final
+       netlists (not built yet).
+   * - R4
+     - medium
+     - MBIST started in mid-traffic overwrites the SRAMs under running
+       blocks, and wrong decisions leave with nothing to flag them.
+     - The distributor, collector and engine logic outside the collars
+       are held in synchronous reset while MBIST runs and leave it
+       empty. Data in flight is discarded.
+     - Bench run ``mbist_traffic``.
+   * - R5
+     - medium
+     - A clock gate closed through reset keeps random state behind it,
+       so fail flags read about half failed and a stale strobe raises
+       ``out_valid``.
+     - Every clock gate passes the clock while its domain's reset is
+       asserted, and each MBIST start clears the fail flags.
+     - Gate-level bench runs from random starts (sign-off ``gatesim``),
+       the four-state run after reset and the MBIST run on the netlist
+       (not built yet).
+   * - R6
+     - medium
+     - A shift SDC that holds ``scan_en`` at 1 passes no edge through a
+       clock gate, so gated registers go untimed in shift.
+     - The flow's SDC leaves ``test_mode`` and ``scan_en`` free. Only
+       the sign-off SDCs hold them.
+     - Sign-off timing in ``shift`` at both levels, and the flat-timing
+       script's endpoint count (not built yet).
+   * - R7
+     - medium
+     - Port budgets that leave out the engine's clock insertion miss
+       hold at every spine-to-engine bit at the fast corner.
+     - The engine's insertion is a term of its port budgets, and the
+       top clocks each row's spine stage at the engine's mean
+       port-register arrival.
+     - Flat timing with extracted parasitics at the fast corner (not
+       built yet).
+   * - R8
+     - low
+     - At ``P = 5`` or 6 a step's 16 words do not fit one single-port
+       SRAM, and at ``P = 3`` a slot fills only part of a word.
+     - Words are gathered or split over two SRAMs at those values.
+     - ``P = 4`` was kept (specification section 4.6), so the case does
+       not arise.
+   * - R9
+     - low
+     - The traceback budget counted 100 um of loop wire, where the
+       macro's ``rd_out`` and ``addr_in`` pins lie 40 to 80 um apart.
+     - The budget is 695 ps of the 1,250 ps period.
+     - Placed timing of the traceback loop at the slow corner with both
+       test muxes in.
+   * - R10
+     - high
+     - ``rst_n`` falls while ``in_valid`` and ``in_ready`` are high, and
+       a flop with a synchronous reset keeps ``in_ready`` high for one
+       more edge, so a beat is counted but lost.
+     - ``in_ready``, ``out_valid`` and ``apb_pready`` are gated after
+       their flop by the synchronized reset, which asserts
+       asynchronously.
+     - Bench runs ``reset_clk`` and ``reset_apb`` (reset falling at a
+       random point in a cycle with the handshake high).
+   * - R11
+     - high (estimate)
+     - One source point per bump gives about 3.3% of static drop at the
+       top alone, over the 3% in all.
+     - Each bump is modelled as points under its pad, and the limit is
+       shared as 0.5% in the engine and 2.5% at the top.
+     - Sign-off ``ir`` at both levels (not built yet).
+
+3. Second Reading
+=================
+
+The cases below came from a second reading of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - The fine-estimate update applied the phase error of ``s``,
+       measured against the estimate of ``s``, to the winner's
+       estimate. With estimates of +1 and -1 degrees and a residual of
+       +1 degree, the stored estimate was 2 degrees wrong, enough to
+       move a corner point of 1024-QAM past its decision boundary.
+     - The update adds the difference between the two estimates, so the
+       new estimate is the mean of the winner's estimate and the phase
+       that ``s`` measured (specification section 2.4).
+     - Bench runs ``truth`` and ``workload``, which compare decisions
+       with the transmitted symbols as well as with the model.
+   * - C2
+     - high
+     - With the BIST select held in an APB register, the engines leave
+       reset at the end of MBIST while the collars still select BIST,
+       and accepted beats are lost.
+     - The collar select and the functional hold come from one
+       ``clk``-domain MBIST-active flop, so both change in the same
+       cycle, also after ``rst_n`` alone.
+     - Bench runs ``mbist`` and ``mbist_traffic`` (a beat in the first
+       cycle after done).
+   * - C3
+     - medium
+     - Sign-off's shift SDC holds ``scan_en`` at 1, which is also every
+       clock gate's test enable, so flops behind gates have no clock in
+       shift sign-off and a hold miss between them goes unreported.
+     - The project's flat shift timing sets ``scan_en`` by case analysis
+       only at the flops' scan-enable pins and fails on any unclocked
+       flop.
+     - Flat shift timing at both corners (not built yet).
+   * - C4
+     - medium
+     - The BIST comparator read the macro's pins, which scan cannot
+       control, so a stuck comparator bit passes a bad SRAM.
+     - The comparator reads the output of the bypass mux, which the
+       bypass flops control in scan.
+     - Collar RTL, and the scan shift and capture simulation (not built
+       yet).
+   * - C5
+     - medium
+     - No sign-off mode times the capture paths from the bypass flops,
+       which exist only with ``test_mode`` 1 and ``scan_en`` 0.
+     - The project's flat timing adds a capture run with ``test_mode``
+       1, ``scan_en`` 0 and 10 ns clocks at both corners.
+     - Flat capture timing (not built yet).
+
+4. Findings of the Specification Work
+=====================================
+
+The model written from the first version of the specification showed the
+cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - With 45-degree offsets applied as ``a + b`` to stream A and
+       ``a - b`` to stream B, the 64 hypotheses fall into two classes
+       modulo a quarter turn, and the 32 states of a class tie exactly.
+       Whole blocks of the ``workload`` case came out turned by a
+       quarter or half turn (31% to 39% of decisions wrong).
+     - Offset ``a`` rotates stream A and ``b`` stream B in steps of
+       11.25 degrees, so the eight levels span the constellation's
+       quarter-turn symmetry and no two states share a hypothesis.
+     - Model test of a rotation by each hypothesis, and the bench's
+       ``truth`` run.
+   * - S2
+     - high
+     - The phase error normalized by ``|d|^2`` gave the innermost points
+       a noise of about 7 degrees at 40 dB, which pushed survivors into
+       false lock.
+     - The phase error is the cross product weighted by the decided
+       point's energy and scaled by a fixed shift.
+     - The bench's ``truth`` run (decisions against the transmitted
+       symbols).
+   * - S3
+     - medium
+     - A block whose stream starts more than about 2 degrees from a
+       hypothesis misdecides outer points during warm-up, and the
+       decision-directed update then locks falsely. In ``workload`` the
+       random walk reaches 2 to 7 degrees after block 8, and 7% (A) and
+       20% (B) of its decisions differ from the transmitted symbols.
+     - None in this version of the design. The tracking range is stated in
+       the specification (section 2.6).
+     - Still open. The ``workload`` run reports the decision error rate
+       as a figure, and the ``truth`` run checks blocks inside the range.

@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# gen_cases.py : testbench stimulus and expected output
+# ==========================================================================
+
+import argparse
+import math
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+import psp_model as model
+
+# --------------------------------------------------------------------------
+# Channel
+# --------------------------------------------------------------------------
+LSB_PER_UNIT        = 64
+SAMPLE_BITS         = 12
+SNR_DB              = 40.0
+PHASE_STEP_DEGREES  = 0.05
+PHASE_START_DEGREES = 0.5
+
+POINTS        = np.arange(-31, 32, 2)
+SYMBOL_ENERGY = 2.0 * np.mean(POINTS.astype(float) ** 2)
+
+# --------------------------------------------------------------------------
+# Cases
+# --------------------------------------------------------------------------
+@dataclass(frozen=True)
+class Case:
+    name: str
+    blocks: int
+    tc: int
+    seed: int
+    source: str
+
+
+CASES = (
+    Case("smoke",     3, 4, 20101, "qam"),
+    Case("workload", 24, 4, 20102, "qam"),
+    Case("random",    6, 4, 20103, "random"),
+    Case("tc2",       4, 2, 20104, "qam"),
+)
+
+CASE_DIRECTORY = Path(__file__).resolve().parents[1] / "tests" / "cases"
+
+IN_DIGITS  = model.BEAT_BITS // 4
+OUT_DIGITS = model.OBEAT_BITS // 4
+
+
+@dataclass
+class CaseFiles:
+    case: Case
+    beats_in: list
+    beats_out: list
+    beats_truth: list
+
+    def texts(self):
+        return {
+            f"{self.case.name}.in.hex":  model.format_hex(self.beats_in, IN_DIGITS),
+            f"{self.case.name}.out.hex": model.format_hex(self.beats_out, OUT_DIGITS),
+            f"{self.case.name}.tx.hex":  model.format_hex(self.beats_truth, OUT_DIGITS),
+            f"{self.case.name}.cfg":     f"tc {self.case.tc}\n",
+        }
+
+
+# --------------------------------------------------------------------------
+# Stimulus
+# --------------------------------------------------------------------------
+def pair_count(blocks):
+    return model.BLOCK_STRIDE * blocks + model.STEPS - model.BLOCK_STRIDE
+
+
+def quantize(values):
+    limit = 1 << (SAMPLE_BITS - 1)
+    return np.clip(np.floor(values * LSB_PER_UNIT + 0.5), -limit, limit - 1).astype(np.int64)
+
+
+def joint_phase(rng, count):
+    start = np.radians(rng.uniform(-PHASE_START_DEGREES, PHASE_START_DEGREES, size=2))
+    steps = np.radians(rng.normal(0.0, PHASE_STEP_DEGREES, size=(count, 2)))
+    walk = start + np.cumsum(steps, axis=0)
+    transmit, receive = walk[:, 0], walk[:, 1]
+    return transmit + receive, transmit - receive
+
+
+def qam_stream(rng, count):
+    indices = rng.integers(0, 32, size=(count, 4))
+    points = 2 * indices - 31
+    phase_a, phase_b = joint_phase(rng, count)
+
+    sigma = math.sqrt(SYMBOL_ENERGY / (2.0 * 10.0 ** (SNR_DB / 10.0)))
+    noise = rng.normal(0.0, sigma, size=(count, 4))
+
+    symbol_a = (points[:, 0] + 1j * points[:, 1]) * np.exp(1j * phase_a)
+    symbol_b = (points[:, 2] + 1j * points[:, 3]) * np.exp(1j * phase_b)
+    received = np.stack((symbol_a.real, symbol_a.imag, symbol_b.real, symbol_b.imag), axis=1) + noise
+    return quantize(received), indices
+
+
+def random_stream(rng, count):
+    limit = 1 << (SAMPLE_BITS - 1)
+    samples = rng.integers(-limit, limit, size=(count, 4))
+
+    # no transmitted symbols here, so the truth is the slicer on the raw input
+    indices = np.vectorize(model.slice_index)(samples)
+    return samples, indices
+
+
+# --------------------------------------------------------------------------
+# Case generation
+# --------------------------------------------------------------------------
+def build_case(case):
+    rng = np.random.default_rng(case.seed)
+    count = pair_count(case.blocks)
+    if case.source == "qam":
+        samples, indices = qam_stream(rng, count)
+    else:
+        samples, indices = random_stream(rng, count)
+
+    pairs = [model.pack_pair(*(int(value) for value in row)) for row in samples]
+    beats_in = model.join_pairs(pairs)
+    beats_out = model.run_stream(beats_in, case.tc)
+
+    kept = indices[model.WARMUP:model.WARMUP + model.KEPT * case.blocks]
+    truth = [model.pack_output_pair((int(row[1]) << 5) | int(row[0]), 0,
+                                    (int(row[3]) << 5) | int(row[2]), 0)
+             for row in kept]
+    beats_truth = model.join_pairs(truth, model.OPAIR_BITS)
+    return CaseFiles(case, beats_in, beats_out, beats_truth)
+
+
+def decision_errors(beats_out, beats_truth):
+    decided = model.split_beats(beats_out, model.OPAIR_BITS)
+    truth = model.split_beats(beats_truth, model.OPAIR_BITS)
+    errors_a = errors_b = 0
+    for decided_pair, truth_pair in zip(decided, truth):
+        decision_a, _, decision_b, _ = model.unpack_output_pair(decided_pair)
+        truth_a, _, truth_b, _ = model.unpack_output_pair(truth_pair)
+        errors_a += decision_a != truth_a
+        errors_b += decision_b != truth_b
+    return errors_a, errors_b, len(decided)
+
+
+def write_case(files, directory):
+    for name, text in files.texts().items():
+        with open(directory / name, "w", newline="\n") as handle:
+            handle.write(text)
+
+
+# --------------------------------------------------------------------------
+# Main
+# --------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--output", type=Path, default=CASE_DIRECTORY)
+    arguments = parser.parse_args()
+    arguments.output.mkdir(parents=True, exist_ok=True)
+
+    print(f"{'case':<10} {'tc':>3} {'beats in':>9} {'beats out':>10} {'errors A':>15} {'errors B':>15}")
+    for case in CASES:
+        files = build_case(case)
+        write_case(files, arguments.output)
+        errors_a, errors_b, pairs = decision_errors(files.beats_out, files.beats_truth)
+        print(f"{case.name:<10} {case.tc:>3} {len(files.beats_in):>9} {len(files.beats_out):>10}"
+              f" {errors_a:>5}/{pairs} {errors_a / pairs:6.4f} {errors_b:>5}/{pairs} {errors_b / pairs:6.4f}")
+
+
+if __name__ == "__main__":
+    main()

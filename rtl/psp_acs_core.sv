@@ -1,0 +1,269 @@
+// ==========================================================================
+// psp_acs_core.sv : trellis step control, state processors, metric file
+// ==========================================================================
+
+module psp_acs_core (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_enable,
+  input  logic [3:0]   cfg_tc,
+  input  logic         blk_ready,
+  output logic         blk_start,
+  output logic         pair_rd,
+  output logic [5:0]   pair_pos,
+  input  logic [47:0]  pair_data,
+  output logic         tm_we,
+  output logic [1:0]   tm_sel,
+  output logic [7:0]   tm_addr,
+  output logic [127:0] tm_wdata,
+  output logic         blk_done,
+  output logic [5:0]   best_state
+);
+
+  import psp_pkg::*;
+
+  localparam int STATE_W = PM_W + 2 * FINE_W;
+
+  // ------------------------------------------------------------------------
+  // Step control
+  // ------------------------------------------------------------------------
+  // A block is taken in slot 13 of step 63, three cycles ahead of its slot 0.
+  // Between blocks the counter parks on that slot, so a block taken from idle
+  // has the same lead-in as one taken back to back.
+  logic       live_q;
+  logic       queued_q;
+  logic [5:0] step_q;
+  logic [3:0] slot_q;
+  logic       decision;
+  logic       last_slot;
+  logic       take;
+
+  assign decision  = (step_q == 6'd63) & (slot_q == 4'd13);
+  assign last_slot = (step_q == 6'd63) & (slot_q == 4'd15);
+  assign take      = decision & blk_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      live_q   <= 1'b0;
+      queued_q <= 1'b0;
+      step_q   <= 6'd63;
+      slot_q   <= 4'd13;
+    end else if (last_slot & ~queued_q) begin
+      live_q <= 1'b0;
+      slot_q <= 4'd13;
+    end else if (~decision | live_q | blk_ready) begin
+      {step_q, slot_q} <= {step_q, slot_q} + 10'd1;
+      if (take)
+        queued_q <= 1'b1;
+      if (last_slot) begin
+        live_q   <= 1'b1;
+        queued_q <= 1'b0;
+      end
+    end
+  end
+
+  // Block start and pair reads. Position t+1 is read in slot 15 of step t,
+  // so its data arrives two cycles later, with slot 0 of step t+1 in stage 2.
+  logic       blk_start_q;
+  logic       pair_rd_q;
+  logic [5:0] pair_pos_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      blk_start_q <= 1'b0;
+      pair_rd_q   <= 1'b0;
+      pair_pos_q  <= 6'd0;
+    end else begin
+      blk_start_q <= take;
+      pair_rd_q   <= (slot_q == 4'd14) & (step_q == 6'd63 ? queued_q : live_q);
+      pair_pos_q  <= step_q + 6'd1;
+    end
+  end
+
+  assign blk_start = blk_start_q;
+  assign pair_rd   = pair_rd_q;
+  assign pair_pos  = pair_pos_q;
+
+  // ------------------------------------------------------------------------
+  // Control pipeline
+  // ------------------------------------------------------------------------
+  logic [6:2]      valid_q;
+  logic [6:2][3:0] slot_pipe_q;
+  logic [6:2][5:0] step_pipe_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q     <= '0;
+      slot_pipe_q <= '0;
+      step_pipe_q <= '0;
+    end else begin
+      valid_q     <= {valid_q[5:2], live_q};
+      slot_pipe_q <= {slot_pipe_q[5:2], slot_q};
+      step_pipe_q <= {step_pipe_q[5:2], step_q};
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage 1: read the predecessor window
+  // ------------------------------------------------------------------------
+  logic [2:0]                   read_row;
+  logic [2:0][7:0][STATE_W-1:0] read_rows;
+  logic [2:0][5:0][STATE_W-1:0] window_d;
+  logic [2:0][5:0][STATE_W-1:0] window_q;
+
+  assign read_row = row_of_slot(slot_q[3:1]);
+
+  // Window columns b0-1 to b0+4
+  for (genvar r = 0; r < 3; r++) begin : g_window_row
+    for (genvar c = 0; c < 6; c++) begin : g_window_column
+      assign window_d[r][c] = slot_q[0] ? read_rows[r][(c + 3) % 8] : read_rows[r][(c + 7) % 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_q <= window_d;
+  end
+
+  // ------------------------------------------------------------------------
+  // Stages 2 to 5: state processors
+  // ------------------------------------------------------------------------
+  logic [47:0]             pair_q;
+  logic [2:0]              row_s2;
+  logic [3:0][STATE_W-1:0] new_state;
+
+  assign row_s2 = row_of_slot(slot_pipe_q[2][3:1]);
+
+  // Pair of the step, loaded with slot 0 in stage 2
+  always_ff @(posedge clk) begin
+    if (valid_q[2] & (slot_pipe_q[2] == 4'd0))
+      pair_q <= pair_data;
+  end
+
+  for (genvar lane = 0; lane < STATE_PROCS; lane++) begin : g_lane
+    logic [8:0][STATE_W-1:0] predecessor;
+
+    // Predecessor k = 3 (da + 1) + (db + 1)
+    for (genvar k = 0; k < 9; k++) begin : g_pred
+      assign predecessor[k] = window_q[k / 3][lane + k % 3];
+    end
+
+    psp_state_proc u_proc (
+      .clk         (clk),
+      .cfg_tc      (cfg_tc),
+      .row         (row_s2),
+      .column      ({slot_pipe_q[2][0], 2'(lane)}),
+      .predecessor (predecessor),
+      .pair        (pair_q),
+      .entry       (tm_wdata[32 * lane +: 32]),
+      .new_state   (new_state[lane])
+    );
+  end
+
+  // ------------------------------------------------------------------------
+  // Metric file, written at the end of stage 5
+  // ------------------------------------------------------------------------
+  // A half row read in cycle c is rewritten at the end of c+4. Neighbouring
+  // rows are at most five slots apart in the step order, so the next step
+  // reads the new values no earlier than c+11.
+  psp_metric_file u_metric_file (
+    .clk          (clk),
+    .rst          (rst),
+    .test_enable  (test_enable),
+    .write_enable (valid_q[5]),
+    .write_bank   (step_pipe_q[5][0]),
+    .write_row    (row_of_slot(slot_pipe_q[5][3:1])),
+    .write_half   (slot_pipe_q[5][0]),
+    .write_state  (new_state),
+    .read_enable  (step_q != 6'd0),
+    .read_bank    (~step_q[0]),
+    .read_row     (read_row),
+    .read_rows    (read_rows)
+  );
+
+  // ------------------------------------------------------------------------
+  // Trellis writes, steps 8 to 63
+  // ------------------------------------------------------------------------
+  logic       tm_we_q;
+  logic [1:0] tm_sel_q;
+  logic [7:0] tm_addr_q;
+  logic [5:0] kept_step;
+
+  assign kept_step = step_pipe_q[4] - 6'd8;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tm_we_q   <= 1'b0;
+      tm_sel_q  <= 2'd0;
+      tm_addr_q <= 8'd0;
+    end else begin
+      tm_we_q   <= valid_q[4] & (step_pipe_q[4] >= 6'd8);
+      tm_sel_q  <= slot_pipe_q[4][1:0];
+      tm_addr_q <= {kept_step, slot_pipe_q[4][3:2]};
+    end
+  end
+
+  assign tm_we   = tm_we_q;
+  assign tm_sel  = tm_sel_q;
+  assign tm_addr = tm_addr_q;
+
+  // ------------------------------------------------------------------------
+  // Best state of step 63, stage 6
+  // ------------------------------------------------------------------------
+  logic [3:0][PM_W-1:0] final_metric;
+  logic [3:0][PM_W-1:0] final_metric_q;
+
+  for (genvar lane = 0; lane < STATE_PROCS; lane++) begin : g_final
+    assign final_metric[lane] = new_state[lane][STATE_W-1 -: PM_W];
+  end
+
+  always_ff @(posedge clk) begin
+    final_metric_q <= final_metric;
+  end
+
+  // Lane minimum, ties to the lower lane
+  logic            pick_upper;
+  logic            pick_lower_pair;
+  logic            pick_upper_pair;
+  logic [PM_W-1:0] lower_metric;
+  logic [PM_W-1:0] upper_metric;
+  logic [PM_W-1:0] lane_metric;
+  logic [1:0]      lane_index;
+
+  assign pick_lower_pair = final_metric_q[1] < final_metric_q[0];
+  assign pick_upper_pair = final_metric_q[3] < final_metric_q[2];
+  assign lower_metric    = final_metric_q[{1'b0, pick_lower_pair}];
+  assign upper_metric    = final_metric_q[{1'b1, pick_upper_pair}];
+  assign pick_upper      = upper_metric < lower_metric;
+  assign lane_metric     = pick_upper ? upper_metric : lower_metric;
+  assign lane_index      = pick_upper ? {1'b1, pick_upper_pair} : {1'b0, pick_lower_pair};
+
+  // Running minimum, ties to the earlier slot
+  logic            final_step;
+  logic            improve;
+  logic [PM_W-1:0] best_metric_q;
+  logic [5:0]      best_state_q;
+  logic            blk_done_q;
+
+  assign final_step = valid_q[6] & (step_pipe_q[6] == 6'd63);
+  assign improve    = final_step & ((slot_pipe_q[6] == 4'd0) | (lane_metric < best_metric_q));
+
+  always_ff @(posedge clk) begin
+    if (improve)
+      best_metric_q <= lane_metric;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      best_state_q <= 6'd0;
+      blk_done_q   <= 1'b0;
+    end else begin
+      if (improve)
+        best_state_q <= {row_of_slot(slot_pipe_q[6][3:1]), slot_pipe_q[6][0], lane_index};
+      blk_done_q <= final_step & (slot_pipe_q[6] == 4'd15);
+    end
+  end
+
+  assign best_state = best_state_q;
+  assign blk_done   = blk_done_q;
+
+endmodule

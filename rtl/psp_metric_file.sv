@@ -1,0 +1,77 @@
+// ==========================================================================
+// psp_metric_file.sv : path metrics and fine estimates, two banks
+// ==========================================================================
+
+module psp_metric_file (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  test_enable,
+  input  logic                  write_enable,
+  input  logic                  write_bank,
+  input  logic [2:0]            write_row,
+  input  logic                  write_half,
+  input  logic [3:0][25:0]      write_state,
+  input  logic                  read_enable,
+  input  logic                  read_bank,
+  input  logic [2:0]            read_row,
+  output logic [2:0][7:0][25:0] read_rows
+);
+
+  // ------------------------------------------------------------------------
+  // Storage, one clock gate per bank and half row
+  // ------------------------------------------------------------------------
+  logic [1:0][15:0][3:0][25:0] bank_state;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    for (genvar group = 0; group < 16; group++) begin : g_group
+      logic selected;
+      logic gated_clk;
+      logic [3:0][25:0] state_q;
+
+      assign selected = write_enable
+                      & (write_bank == 1'(bank))
+                      & ({write_row, write_half} == 4'(group));
+
+      psp_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (selected | rst),
+        .test_enable (test_enable),
+        .gclk        (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        state_q <= write_state;
+      end
+
+      assign bank_state[bank][group] = state_q;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Rows a-1, a and a+1 of the read bank
+  // ------------------------------------------------------------------------
+  // Bank and row are decoded together into one-hot selects of an AND-OR
+  // tree, which maps smaller than a bank mux followed by row muxes. With
+  // read_enable low every select is off and the rows read as zero.
+  logic [15:0][7:0][25:0] bank_rows;
+
+  assign bank_rows = bank_state;
+
+  for (genvar offset = 0; offset < 3; offset++) begin : g_read
+    logic [2:0]       row;
+    logic [15:0]      row_hot;
+    logic [7:0][25:0] selected_row;
+
+    assign row     = read_row + 3'(offset) - 3'd1;
+    assign row_hot = {15'd0, read_enable} << {read_bank, row};
+
+    always_comb begin
+      selected_row = '0;
+      for (int index = 0; index < 16; index++)
+        selected_row = selected_row | ({208{row_hot[index]}} & bank_rows[index]);
+    end
+
+    assign read_rows[offset] = selected_row;
+  end
+
+endmodule
