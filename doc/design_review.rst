@@ -215,9 +215,11 @@ cases below.
      - high
      - The phase error normalized by ``|d|^2`` gave the innermost points
        a noise of about 7 degrees at 40 dB, which pushed survivors into
-       false lock.
+       false lock, and the floor shifts of the update biased each
+       estimate by about a third of a degree.
      - The phase error is the cross product weighted by the decided
-       point's energy and scaled by a fixed shift.
+       point's energy, scaled by a fixed shift, and both it and the
+       update are rounded to nearest.
      - The bench's ``truth`` run (decisions against the transmitted
        symbols).
    * - S3
@@ -225,8 +227,9 @@ cases below.
      - A block whose stream starts more than about 2 degrees from a
        hypothesis misdecides outer points during warm-up, and the
        decision-directed update then locks falsely. In ``workload`` the
-       random walk reaches 2 to 7 degrees after block 8, and 7% (A) and
-       20% (B) of its decisions differ from the transmitted symbols.
+       random walk passes 2.5 degrees at block 9, and 13% (A) and 6% (B)
+       of its decisions differ from the transmitted symbols (blocks 0
+       to 8 have none).
      - None in this version of the design. The tracking range is stated in
        the specification (section 2.6).
      - Still open. The ``workload`` run reports the decision error rate

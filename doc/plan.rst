@@ -154,11 +154,12 @@ Phase error. For each stream, with ``dI``, ``dQ`` the decision points:
 ::
 
    x    = vQ dI - vI dQ                     (signed)
-   pe   = sat(x >>> 8, 7)
+   pe   = sat((x + 128) >>> 8, 7)
 
 ``x`` is the residual phase weighted by the energy of the decided point,
 which is the maximum-likelihood weighting. The shift of 8 scales it to
-1/1024 turn for a point of the constellation's mean energy (682 units).
+1/1024 turn for a point of the constellation's mean energy (682 units),
+rounded to nearest.
 
 Add-compare-select. For each predecessor index ``k``, the candidate is
 ``PM(w_k) + TC(k)``. The winner ``w`` is the candidate with the smallest
@@ -178,7 +179,7 @@ measured:
 
 ::
 
-   fX'(s) = sat((fX(w) + fX(s) + peX) >>> 1, 7)      X in {A, B}
+   fX'(s) = sat((fX(w) + fX(s) + peX + 1) >>> 1, 7)      X in {A, B}
 
 This is the winner's estimate moved by half of the error taken against
 the winner's own estimate, ``(peX + fX(s) - fX(w))``.

@@ -215,7 +215,7 @@ def slice_symbol(v_i, v_q):
     term = min(15, (error_i * error_i + error_q * error_q) >> 9)
 
     cross = v_q * point_i - v_i * point_q
-    phase_error = sat(cross >> 8, FINE_BITS)
+    phase_error = sat((cross + 128) >> 8, FINE_BITS)
 
     return Slice(index_i, index_q, point_i, point_q, error_i, error_q,
                  (index_q << 5) | index_i, term, phase_error)
@@ -273,8 +273,8 @@ def process_symbols(symbols, state, metrics, tc):
         raise OverflowError(f"path metric {pm} of state {state} exceeds {PM_BITS} bits")
 
     # fine-estimate update
-    fine_a = sat((metrics.fine_a[winner] + metrics.fine_a[state] + slice_a.phase_error) >> 1, FINE_BITS)
-    fine_b = sat((metrics.fine_b[winner] + metrics.fine_b[state] + slice_b.phase_error) >> 1, FINE_BITS)
+    fine_a = sat((metrics.fine_a[winner] + metrics.fine_a[state] + slice_a.phase_error + 1) >> 1, FINE_BITS)
+    fine_b = sat((metrics.fine_b[winner] + metrics.fine_b[state] + slice_b.phase_error + 1) >> 1, FINE_BITS)
 
     entry = Entry(best_index, slice_a.decision, slice_b.decision, slice_a.term, slice_b.term)
     return StateResult(state, derotated_a, derotated_b, slice_a, slice_b, branch_metric,

@@ -105,7 +105,7 @@ def test_add_compare_select_takes_the_smallest_index():
     assert result.candidates[2] == result.candidates[4] == result.candidates[6] == 100
     assert result.predecessor_index == 2
     assert result.winner == first
-    assert result.fine_a == (20 + 0 + result.slice_a.phase_error) >> 1
+    assert result.fine_a == (20 + 0 + result.slice_a.phase_error + 1) >> 1
 
     step = model.trellis_step(pair, model.Metrics(), tc=0)
     assert all(model.unpack_entry(entry).predecessor_index == 0 for entry in step.entries)
