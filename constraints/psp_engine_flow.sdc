@@ -25,8 +25,14 @@ source constraints/psp_engine_ports.sdc
 # --------------------------------------------------------------------------
 # Test ports
 # --------------------------------------------------------------------------
-set test_inputs [get_ports {test_mode scan_en scan_in*}]
-set_input_delay  {*}$clk_reference -max $clk_outside $test_inputs
-set_input_delay  {*}$clk_reference -min 0            $test_inputs
+# test_mode and scan_en are static nets buffered from the top's pins, so
+# they get no share of the period. A budget of 60% here made the bypass
+# and traceback paths from test_mode the worst in the engine.
+set static_inputs [get_ports {test_mode scan_en}]
+set_input_delay  {*}$clk_reference -max 0 $static_inputs
+set_input_delay  {*}$clk_reference -min 0 $static_inputs
+
+set_input_delay  {*}$clk_reference -max $clk_outside [get_ports scan_in*]
+set_input_delay  {*}$clk_reference -min 0            [get_ports scan_in*]
 set_output_delay {*}$clk_reference -max $clk_outside [get_ports scan_out*]
 set_output_delay {*}$clk_reference -min 0            [get_ports scan_out*]

@@ -61,7 +61,10 @@ of input pairs. A beat offered while ``in_ready`` is low is not taken.
 ============
 
 The registers are on ``pclk``. Every access takes one wait state:
-``apb_pready`` rises in the second cycle of the access phase. An access to
+``apb_pready`` rises in the second cycle of the access phase. An access
+whose setup phase falls while the ``pclk`` domain is still in reset
+(up to two cycles after ``presetn`` rises) is answered one cycle after
+the reset ends, with more wait states. An access to
 an address that is not listed completes with ``apb_pslverr`` high, reads
 0 and writes nothing. Writes to read-only fields are ignored.
 

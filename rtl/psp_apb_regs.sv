@@ -47,6 +47,9 @@ module psp_apb_regs
   logic                 busy_sync;
   logic                 done_sync;
   logic [ENGINES*6-1:0] fail_view;
+  logic                 setup_seen;
+  logic                 late;
+  logic                 served_q;
   logic                 access;
   logic                 mapped;
   logic [31:0]          read_data;
@@ -62,14 +65,11 @@ module psp_apb_regs
     end
   end
 
+  // No reset here, so that an access that waited through presetn is still
+  // seen once the synchronized reset is released.
   always_ff @(posedge pclk) begin
-    if (rst) begin
-      psel_q    <= 1'b0;
-      penable_q <= 1'b0;
-    end else begin
-      psel_q    <= apb_psel;
-      penable_q <= apb_penable;
-    end
+    psel_q    <= apb_psel;
+    penable_q <= apb_penable;
   end
 
   // ------------------------------------------------------------------------
@@ -92,8 +92,22 @@ module psp_apb_regs
   // Access decode
   // ------------------------------------------------------------------------
   // A setup phase registered in the previous cycle marks the first cycle
-  // of the access phase, which gives exactly one wait state.
-  assign access = psel_q & ~penable_q;
+  // of the access phase, which gives exactly one wait state. An access
+  // phase that is still unanswered, because its setup phase fell in
+  // reset, is answered one cycle later.
+  assign setup_seen = psel_q & ~penable_q;
+  assign late       = psel_q & penable_q & ~apb_pready_q & ~served_q;
+  assign access     = ~apb_pready_q & (setup_seen | late);
+
+  always_ff @(posedge pclk) begin
+    if (rst) begin
+      served_q <= 1'b0;
+    end else if (access) begin
+      served_q <= 1'b1;
+    end else if (setup_seen | ~psel_q) begin
+      served_q <= 1'b0;
+    end
+  end
   assign mapped = (paddr_q[1:0] == 2'b00) & (paddr_q[11:2] <= ADDR_FAIL1);
 
   always_comb begin
