@@ -1,0 +1,1088 @@
+// ==========================================================================
+// llanes_psp_tb.sv : self-checking top-level testbench
+// ==========================================================================
+
+// Clock and reset delays are computed from +period_ns at run time.
+/* verilator lint_off ZERODLY */
+
+module llanes_psp_tb;
+
+  import psp_pkg::*;
+  import psp_fault_pkg::arm;
+
+  // ------------------------------------------------------------------------
+  // Constants
+  // ------------------------------------------------------------------------
+  localparam realtime PCLK_PERIOD   = 10.0ns;
+  localparam realtime PCLK_OFFSET   = 3.3ns;
+  localparam realtime APB_HOLD      = 1.0ns;
+  localparam int      RST_CYCLES    = 16;
+  localparam int      PRESET_CYCLES = 4;
+  localparam int      MBIST_CYCLES  = 5120;
+  localparam int      MBIST_LIMIT   = 7000;
+  localparam int      START_CYCLES  = 24;
+  localparam int      DRAIN_CYCLES  = 200;
+  localparam int      BLOCK_PAIRS   = 48;
+  localparam int      WINDOW_PAIRS  = 64;
+  localparam int      BLOCK_BEATS   = 24;
+  localparam int      WINDOW_BEATS  = 32;
+  localparam int      TRUTH_BLOCKS  = 6;
+  localparam int      DECISION_W    = 10;
+  localparam int      STREAM_B      = 18;
+  localparam int      ERROR_LIMIT   = 20;
+  localparam real     MIN_MSYM      = 299.95;
+
+  localparam logic [11:0] ADDR_ID     = 12'h000;
+  localparam logic [11:0] ADDR_CTRL   = 12'h004;
+  localparam logic [11:0] ADDR_CFG    = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_FAIL0  = 12'h010;
+  localparam logic [11:0] ADDR_FAIL1  = 12'h014;
+
+  localparam logic [31:0] ID_VALUE    = 32'h4C50_5350;
+  localparam logic [31:0] CFG_RESET   = 32'h0000_0004;
+  localparam logic [31:0] STATUS_BUSY = 32'h0000_0001;
+  localparam logic [31:0] STATUS_DONE = 32'h0000_0002;
+  localparam logic [31:0] STATUS_FAIL = 32'h0000_0004;
+
+  typedef enum int {
+    READY_HIGH,
+    READY_RANDOM,
+    READY_TOGGLE,
+    READY_LOW
+  } ready_mode_t;
+
+  // ------------------------------------------------------------------------
+  // Design under test
+  // ------------------------------------------------------------------------
+  logic                clk;
+  logic                rst_n         = 1'b1;
+  logic                pclk;
+  logic                presetn       = 1'b1;
+  logic                in_valid      = 1'b0;
+  logic                in_ready;
+  logic [BEAT_W-1:0]   in_data       = '0;
+  logic                out_valid;
+  logic                out_ready     = 1'b0;
+  logic [OBEAT_W-1:0]  out_data;
+  logic [11:0]         apb_paddr     = '0;
+  logic                apb_psel      = 1'b0;
+  logic                apb_penable   = 1'b0;
+  logic                apb_pwrite    = 1'b0;
+  logic [31:0]         apb_pwdata    = '0;
+  logic [31:0]         apb_prdata;
+  logic                apb_pready;
+  logic                apb_pslverr;
+  logic                test_mode     = 1'b0;
+  logic                scan_en       = 1'b0;
+  logic [NCHAINS-1:0]  scan_in       = '0;
+  logic [NCHAINS-1:0]  scan_out;
+
+  llanes_psp dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .in_data     (in_data),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_data    (out_data),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ------------------------------------------------------------------------
+  // Run state
+  // ------------------------------------------------------------------------
+  string        test_name      = "";
+  string        case_dir       = "tests/cases";
+  real          period_ns      = 1.25;
+  realtime      clk_period     = 0.0ns;
+  int unsigned  random_state   = 32'h1234_5678;
+  int           errors         = 0;
+  int           cycle          = 0;
+  bit           checks_on      = 1'b0;
+  int           watchdog       = 0;
+
+  // Case vectors
+  logic [BEAT_W-1:0]   in_beats   [$];
+  logic [OBEAT_W-1:0]  out_beats  [$];
+  logic [OBEAT_W-1:0]  tx_beats   [$];
+  logic [BEAT_W-1:0]   file_beats [$];
+  int                  case_tc    = 4;
+
+  // Traffic controls, written by the test sequence only
+  bit           input_enable   = 1'b0;
+  int           input_limit    = 0;
+  int           input_gap      = 0;
+  int           input_epoch    = 0;
+  ready_mode_t  ready_mode     = READY_HIGH;
+  int           output_limit   = 0;
+  int           output_epoch   = 0;
+  bit           exact_check    = 1'b1;
+  bit           decision_check = 1'b0;
+  bit           hold_check     = 1'b1;
+
+  // Driver and monitor state
+  int                  in_next           = 0;
+  int                  input_seen        = 0;
+  int                  out_next          = 0;
+  int                  output_seen       = 0;
+  bit                  out_pending       = 1'b0;
+  logic [OBEAT_W-1:0]  out_pending_data  = '0;
+  int                  beat_cycle        [];
+  int                  decision_errors_a = 0;
+  int                  decision_errors_b = 0;
+  int                  decision_pairs    = 0;
+
+  // ------------------------------------------------------------------------
+  // Reporting
+  // ------------------------------------------------------------------------
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("error: %s cycle %0d: %s", test_name, cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    $display("%s: %0d cycles, %0d input beats, %0d output beats, %0d errors",
+             test_name, cycle, in_next, out_next, errors);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Random numbers
+  // ------------------------------------------------------------------------
+  // A private xorshift generator keeps a seed's run the same on every
+  // simulator and netlist.
+  function automatic int unsigned random_below(input int unsigned limit);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    random_below = random_state % limit;
+  endfunction
+
+  function automatic real random_fraction();
+    random_fraction = 0.05 + 0.9 * real'(random_below(1000)) / 1000.0;
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    random_word = random_below(32'hFFFF_FFFF);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------------
+  initial begin
+    clk = 1'b0;
+    wait (clk_period > 0.0ns);
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #(PCLK_OFFSET);
+    forever begin
+      #(PCLK_PERIOD / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Input driver
+  // ------------------------------------------------------------------------
+  always @(posedge clk) begin
+    logic offer;
+
+    if (!rst_n || input_seen != input_epoch) begin
+      input_seen = input_epoch;
+      in_next    = 0;
+    end
+    else if (in_valid && in_ready) begin
+      in_next = in_next + 1;
+    end
+
+    offer = input_enable && in_next < input_limit && random_below(100) >= input_gap;
+    in_valid <= offer;
+    if (offer)
+      in_data <= in_beats[in_next];
+    else
+      in_data <= {random_word(), random_word(), random_word()};
+  end
+
+  // ------------------------------------------------------------------------
+  // Output monitor
+  // ------------------------------------------------------------------------
+  function automatic logic next_ready();
+    case (ready_mode)
+      READY_HIGH:   next_ready = 1'b1;
+      READY_RANDOM: next_ready = random_below(2) == 0;
+      READY_TOGGLE: next_ready = ~out_ready;
+      default:      next_ready = 1'b0;
+    endcase
+  endfunction
+
+  function automatic void count_decisions(input logic [OBEAT_W-1:0] seen,
+                                          input logic [OBEAT_W-1:0] sent);
+    for (int pair = 0; pair < 2; pair++) begin
+      if (seen[OPAIR_W*pair +: DECISION_W] != sent[OPAIR_W*pair +: DECISION_W])
+        decision_errors_a++;
+      if (seen[OPAIR_W*pair + STREAM_B +: DECISION_W] != sent[OPAIR_W*pair + STREAM_B +: DECISION_W])
+        decision_errors_b++;
+      decision_pairs++;
+    end
+  endfunction
+
+  function automatic void check_beat();
+    if (out_next < beat_cycle.size())
+      beat_cycle[out_next] = cycle;
+    if ($isunknown(out_data))
+      fail($sformatf("output beat %0d has unknown bits: %h", out_next, out_data));
+    else if (out_next >= output_limit)
+      fail($sformatf("output beat %0d beyond the %0d expected: %h", out_next, output_limit, out_data));
+    else begin
+      if (exact_check && out_data != out_beats[out_next])
+        fail($sformatf("output beat %0d: expected %h, seen %h", out_next, out_beats[out_next], out_data));
+      if (decision_check)
+        count_decisions(out_data, tx_beats[out_next]);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+
+    if (!rst_n || output_seen != output_epoch) begin
+      output_seen = output_epoch;
+      out_next    = 0;
+      out_pending = 1'b0;
+    end
+    else begin
+      // Held beat
+      if (out_pending && hold_check) begin
+        if (!out_valid)
+          fail($sformatf("out_valid fell before beat %0d transferred", out_next));
+        else if (out_data != out_pending_data)
+          fail($sformatf("out_data changed under out_ready low at beat %0d", out_next));
+      end
+      out_pending      = out_valid && !out_ready;
+      out_pending_data = out_data;
+
+      // Transfer
+      if (out_valid && out_ready) begin
+        check_beat();
+        out_next = out_next + 1;
+      end
+    end
+
+    out_ready <= next_ready();
+  end
+
+  // ------------------------------------------------------------------------
+  // Port checks
+  // ------------------------------------------------------------------------
+  always @(posedge clk) begin
+    if (checks_on) begin
+      if ($isunknown(in_ready) || $isunknown(out_valid))
+        fail($sformatf("in_ready %b, out_valid %b", in_ready, out_valid));
+      if (!rst_n && in_ready)
+        fail("in_ready high while rst_n is low");
+      if (!rst_n && out_valid)
+        fail("out_valid high while rst_n is low");
+    end
+
+    if (watchdog > 0 && cycle > watchdog) begin
+      fail($sformatf("watchdog after %0d cycles", watchdog));
+      finish_run();
+    end
+    if (errors > ERROR_LIMIT)
+      finish_run();
+  end
+
+  always @(posedge pclk) begin
+    if (checks_on) begin
+      if ($isunknown(apb_pready))
+        fail("apb_pready unknown");
+      if (!presetn && apb_pready)
+        fail("apb_pready high while presetn is low");
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // APB master
+  // ------------------------------------------------------------------------
+  function automatic bit mapped(input logic [11:0] address);
+    mapped = address <= ADDR_FAIL1 && address[1:0] == 2'b00;
+  endfunction
+
+  // Signals change 1 ns after the pclk edge. An access that meets presetn
+  // low is dropped, as a master in the same reset domain would drop it.
+  task automatic apb_access(input  bit          write,
+                            input  logic [11:0] address,
+                            input  logic [31:0] data,
+                            output logic [31:0] read_data,
+                            output bit          slave_error,
+                            output bit          completed);
+    int waits;
+
+    read_data   = '0;
+    slave_error = 1'b0;
+    completed   = 1'b0;
+    waits       = 0;
+
+    // Setup phase
+    @(posedge pclk);
+    #(APB_HOLD);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = write ? data : random_word();
+
+    // Access phase
+    @(posedge pclk);
+    if (presetn) begin
+      #(APB_HOLD);
+      apb_penable = 1'b1;
+      forever begin
+        @(posedge pclk);
+        if (!presetn)
+          break;
+        if (apb_pready) begin
+          completed   = 1'b1;
+          read_data   = apb_prdata;
+          slave_error = apb_pslverr;
+          break;
+        end
+        waits++;
+        if (waits > 8) begin
+          fail($sformatf("APB access to %h (pwrite %b): apb_pready low for %0d cycles of the access phase",
+                         address, write, waits));
+          break;
+        end
+      end
+    end
+    #(APB_HOLD);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+
+    // Response
+    if (completed) begin
+      if (waits != 1)
+        fail($sformatf("APB access to %h took %0d wait states", address, waits));
+      if ($isunknown(slave_error) || $isunknown(read_data))
+        fail($sformatf("APB access to %h: pslverr %b, prdata %h", address, slave_error, read_data));
+      else if (slave_error == mapped(address))
+        fail($sformatf("APB access to %h: pslverr %b", address, slave_error));
+    end
+  endtask
+
+  // Wrappers for accesses that presetn never meets. A lost access is
+  // reported by apb_access itself.
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit          slave_error;
+    bit          completed;
+
+    apb_access(1'b1, address, data, read_data, slave_error, completed);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit slave_error;
+    bit completed;
+
+    apb_access(1'b0, address, '0, data, slave_error, completed);
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    bit          slave_error;
+    bit          completed;
+
+    apb_access(1'b0, address, '0, data, slave_error, completed);
+    if (completed && data != expected)
+      fail($sformatf("register %h: expected %h, read %h", address, expected, data));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Cases
+  // ------------------------------------------------------------------------
+  task automatic read_beats(input string path);
+    int                fd;
+    logic [BEAT_W-1:0] value;
+
+    file_beats.delete();
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot read %s", path));
+      finish_run();
+    end
+    while ($fscanf(fd, "%h", value) == 1)
+      file_beats.push_back(value);
+    $fclose(fd);
+  endtask
+
+  task automatic load_case(input string name, input bit with_tx);
+    int fd;
+
+    read_beats({case_dir, "/", name, ".in.hex"});
+    in_beats = file_beats;
+
+    read_beats({case_dir, "/", name, ".out.hex"});
+    out_beats.delete();
+    foreach (file_beats[index])
+      out_beats.push_back(OBEAT_W'(file_beats[index]));
+
+    tx_beats.delete();
+    if (with_tx) begin
+      read_beats({case_dir, "/", name, ".tx.hex"});
+      foreach (file_beats[index])
+        tx_beats.push_back(OBEAT_W'(file_beats[index]));
+      if (tx_beats.size() != out_beats.size())
+        fail($sformatf("%s: %0d transmitted beats for %0d output beats", name, tx_beats.size(), out_beats.size()));
+    end
+
+    fd = $fopen({case_dir, "/", name, ".cfg"}, "r");
+    if (fd == 0 || $fscanf(fd, "tc %d", case_tc) != 1)
+      fail($sformatf("%s: no tc in the configuration", name));
+    if (fd != 0)
+      $fclose(fd);
+
+    beat_cycle = new[out_beats.size()];
+    foreach (beat_cycle[index])
+      beat_cycle[index] = -1;
+
+    if (output_beats(in_beats.size()) != out_beats.size())
+      fail($sformatf("%s: %0d input beats give %0d output beats, the file has %0d",
+                     name, in_beats.size(), output_beats(in_beats.size()), out_beats.size()));
+  endtask
+
+  // Beats decided from the first input beats after reset
+  function automatic int output_beats(input int beats);
+    if (2 * beats < WINDOW_PAIRS)
+      output_beats = 0;
+    else
+      output_beats = BLOCK_BEATS * ((2 * beats - WINDOW_PAIRS) / BLOCK_PAIRS + 1);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Sequence helpers
+  // ------------------------------------------------------------------------
+  task automatic wait_cycles(input int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_pclk(input int count);
+    repeat (count)
+      @(posedge pclk);
+  endtask
+
+  task automatic power_on(input bit hold_clk_reset);
+    #(clk_period / 4.0);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #(PRESET_CYCLES * PCLK_PERIOD);
+    checks_on = 1'b1;
+    #(PCLK_PERIOD / 2.0);
+    presetn = 1'b1;
+    if (!hold_clk_reset)
+      rst_n = 1'b1;
+    wait_pclk(2);
+  endtask
+
+  task automatic set_traffic(input int beats, input int gap, input ready_mode_t mode);
+    input_limit  = beats;
+    output_limit = output_beats(beats);
+    input_gap    = gap;
+    ready_mode   = mode;
+    input_enable = 1'b1;
+  endtask
+
+  task automatic wait_output(input int limit_cycles);
+    int start;
+
+    start = cycle;
+    while (out_next < output_limit && cycle - start < limit_cycles)
+      @(posedge clk);
+    if (out_next < output_limit)
+      fail($sformatf("%0d of %0d output beats after %0d cycles (%0d input beats taken)",
+                     out_next, output_limit, limit_cycles, in_next));
+    wait_cycles(DRAIN_CYCLES);
+  endtask
+
+  task automatic configure_tc();
+    apb_write(ADDR_CFG, case_tc);
+    apb_expect(ADDR_CFG, case_tc);
+  endtask
+
+  // rst_n at a random point within a clk cycle, held for its minimum length
+  task automatic pulse_rst_n();
+    @(posedge clk);
+    #(random_fraction() * clk_period);
+    rst_n = 1'b0;
+    #(RST_CYCLES * clk_period);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_presetn();
+    presetn = 1'b0;
+    #(PRESET_CYCLES * PCLK_PERIOD);
+    presetn = 1'b1;
+  endtask
+
+  // Both resets at their minimum lengths. The next traffic is set in the
+  // same time step, so that no beat of the old limits is judged after them.
+  task automatic pulse_both(input int beats);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    set_traffic(beats, 0, READY_HIGH);
+    hold_check = 1'b1;
+    fork
+      #(RST_CYCLES * clk_period) rst_n = 1'b1;
+      #(PRESET_CYCLES * PCLK_PERIOD) presetn = 1'b1;
+    join
+  endtask
+
+  task automatic check_reset_registers();
+    apb_expect(ADDR_STATUS, '0);
+    apb_expect(ADDR_CTRL, '0);
+    apb_expect(ADDR_CFG, CFG_RESET);
+    apb_expect(ADDR_FAIL0, '0);
+    apb_expect(ADDR_FAIL1, '0);
+  endtask
+
+  // An access that presetn cuts, with the reset landing in one of its
+  // two access cycles
+  task automatic presetn_during_access(input bit write, input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit          slave_error;
+    bit          completed;
+
+    fork
+      begin
+        apb_access(write, address, data, read_data, slave_error, completed);
+        if (completed)
+          fail($sformatf("APB access to %h completed through presetn", address));
+      end
+      begin
+        @(posedge pclk);
+        wait_pclk(1 + random_below(2));
+        #(random_fraction() * PCLK_PERIOD);
+        pulse_presetn();
+      end
+    join
+  endtask
+
+  // ------------------------------------------------------------------------
+  // MBIST
+  // ------------------------------------------------------------------------
+  // The run must hold in_ready and out_valid low from the crossing of
+  // MBIST_RUN until it ends. Both streams restart at beat 0 after it.
+  task automatic run_mbist(input logic [47:0] expected, input bit rewrite, input bit reset_pclk);
+    int          write_cycle;
+    int          release_cycle;
+    int          done_cycle;
+    bit          busy_seen;
+    bit          done;
+    logic [31:0] status;
+    logic [31:0] flags_low;
+    logic [31:0] flags_high;
+
+    hold_check = 1'b0;
+    apb_write(ADDR_CTRL, 32'h1);
+    write_cycle   = cycle;
+    release_cycle = 0;
+    done_cycle    = 0;
+    busy_seen     = 1'b0;
+    done          = 1'b0;
+
+    fork
+      // Functional hold
+      begin
+        wait_cycles(START_CYCLES);
+        input_epoch++;
+        output_epoch++;
+        forever begin
+          @(posedge clk);
+          if (in_ready)
+            break;
+          if (out_valid)
+            fail("out_valid high during MBIST");
+          if (cycle - write_cycle > MBIST_LIMIT)
+            break;
+        end
+        release_cycle = cycle;
+        hold_check    = 1'b1;
+        if (release_cycle - write_cycle < MBIST_CYCLES)
+          fail($sformatf("in_ready high %0d cycles after MBIST_RUN", release_cycle - write_cycle));
+      end
+
+      // Status polling
+      begin
+        while (!done && cycle - write_cycle < MBIST_LIMIT) begin
+          apb_read(ADDR_STATUS, status);
+          if (|(status & STATUS_BUSY) && !busy_seen) begin
+            busy_seen = 1'b1;
+            apb_expect(ADDR_FAIL0, '0);
+            apb_expect(ADDR_FAIL1, '0);
+            if (rewrite) begin
+              apb_write(ADDR_CTRL, 32'h1);
+              apb_expect(ADDR_CTRL, 32'h1);
+            end
+            if (reset_pclk) begin
+              #(random_fraction() * PCLK_PERIOD);
+              pulse_presetn();
+              apb_expect(ADDR_CTRL, '0);
+            end
+          end
+          done = |(status & STATUS_DONE);
+        end
+        done_cycle = cycle;
+
+        if (!busy_seen)
+          fail("STATUS.MBIST_BUSY never read 1");
+        if (!done)
+          fail($sformatf("STATUS.MBIST_DONE not set %0d cycles after MBIST_RUN", MBIST_LIMIT));
+        else if (done_cycle - write_cycle < MBIST_CYCLES)
+          fail($sformatf("STATUS.MBIST_DONE after %0d cycles", done_cycle - write_cycle));
+
+        apb_expect(ADDR_STATUS, STATUS_DONE | (expected != '0 ? STATUS_FAIL : '0));
+        apb_read(ADDR_FAIL0, flags_low);
+        apb_read(ADDR_FAIL1, flags_high);
+        if ({flags_high[15:0], flags_low} != expected || flags_high[31:16] != '0)
+          fail($sformatf("FAIL flags: expected %012h, read %04h%08h",
+                         expected, flags_high[15:0], flags_low));
+      end
+    join
+
+    $display("%s: MBIST run from cycle %0d, traffic held until cycle %0d, DONE read at cycle %0d",
+             test_name, write_cycle, release_cycle, done_cycle);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------------
+  task automatic test_smoke();
+    logic [31:0] read_data;
+    bit          slave_error;
+    bit          completed;
+
+    load_case("smoke", 1'b0);
+    watchdog = 4000 + 8 * in_beats.size();
+    power_on(1'b0);
+
+    // Registers after reset
+    apb_expect(ADDR_ID, ID_VALUE);
+    check_reset_registers();
+
+    // Unmapped and read-only accesses
+    apb_access(1'b0, 12'h018, '0, read_data, slave_error, completed);
+    if (!completed || !slave_error || read_data != '0)
+      fail($sformatf("read of 018: completed %b, pslverr %b, prdata %h", completed, slave_error, read_data));
+    apb_access(1'b1, 12'h808, 32'hFFFF_FFFF, read_data, slave_error, completed);
+    if (!completed || !slave_error)
+      fail($sformatf("write of 808: completed %b, pslverr %b", completed, slave_error));
+    apb_write(ADDR_ID, '0);
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    apb_expect(ADDR_ID, ID_VALUE);
+    apb_expect(ADDR_STATUS, '0);
+    apb_expect(ADDR_CFG, CFG_RESET);
+    apb_expect(ADDR_CTRL, '0);
+
+    // Traffic
+    configure_tc();
+    set_traffic(in_beats.size(), 0, READY_HIGH);
+    wait_output(3000 + 8 * in_beats.size());
+  endtask
+
+  task automatic test_workload(input bit truth);
+    int  first_beat;
+    int  last_beat;
+    int  span;
+    real rate;
+
+    load_case("workload", 1'b1);
+    watchdog = 4000 + 8 * in_beats.size();
+    power_on(1'b0);
+    configure_tc();
+
+    // The first six blocks alone are judged by the transmitted decisions
+    exact_check    = !truth;
+    decision_check = 1'b1;
+    if (truth)
+      set_traffic((TRUTH_BLOCKS - 1) * BLOCK_BEATS + WINDOW_BEATS, 0, READY_HIGH);
+    else
+      set_traffic(in_beats.size(), 0, READY_HIGH);
+    wait_output(3000 + 8 * in_beats.size());
+
+    // Decisions against the transmitted symbols
+    // The workload's phase walk leaves the tracking range after block 8,
+    // so only the truth run, which stays inside it, is held to the limit.
+    $display("%s: decision errors %0d (stream A) and %0d (stream B) in %0d pairs",
+             test_name, decision_errors_a, decision_errors_b, decision_pairs);
+    if (truth) begin
+      if (decision_errors_a * 1000 > decision_pairs || decision_errors_b * 1000 > decision_pairs)
+        fail("more than 1 decision error in 1,000 pairs");
+    end
+    else begin
+      $display("FIGURE decision_errors_a %0d", decision_errors_a);
+      $display("FIGURE decision_errors_b %0d", decision_errors_b);
+    end
+
+    // Throughput per stream
+    // The window spans whole rounds of the eight engines, because the input
+    // paces the first round and the engines pace the later ones.
+    if (!truth) begin
+      span       = output_limit / BLOCK_BEATS >= 18 ? 16 : 8;
+      first_beat = BLOCK_BEATS;
+      last_beat  = BLOCK_BEATS * (1 + span);
+      if (last_beat >= beat_cycle.size() || beat_cycle[first_beat] < 0 || beat_cycle[last_beat] < 0) begin
+        fail($sformatf("workload too short for a window of %0d blocks", span));
+      end
+      else begin
+        rate = 2.0 * (last_beat - first_beat) / (real'(beat_cycle[last_beat] - beat_cycle[first_beat]) * period_ns) * 1000.0;
+        $display("%s: %0d pairs in %0d cycles from block 1 to block %0d",
+                 test_name, 2 * (last_beat - first_beat), beat_cycle[last_beat] - beat_cycle[first_beat], 1 + span);
+        $display("FIGURE msym_per_s %0.1f", rate);
+        if (rate < MIN_MSYM)
+          fail($sformatf("%0.1f Msym/s per stream", rate));
+      end
+    end
+  endtask
+
+  task automatic test_backpressure();
+    int          phase;
+    int          length;
+    ready_mode_t modes [8];
+
+    modes = '{READY_TOGGLE, READY_LOW, READY_RANDOM, READY_HIGH,
+              READY_LOW, READY_TOGGLE, READY_RANDOM, READY_LOW};
+
+    load_case("random", 1'b0);
+    watchdog = 12000 + 30 * in_beats.size();
+    power_on(1'b0);
+    configure_tc();
+    set_traffic(in_beats.size(), 30, READY_RANDOM);
+
+    fork
+      // Valid gaps while input remains
+      while (in_next < input_limit) begin
+        input_gap = 30 * random_below(4);
+        wait_cycles(20 + random_below(80));
+      end
+
+      // Ready patterns from the first output beat, with long low stretches
+      begin
+        wait (out_valid);
+        phase = 0;
+        while (out_next < output_limit) begin
+          ready_mode = modes[phase % 8];
+          if (ready_mode == READY_LOW)
+            length = 400 + random_below(1100);
+          else
+            length = 50 + random_below(200);
+          for (int step = 0; step < length && out_next < output_limit; step++)
+            @(posedge clk);
+          phase++;
+        end
+        ready_mode = READY_HIGH;
+      end
+      wait_output(watchdog);
+    join
+  endtask
+
+  task automatic test_burst();
+    load_case("tc2", 1'b0);
+    watchdog = 8000 + 8 * in_beats.size();
+
+    // CFG is written while the clk domain is still in reset
+    power_on(1'b1);
+    configure_tc();
+    set_traffic(in_beats.size(), 0, READY_HIGH);
+    input_limit = in_beats.size() - BLOCK_BEATS;
+    @(posedge clk);
+    #(random_fraction() * clk_period);
+    rst_n = 1'b1;
+
+    fork
+      // Long stall from the first output beat; the last block's beats
+      // follow back to back as it ends
+      begin
+        wait (out_valid);
+        ready_mode = READY_LOW;
+        $display("%s: out_ready low from cycle %0d, %0d input beats taken", test_name, cycle, in_next);
+        wait_cycles(1500);
+        ready_mode  = READY_HIGH;
+        input_limit = in_beats.size();
+        $display("%s: out_ready high from cycle %0d, %0d output beats taken", test_name, cycle, out_next);
+      end
+      wait_output(watchdog);
+    join
+  endtask
+
+  task automatic test_reset_clk();
+    logic [31:0] status;
+
+    load_case("tc2", 1'b0);
+    watchdog = 12000 + 16 * in_beats.size();
+    power_on(1'b0);
+    configure_tc();
+    set_traffic(in_beats.size(), 0, READY_HIGH);
+
+    // rst_n in mid-traffic, under an APB read of CFG
+    wait_cycles(100 + random_below(1500));
+    fork
+      apb_expect(ADDR_CFG, case_tc);
+      begin
+        #(random_fraction() * 2.0 * PCLK_PERIOD);
+        $display("%s: rst_n falls after cycle %0d, %0d input and %0d output beats taken",
+                 test_name, cycle, in_next, out_next);
+        pulse_rst_n();
+      end
+    join
+    wait_output(3000 + 8 * in_beats.size());
+    apb_expect(ADDR_CFG, case_tc);
+
+    // rst_n ends an MBIST run, and the level of MBIST_RUN starts none
+    apb_write(ADDR_CTRL, 32'h1);
+    status = '0;
+    for (int poll = 0; poll < 8 && !(|(status & STATUS_BUSY)); poll++)
+      apb_read(ADDR_STATUS, status);
+    if (!(|(status & STATUS_BUSY)))
+      fail("STATUS.MBIST_BUSY never read 1");
+    output_limit = BLOCK_BEATS;
+    input_limit  = WINDOW_BEATS;
+    hold_check   = 1'b0;
+    pulse_rst_n();
+    hold_check   = 1'b1;
+    wait_pclk(4);
+    apb_expect(ADDR_STATUS, '0);
+    apb_expect(ADDR_CTRL, 32'h1);
+    apb_expect(ADDR_FAIL0, '0);
+    wait_output(3000);
+    apb_expect(ADDR_STATUS, '0);
+    apb_write(ADDR_CTRL, '0);
+  endtask
+
+  task automatic test_reset_apb();
+    load_case("smoke", 1'b0);
+    watchdog = 8000 + 8 * in_beats.size();
+    power_on(1'b0);
+
+    // presetn with the block empty, after a CFG write
+    apb_write(ADDR_CFG, 32'h2);
+    apb_expect(ADDR_CFG, 32'h2);
+    presetn_during_access(1'b0, ADDR_ID, '0);
+    apb_expect(ADDR_CFG, CFG_RESET);
+
+    // presetn in mid-traffic, under a CFG write that must not land
+    configure_tc();
+    set_traffic(in_beats.size(), 20, READY_RANDOM);
+    wait_cycles(200 + random_below(1200));
+    $display("%s: presetn under a CFG write after cycle %0d, %0d input and %0d output beats taken",
+             test_name, cycle, in_next, out_next);
+    presetn_during_access(1'b1, ADDR_CFG, 32'h2);
+    apb_expect(ADDR_CFG, CFG_RESET);
+    apb_expect(ADDR_STATUS, '0);
+    apb_expect(ADDR_ID, ID_VALUE);
+    wait_output(3000 + 16 * in_beats.size());
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] status;
+
+    load_case("smoke", 1'b0);
+    watchdog = 40000;
+    power_on(1'b0);
+
+    // Random traffic and APB activity first
+    set_traffic(in_beats.size(), 30, READY_RANDOM);
+    for (int access = 1 + random_below(40); access > 0; access--)
+      apb_expect(ADDR_ID, ID_VALUE);
+    @(posedge clk);
+    #(random_fraction() * clk_period);
+    pulse_both(WINDOW_BEATS);
+    check_reset_registers();
+    wait_output(3000);
+
+    // Each clk cycle across the crossing of MBIST_RUN
+    for (int offset = 0; offset < 5; offset++) begin
+      set_traffic(in_beats.size(), 30, READY_RANDOM);
+      wait_cycles(50 + random_below(250));
+      hold_check = 1'b0;
+      apb_write(ADDR_CTRL, 32'h1);
+      wait_cycles(offset);
+      #(random_fraction() * clk_period);
+      pulse_both(WINDOW_BEATS);
+      check_reset_registers();
+      wait_output(3000);
+    end
+
+    // Each pclk cycle of a STATUS read during a run
+    for (int phase = 0; phase < 3; phase++) begin
+      hold_check = 1'b0;
+      apb_write(ADDR_CTRL, 32'h1);
+      status = '0;
+      for (int poll = 0; poll < 8 && !(|(status & STATUS_BUSY)); poll++)
+        apb_read(ADDR_STATUS, status);
+      if (!(|(status & STATUS_BUSY)))
+        fail("STATUS.MBIST_BUSY never read 1");
+      fork
+        begin
+          logic [31:0] read_data;
+          bit          slave_error;
+          bit          completed;
+
+          apb_access(1'b0, ADDR_STATUS, '0, read_data, slave_error, completed);
+          if (completed)
+            fail("STATUS read completed through presetn");
+        end
+        begin
+          @(posedge pclk);
+          wait_pclk(phase);
+          #(random_fraction() * PCLK_PERIOD);
+          pulse_both(WINDOW_BEATS);
+        end
+      join
+      check_reset_registers();
+      wait_output(3000);
+    end
+  endtask
+
+  task automatic test_mbist();
+    load_case("smoke", 1'b0);
+    watchdog = 12000 + 8 * in_beats.size();
+    power_on(1'b0);
+    apb_expect(ADDR_STATUS, '0);
+
+    // Beats offered during the run must wait for its end
+    set_traffic(in_beats.size(), 0, READY_HIGH);
+    run_mbist('0, 1'b1, 1'b0);
+    wait_output(3000 + 8 * in_beats.size());
+  endtask
+
+  task automatic test_mbist_fault(input string fault);
+    int    first;
+    int    second;
+    string name;
+    string field;
+    int    engine;
+    int    sram;
+    int    bit_index;
+    int    flag;
+
+    // Fault given as engine.macro.bit, for example 3.trellis2.77
+    first  = -1;
+    second = -1;
+    for (int index = 0; index < fault.len(); index++) begin
+      if (fault[index] == "." && first < 0)
+        first = index;
+      else if (fault[index] == "." && second < 0)
+        second = index;
+    end
+    if (first < 1 || second < first + 2 || second >= fault.len() - 1) begin
+      fail($sformatf("fault %s is not engine.macro.bit", fault));
+      finish_run();
+    end
+    field     = fault.substr(0, first - 1);
+    engine    = field.atoi();
+    name      = {"u_", fault.substr(first + 1, second - 1)};
+    sram      = psp_fault_pkg::sram_of(name);
+    field     = fault.substr(second + 1, fault.len() - 1);
+    bit_index = field.atoi();
+    if (sram < 0 || engine < 0 || engine >= ENGINES) begin
+      fail($sformatf("fault %s names no macro", fault));
+      finish_run();
+    end
+    flag = psp_fault_pkg::SRAMS_PER_ENGINE * engine + sram;
+    arm(engine, sram, bit_index);
+    $display("%s: bit %0d of %s in engine %0d reads inverted, FAIL flag %0d",
+             test_name, bit_index, name, engine, flag);
+
+    watchdog = 10000;
+    power_on(1'b0);
+    run_mbist(48'h1 << flag, 1'b0, 1'b0);
+  endtask
+
+  task automatic test_mbist_traffic();
+    load_case("smoke", 1'b0);
+    watchdog = 12000 + 16 * in_beats.size();
+    power_on(1'b0);
+    configure_tc();
+    set_traffic(in_beats.size(), 0, READY_HIGH);
+
+    // presetn during the run must leave it running
+    wait_cycles(100 + random_below(1400));
+    run_mbist('0, 1'b0, 1'b1);
+    wait_output(3000 + 8 * in_beats.size());
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Sequence
+  // ------------------------------------------------------------------------
+  initial begin
+    string       fault;
+    int unsigned seed;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (random_state == 0)
+      random_state = 1;
+    clk_period = period_ns * 1.0ns;
+
+    fault = "3.trellis2.77";
+    void'($value$plusargs("fault=%s", fault));
+
+    if (test_name == "smoke")
+      test_smoke();
+    else if (test_name == "workload")
+      test_workload(1'b0);
+    else if (test_name == "truth")
+      test_workload(1'b1);
+    else if (test_name == "backpressure")
+      test_backpressure();
+    else if (test_name == "burst")
+      test_burst();
+    else if (test_name == "reset_clk")
+      test_reset_clk();
+    else if (test_name == "reset_apb")
+      test_reset_apb();
+    else if (test_name == "reset_both")
+      test_reset_both();
+    else if (test_name == "mbist")
+      test_mbist();
+    else if (test_name == "mbist_fault")
+      test_mbist_fault(fault);
+    else if (test_name == "mbist_traffic")
+      test_mbist_traffic();
+    else
+      fail($sformatf("unknown test '%s'", test_name));
+
+    finish_run();
+  end
+
+endmodule
