@@ -81,7 +81,8 @@
   "model": "model/psp_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "psp_engine"
   ],
   "platform": "asap7",
   "flow": {

@@ -37,22 +37,41 @@ module psp_acs_core (
   logic       decision;
   logic       last_slot;
   logic       take;
+  logic       park;
+  logic       advance;
+  logic [5:0] step_d;
+  logic [3:0] slot_d;
 
   assign decision  = (step_q == 6'd63) & (slot_q == 4'd13);
   assign last_slot = (step_q == 6'd63) & (slot_q == 4'd15);
   assign take      = decision & blk_ready;
+  assign park      = last_slot & ~queued_q;
+  assign advance   = ~decision | live_q | blk_ready;
+
+  // Next slot, also used for the metric file's read selects
+  always_comb begin
+    if (rst)
+      {step_d, slot_d} = {6'd63, 4'd13};
+    else if (park)
+      {step_d, slot_d} = {step_q, 4'd13};
+    else if (advance)
+      {step_d, slot_d} = {step_q, slot_q} + 10'd1;
+    else
+      {step_d, slot_d} = {step_q, slot_q};
+  end
+
+  always_ff @(posedge clk) begin
+    step_q <= step_d;
+    slot_q <= slot_d;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       live_q   <= 1'b0;
       queued_q <= 1'b0;
-      step_q   <= 6'd63;
-      slot_q   <= 4'd13;
-    end else if (last_slot & ~queued_q) begin
+    end else if (park) begin
       live_q <= 1'b0;
-      slot_q <= 4'd13;
-    end else if (~decision | live_q | blk_ready) begin
-      {step_q, slot_q} <= {step_q, slot_q} + 10'd1;
+    end else if (advance) begin
       if (take)
         queued_q <= 1'b1;
       if (last_slot) begin
@@ -104,10 +123,11 @@ module psp_acs_core (
   end
 
   // ------------------------------------------------------------------------
-  // Stage 1: read the predecessor window
+  // Stage 1: read the predecessor window and the own fine estimates
   // ------------------------------------------------------------------------
   logic [2:0]                   read_row;
   logic [2:0][7:0][STATE_W-1:0] read_rows;
+  logic [3:0][2*FINE_W-1:0]     own_fine;
   logic [2:0][5:0][STATE_W-1:0] window_d;
   logic [2:0][5:0][STATE_W-1:0] window_q;
 
@@ -125,18 +145,17 @@ module psp_acs_core (
   end
 
   // ------------------------------------------------------------------------
-  // Stages 2 to 5: state processors
+  // State processors
   // ------------------------------------------------------------------------
-  logic [47:0]             pair_q;
-  logic [2:0]              row_s2;
+  // The step's pair is taken from pair_data in the stage 2 cycle of slot 0.
+  logic                    pair_first_q;
   logic [3:0][STATE_W-1:0] new_state;
 
-  assign row_s2 = row_of_slot(slot_pipe_q[2][3:1]);
-
-  // Pair of the step, loaded with slot 0 in stage 2
   always_ff @(posedge clk) begin
-    if (valid_q[2] & (slot_pipe_q[2] == 4'd0))
-      pair_q <= pair_data;
+    if (rst)
+      pair_first_q <= 1'b0;
+    else
+      pair_first_q <= live_q & (slot_q == 4'd0);
   end
 
   for (genvar lane = 0; lane < STATE_PROCS; lane++) begin : g_lane
@@ -150,10 +169,12 @@ module psp_acs_core (
     psp_state_proc u_proc (
       .clk         (clk),
       .cfg_tc      (cfg_tc),
-      .row         (row_s2),
-      .column      ({slot_pipe_q[2][0], 2'(lane)}),
+      .row         (read_row),
+      .column      ({slot_q[0], 2'(lane)}),
+      .own_fine    (own_fine[lane]),
+      .pair_first  (pair_first_q),
+      .pair_data   (pair_data),
       .predecessor (predecessor),
-      .pair        (pair_q),
       .entry       (tm_wdata[32 * lane +: 32]),
       .new_state   (new_state[lane])
     );
@@ -174,10 +195,12 @@ module psp_acs_core (
     .write_row    (row_of_slot(slot_pipe_q[5][3:1])),
     .write_half   (slot_pipe_q[5][0]),
     .write_state  (new_state),
-    .read_enable  (step_q != 6'd0),
-    .read_bank    (~step_q[0]),
-    .read_row     (read_row),
-    .read_rows    (read_rows)
+    .read_enable  (step_d != 6'd0),
+    .read_bank    (~step_d[0]),
+    .read_row     (row_of_slot(slot_d[3:1])),
+    .read_half    (slot_d[0]),
+    .read_rows    (read_rows),
+    .own_fine     (own_fine)
   );
 
   // ------------------------------------------------------------------------

@@ -14,7 +14,9 @@ module psp_metric_file (
   input  logic                  read_enable,
   input  logic                  read_bank,
   input  logic [2:0]            read_row,
-  output logic [2:0][7:0][25:0] read_rows
+  input  logic                  read_half,
+  output logic [2:0][7:0][25:0] read_rows,
+  output logic [3:0][13:0]      own_fine
 );
 
   // ------------------------------------------------------------------------
@@ -48,30 +50,64 @@ module psp_metric_file (
   end
 
   // ------------------------------------------------------------------------
+  // Read selects
+  // ------------------------------------------------------------------------
+  // The read address comes one cycle ahead and is decoded into one-hot
+  // select flops, to keep the decode out of the read cycle. With
+  // read_enable low every select is off and the rows read as zero.
+  logic [2:0][15:0] row_hot_q;
+  logic [31:0]      own_hot_q;
+
+  for (genvar offset = 0; offset < 3; offset++) begin : g_select
+    logic [2:0]  row;
+    logic [15:0] row_hot;
+
+    assign row     = read_row + 3'(offset) - 3'd1;
+    assign row_hot = {15'd0, read_enable} << {read_bank, row};
+
+    always_ff @(posedge clk) begin
+      row_hot_q[offset] <= row_hot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    own_hot_q <= {31'd0, read_enable} << {read_bank, read_row, read_half};
+  end
+
+  // ------------------------------------------------------------------------
   // Rows a-1, a and a+1 of the read bank
   // ------------------------------------------------------------------------
-  // Bank and row are decoded together into one-hot selects of an AND-OR
-  // tree, which maps smaller than a bank mux followed by row muxes. With
-  // read_enable low every select is off and the rows read as zero.
+  // Bank and row select together in one AND-OR tree, which maps smaller
+  // than a bank mux followed by row muxes.
   logic [15:0][7:0][25:0] bank_rows;
 
   assign bank_rows = bank_state;
 
   for (genvar offset = 0; offset < 3; offset++) begin : g_read
-    logic [2:0]       row;
-    logic [15:0]      row_hot;
     logic [7:0][25:0] selected_row;
-
-    assign row     = read_row + 3'(offset) - 3'd1;
-    assign row_hot = {15'd0, read_enable} << {read_bank, row};
 
     always_comb begin
       selected_row = '0;
       for (int index = 0; index < 16; index++)
-        selected_row = selected_row | ({208{row_hot[index]}} & bank_rows[index]);
+        selected_row = selected_row | ({208{row_hot_q[offset][index]}} & bank_rows[index]);
     end
 
     assign read_rows[offset] = selected_row;
+  end
+
+  // ------------------------------------------------------------------------
+  // Own fine estimates of the four states in the read slot
+  // ------------------------------------------------------------------------
+  logic [31:0][3:0][25:0] bank_halves;
+
+  assign bank_halves = bank_state;
+
+  always_comb begin
+    own_fine = '0;
+    for (int index = 0; index < 32; index++) begin
+      for (int lane = 0; lane < 4; lane++)
+        own_fine[lane] = own_fine[lane] | ({14{own_hot_q[index]}} & bank_halves[index][lane][13:0]);
+    end
   end
 
 endmodule

@@ -5,28 +5,33 @@
 module psp_slicer (
   input  logic signed [13:0] value,
   output logic        [4:0]  index,
-  output logic signed [5:0]  point,
   output logic signed [7:0]  error
 );
 
-  logic signed [7:0]  level;
-  logic signed [14:0] offset;
+  // Outer levels
+  logic below;
+  logic above;
+
+  assign below = value < -14'sd2048;
+  assign above = value > 14'sd2047;
 
   // Decision index
-  assign level = {value[13], value[13:7]} + 8'sd16;
+  assign index = below ? 5'd0
+               : above ? 5'd31
+               : {~value[11], value[10:7]};
 
-  assign index = (level < 8'sd0)  ? 5'd0
-               : (level > 8'sd31) ? 5'd31
-               : level[4:0];
+  // Saturated error. Inside the outer levels the error is the offset from
+  // the odd level above value >>> 7, which needs no subtraction.
+  logic signed [7:0] inner_error;
+  logic signed [7:0] lower_error;
+  logic signed [7:0] upper_error;
 
-  // Decision point 2i - 31
-  assign point = {~index[4], index[3:0], 1'b1};
+  assign inner_error = {~value[6], ~value[6], value[5:0]};
+  assign lower_error = (value < -14'sd2112) ? -8'sd128 : value[7:0] + 8'd192;
+  assign upper_error = (value > 14'sd2111)  ? 8'sd127  : value[7:0] + 8'd64;
 
-  // Saturated error
-  assign offset = {value[13], value} - {{3{point[5]}}, point, 6'd0};
-
-  assign error = (offset < -15'sd128) ? -8'sd128
-               : (offset > 15'sd127)  ? 8'sd127
-               : offset[7:0];
+  assign error = below ? lower_error
+               : above ? upper_error
+               : inner_error;
 
 endmodule

@@ -1,5 +1,5 @@
 // ==========================================================================
-// psp_state_proc.sv : one state processor, stages 2 to 5
+// psp_state_proc.sv : one state processor, stages 1 to 5
 // ==========================================================================
 
 module psp_state_proc (
@@ -7,15 +7,117 @@ module psp_state_proc (
   input  logic [3:0]       cfg_tc,
   input  logic [2:0]       row,
   input  logic [2:0]       column,
+  input  logic [13:0]      own_fine,
+  input  logic             pair_first,
+  input  logic [47:0]      pair_data,
   input  logic [8:0][25:0] predecessor,
-  input  logic [47:0]      pair,
   output logic [31:0]      entry,
   output logic [25:0]      new_state
 );
 
   // ------------------------------------------------------------------------
-  // Stage 2: phase, table lookup, candidates, first compare levels
+  // Stage 1: phase, table lookup, rotation weights
   // ------------------------------------------------------------------------
+  // Stream 0 is A (transmit row), stream 1 is B (receive column).
+  logic [1:0][2:0] offset;
+  logic [1:0][6:0] fine;
+
+  assign offset = {column, row};
+  assign fine   = {own_fine[6:0], own_fine[13:7]};
+
+  logic signed [9:0] weight_s2 [2][4];
+  logic        [1:0] round_s2  [2];
+
+  for (genvar stream = 0; stream < 2; stream++) begin : g_phase
+    logic [9:0]        phase;
+    logic [8:0]        cos_value;
+    logic [8:0]        sin_value;
+    logic signed [9:0] cos_plus;
+    logic signed [9:0] sin_plus;
+    logic signed [9:0] cos_minus;
+    logic signed [9:0] sin_minus;
+
+    assign phase = {2'd0, offset[stream], 5'd0} + {{3{fine[stream][6]}}, fine[stream]};
+
+    psp_sincos_rom u_rom (
+      .angle     (phase[7:0]),
+      .cos_value (cos_value),
+      .sin_value (sin_value)
+    );
+
+    assign cos_plus  = {1'b0, cos_value};
+    assign sin_plus  = {1'b0, sin_value};
+    assign cos_minus = -cos_plus;
+    assign sin_minus = -sin_plus;
+
+    // Quadrant folded into the weights. A negated output rounds up by
+    // adding 255 ahead of the shift, since -(y >>> 8) is (255 - y) >>> 8.
+    always_ff @(posedge clk) begin
+      case (phase[9:8])
+        2'd0: begin
+          weight_s2[stream][0] <= cos_plus;
+          weight_s2[stream][1] <= sin_plus;
+          weight_s2[stream][2] <= sin_minus;
+          weight_s2[stream][3] <= cos_plus;
+          round_s2[stream]     <= 2'b00;
+        end
+        2'd1: begin
+          weight_s2[stream][0] <= sin_minus;
+          weight_s2[stream][1] <= cos_plus;
+          weight_s2[stream][2] <= cos_minus;
+          weight_s2[stream][3] <= sin_minus;
+          round_s2[stream]     <= 2'b10;
+        end
+        2'd2: begin
+          weight_s2[stream][0] <= cos_minus;
+          weight_s2[stream][1] <= sin_minus;
+          weight_s2[stream][2] <= sin_plus;
+          weight_s2[stream][3] <= cos_minus;
+          round_s2[stream]     <= 2'b11;
+        end
+        default: begin
+          weight_s2[stream][0] <= sin_plus;
+          weight_s2[stream][1] <= cos_minus;
+          weight_s2[stream][2] <= cos_plus;
+          weight_s2[stream][3] <= sin_plus;
+          round_s2[stream]     <= 2'b01;
+        end
+      endcase
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage 2: de-rotation products, candidates, first compare level
+  // ------------------------------------------------------------------------
+  // The pair arrives in the stage 2 cycle of slot 0 and is used straight
+  // from the input register then, and from the local copy after that.
+  logic [47:0] pair;
+  logic [47:0] pair_q;
+
+  assign pair = pair_first ? pair_data : pair_q;
+
+  always_ff @(posedge clk) begin
+    pair_q <= pair;
+  end
+
+  logic signed [13:0] rotated_i [2];
+  logic signed [13:0] rotated_q [2];
+
+  for (genvar stream = 0; stream < 2; stream++) begin : g_rotate
+    psp_rotator u_rotator (
+      .symbol_i  (pair[24 * stream +: 12]),
+      .symbol_q  (pair[24 * stream + 12 +: 12]),
+      .weight_ii (weight_s2[stream][0]),
+      .weight_iq (weight_s2[stream][1]),
+      .weight_qi (weight_s2[stream][2]),
+      .weight_qq (weight_s2[stream][3]),
+      .round_i   (round_s2[stream][0]),
+      .round_q   (round_s2[stream][1]),
+      .rotated_i (rotated_i[stream]),
+      .rotated_q (rotated_q[stream])
+    );
+  end
+
   logic [11:0] path_metric [9];
   logic [6:0]  fine_a      [9];
   logic [6:0]  fine_b      [9];
@@ -25,30 +127,6 @@ module psp_state_proc (
     assign fine_a[k]      = predecessor[k][13:7];
     assign fine_b[k]      = predecessor[k][6:0];
   end
-
-  // Hypothesis plus own fine estimate
-  logic [9:0] phase_a;
-  logic [9:0] phase_b;
-
-  assign phase_a = {2'd0, row, 5'd0} + {{3{fine_a[4][6]}}, fine_a[4]};
-  assign phase_b = {2'd0, column, 5'd0} + {{3{fine_b[4][6]}}, fine_b[4]};
-
-  logic [8:0] cos_a;
-  logic [8:0] sin_a;
-  logic [8:0] cos_b;
-  logic [8:0] sin_b;
-
-  psp_sincos_rom u_rom_a (
-    .angle     (phase_a[7:0]),
-    .cos_value (cos_a),
-    .sin_value (sin_a)
-  );
-
-  psp_sincos_rom u_rom_b (
-    .angle     (phase_b[7:0]),
-    .cos_value (cos_b),
-    .sin_value (sin_b)
-  );
 
   // Candidates with transition cost
   logic [11:0] cost_one;
@@ -69,117 +147,87 @@ module psp_state_proc (
     end
   end
 
-  // Pairwise minimum, ties to the lower index
-  logic [3:0] pick_pair;
+  // Minimum of each predecessor row da, ties to the lower index
+  logic [1:0] pick_group [3];
 
   always_comb begin
-    for (int p = 0; p < 4; p++)
-      pick_pair[p] = candidate[2 * p + 1] < candidate[2 * p];
-  end
-
-  logic [11:0] pair_metric [4];
-  logic [6:0]  pair_fine_a [4];
-  logic [6:0]  pair_fine_b [4];
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      pair_metric[p] = candidate[2 * p + pick_pair[p]];
-      pair_fine_a[p] = fine_a[2 * p + pick_pair[p]];
-      pair_fine_b[p] = fine_b[2 * p + pick_pair[p]];
+    for (int g = 0; g < 3; g++) begin
+      if ((candidate[3 * g + 2] < candidate[3 * g]) & (candidate[3 * g + 2] < candidate[3 * g + 1]))
+        pick_group[g] = 2'd2;
+      else if (candidate[3 * g + 1] < candidate[3 * g])
+        pick_group[g] = 2'd1;
+      else
+        pick_group[g] = 2'd0;
     end
   end
 
-  // Group minimum over k = 0..3 and k = 4..7
-  logic [1:0] pick_group;
-
-  always_comb begin
-    for (int g = 0; g < 2; g++)
-      pick_group[g] = pair_metric[2 * g + 1] < pair_metric[2 * g];
-  end
-
-  logic [11:0] group_metric_s3 [2];
-  logic [1:0]  group_index_s3  [2];
-  logic [6:0]  group_fine_a_s3 [2];
-  logic [6:0]  group_fine_b_s3 [2];
-  logic [11:0] last_metric_s3;
-  logic [6:0]  last_fine_a_s3;
-  logic [6:0]  last_fine_b_s3;
-  logic [6:0]  own_fine_a_s3;
-  logic [6:0]  own_fine_b_s3;
-  logic [8:0]  cos_a_s3;
-  logic [8:0]  sin_a_s3;
-  logic [1:0]  quadrant_a_s3;
-  logic [8:0]  cos_b_s3;
-  logic [8:0]  sin_b_s3;
-  logic [1:0]  quadrant_b_s3;
+  logic signed [13:0] rotated_i_s3    [2];
+  logic signed [13:0] rotated_q_s3    [2];
+  logic        [11:0] group_metric_s3 [3];
+  logic        [3:0]  group_index_s3  [3];
+  logic        [6:0]  group_fine_a_s3 [3];
+  logic        [6:0]  group_fine_b_s3 [3];
+  logic        [6:0]  own_fine_a_s3;
+  logic        [6:0]  own_fine_b_s3;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 2; g++) begin
-      group_metric_s3[g] <= pair_metric[2 * g + pick_group[g]];
-      group_index_s3[g]  <= {pick_group[g], pick_pair[2 * g + pick_group[g]]};
-      group_fine_a_s3[g] <= pair_fine_a[2 * g + pick_group[g]];
-      group_fine_b_s3[g] <= pair_fine_b[2 * g + pick_group[g]];
+    rotated_i_s3 <= rotated_i;
+    rotated_q_s3 <= rotated_q;
+    for (int g = 0; g < 3; g++) begin
+      group_metric_s3[g] <= candidate[3 * g + 32'(pick_group[g])];
+      group_index_s3[g]  <= 4'(3 * g) + {2'd0, pick_group[g]};
+      group_fine_a_s3[g] <= fine_a[3 * g + 32'(pick_group[g])];
+      group_fine_b_s3[g] <= fine_b[3 * g + 32'(pick_group[g])];
     end
-    last_metric_s3 <= candidate[8];
-    last_fine_a_s3 <= fine_a[8];
-    last_fine_b_s3 <= fine_b[8];
-    own_fine_a_s3  <= fine_a[4];
-    own_fine_b_s3  <= fine_b[4];
-    cos_a_s3       <= cos_a;
-    sin_a_s3       <= sin_a;
-    quadrant_a_s3  <= phase_a[9:8];
-    cos_b_s3       <= cos_b;
-    sin_b_s3       <= sin_b;
-    quadrant_b_s3  <= phase_b[9:8];
+    own_fine_a_s3 <= fine_a[4];
+    own_fine_b_s3 <= fine_b[4];
   end
 
   // ------------------------------------------------------------------------
-  // Stage 3: de-rotation, last compare levels
+  // Stage 3: slicers, last compare level
   // ------------------------------------------------------------------------
-  logic signed [13:0] rotated_a_i;
-  logic signed [13:0] rotated_a_q;
-  logic signed [13:0] rotated_b_i;
-  logic signed [13:0] rotated_b_q;
+  logic        [4:0] index_i     [2];
+  logic        [4:0] index_q     [2];
+  logic signed [7:0] error_i     [2];
+  logic signed [7:0] error_q     [2];
+  logic        [7:0] magnitude_i [2];
+  logic        [7:0] magnitude_q [2];
 
-  psp_rotator u_rotator_a (
-    .symbol_i  (pair[11:0]),
-    .symbol_q  (pair[23:12]),
-    .cos_value (cos_a_s3),
-    .sin_value (sin_a_s3),
-    .quadrant  (quadrant_a_s3),
-    .rotated_i (rotated_a_i),
-    .rotated_q (rotated_a_q)
-  );
+  for (genvar stream = 0; stream < 2; stream++) begin : g_slice
+    psp_slicer u_slicer_i (
+      .value (rotated_i_s3[stream]),
+      .index (index_i[stream]),
+      .error (error_i[stream])
+    );
 
-  psp_rotator u_rotator_b (
-    .symbol_i  (pair[35:24]),
-    .symbol_q  (pair[47:36]),
-    .cos_value (cos_b_s3),
-    .sin_value (sin_b_s3),
-    .quadrant  (quadrant_b_s3),
-    .rotated_i (rotated_b_i),
-    .rotated_q (rotated_b_q)
-  );
+    psp_slicer u_slicer_q (
+      .value (rotated_q_s3[stream]),
+      .index (index_q[stream]),
+      .error (error_q[stream])
+    );
 
-  // Minimum of the two groups, then against k = 8
-  logic        pick_high;
-  logic [11:0] eight_metric;
-  logic [2:0]  eight_index;
-  logic [6:0]  eight_fine_a;
-  logic [6:0]  eight_fine_b;
-  logic        pick_last;
+    // Squares of magnitudes map smaller than signed squares
+    assign magnitude_i[stream] = error_i[stream][7] ? -error_i[stream] : error_i[stream];
+    assign magnitude_q[stream] = error_q[stream][7] ? -error_q[stream] : error_q[stream];
+  end
 
-  assign pick_high    = group_metric_s3[1] < group_metric_s3[0];
-  assign eight_metric = group_metric_s3[pick_high];
-  assign eight_index  = {pick_high, group_index_s3[pick_high]};
-  assign eight_fine_a = group_fine_a_s3[pick_high];
-  assign eight_fine_b = group_fine_b_s3[pick_high];
-  assign pick_last    = last_metric_s3 < eight_metric;
+  logic [1:0] pick_row;
 
-  logic signed [13:0] rotated_a_i_s4;
-  logic signed [13:0] rotated_a_q_s4;
-  logic signed [13:0] rotated_b_i_s4;
-  logic signed [13:0] rotated_b_q_s4;
+  always_comb begin
+    if ((group_metric_s3[2] < group_metric_s3[0]) & (group_metric_s3[2] < group_metric_s3[1]))
+      pick_row = 2'd2;
+    else if (group_metric_s3[1] < group_metric_s3[0])
+      pick_row = 2'd1;
+    else
+      pick_row = 2'd0;
+  end
+
+  logic signed [13:0] rotated_i_s4   [2];
+  logic signed [13:0] rotated_q_s4   [2];
+  logic        [4:0]  index_i_s4     [2];
+  logic        [4:0]  index_q_s4     [2];
+  logic        [7:0]  magnitude_i_s4 [2];
+  logic        [7:0]  magnitude_q_s4 [2];
   logic        [11:0] winner_metric_s4;
   logic        [3:0]  winner_index_s4;
   logic signed [6:0]  winner_fine_a_s4;
@@ -188,104 +236,56 @@ module psp_state_proc (
   logic signed [6:0]  own_fine_b_s4;
 
   always_ff @(posedge clk) begin
-    rotated_a_i_s4   <= rotated_a_i;
-    rotated_a_q_s4   <= rotated_a_q;
-    rotated_b_i_s4   <= rotated_b_i;
-    rotated_b_q_s4   <= rotated_b_q;
-    winner_metric_s4 <= pick_last ? last_metric_s3 : eight_metric;
-    winner_index_s4  <= pick_last ? 4'd8 : {1'b0, eight_index};
-    winner_fine_a_s4 <= pick_last ? last_fine_a_s3 : eight_fine_a;
-    winner_fine_b_s4 <= pick_last ? last_fine_b_s3 : eight_fine_b;
+    rotated_i_s4     <= rotated_i_s3;
+    rotated_q_s4     <= rotated_q_s3;
+    index_i_s4       <= index_i;
+    index_q_s4       <= index_q;
+    magnitude_i_s4   <= magnitude_i;
+    magnitude_q_s4   <= magnitude_q;
+    winner_metric_s4 <= group_metric_s3[pick_row];
+    winner_index_s4  <= group_index_s3[pick_row];
+    winner_fine_a_s4 <= group_fine_a_s3[pick_row];
+    winner_fine_b_s4 <= group_fine_b_s3[pick_row];
     own_fine_a_s4    <= own_fine_a_s3;
     own_fine_b_s4    <= own_fine_b_s3;
   end
 
   // ------------------------------------------------------------------------
-  // Stage 4: slicers, terms, cross products
+  // Stage 4: metric terms, cross products
   // ------------------------------------------------------------------------
-  logic        [4:0] index_a_i;
-  logic        [4:0] index_a_q;
-  logic        [4:0] index_b_i;
-  logic        [4:0] index_b_q;
-  logic signed [5:0] point_a_i;
-  logic signed [5:0] point_a_q;
-  logic signed [5:0] point_b_i;
-  logic signed [5:0] point_b_q;
-  logic signed [7:0] error_a_i;
-  logic signed [7:0] error_a_q;
-  logic signed [7:0] error_b_i;
-  logic signed [7:0] error_b_q;
+  logic        [3:0]  term  [2];
+  logic signed [19:0] cross_product [2];
 
-  psp_slicer u_slicer_a_i (
-    .value (rotated_a_i_s4),
-    .index (index_a_i),
-    .point (point_a_i),
-    .error (error_a_i)
-  );
+  for (genvar stream = 0; stream < 2; stream++) begin : g_term
+    logic [16:0] energy;
+    logic [7:0]  scaled;
 
-  psp_slicer u_slicer_a_q (
-    .value (rotated_a_q_s4),
-    .index (index_a_q),
-    .point (point_a_q),
-    .error (error_a_q)
-  );
+    assign energy = magnitude_i_s4[stream] * magnitude_i_s4[stream]
+                  + magnitude_q_s4[stream] * magnitude_q_s4[stream];
+    assign scaled = 8'(energy >> 9);
 
-  psp_slicer u_slicer_b_i (
-    .value (rotated_b_i_s4),
-    .index (index_b_i),
-    .point (point_b_i),
-    .error (error_b_i)
-  );
+    assign term[stream] = (scaled > 8'd15) ? 4'd15 : scaled[3:0];
 
-  psp_slicer u_slicer_b_q (
-    .value (rotated_b_q_s4),
-    .index (index_b_q),
-    .point (point_b_q),
-    .error (error_b_q)
-  );
+    // Decision points 2i - 31. Inverting the index gives the negated point,
+    // so the cross product is a plain sum of two products.
+    logic signed [5:0] point_i;
+    logic signed [5:0] negated_point_q;
 
-  // Metric terms
-  // Squares of magnitudes map smaller than signed squares
-  logic [7:0]  magnitude_a_i;
-  logic [7:0]  magnitude_a_q;
-  logic [7:0]  magnitude_b_i;
-  logic [7:0]  magnitude_b_q;
-  logic [16:0] energy_a;
-  logic [16:0] energy_b;
-  logic [7:0]  scaled_a;
-  logic [7:0]  scaled_b;
-  logic [3:0]  term_a;
-  logic [3:0]  term_b;
+    assign point_i         = {~index_i_s4[stream][4], index_i_s4[stream][3:0], 1'b1};
+    assign negated_point_q = {index_q_s4[stream][4], ~index_q_s4[stream][3:0], 1'b1};
 
-  assign magnitude_a_i = error_a_i[7] ? -error_a_i : error_a_i;
-  assign magnitude_a_q = error_a_q[7] ? -error_a_q : error_a_q;
-  assign magnitude_b_i = error_b_i[7] ? -error_b_i : error_b_i;
-  assign magnitude_b_q = error_b_q[7] ? -error_b_q : error_b_q;
-  assign energy_a      = magnitude_a_i * magnitude_a_i + magnitude_a_q * magnitude_a_q;
-  assign energy_b      = magnitude_b_i * magnitude_b_i + magnitude_b_q * magnitude_b_q;
-  assign scaled_a      = 8'(energy_a >> 9);
-  assign scaled_b      = 8'(energy_b >> 9);
-  assign term_a   = (scaled_a > 8'd15) ? 4'd15 : scaled_a[3:0];
-  assign term_b   = (scaled_b > 8'd15) ? 4'd15 : scaled_b[3:0];
+    assign cross_product[stream] = rotated_q_s4[stream] * point_i + rotated_i_s4[stream] * negated_point_q;
+  end
 
-  // Cross products
-  logic signed [19:0] cross_a;
-  logic signed [19:0] cross_b;
-
-  assign cross_a = rotated_a_q_s4 * point_a_i - rotated_a_i_s4 * point_a_q;
-  assign cross_b = rotated_b_q_s4 * point_b_i - rotated_b_i_s4 * point_b_q;
-
-  logic [31:0]        entry_s5;
-  logic signed [19:0] cross_a_s5;
-  logic signed [19:0] cross_b_s5;
+  logic        [31:0] entry_s5;
+  logic signed [19:0] cross_s5 [2];
   logic        [11:0] winner_metric_s5;
   logic signed [7:0]  fine_sum_a_s5;
   logic signed [7:0]  fine_sum_b_s5;
 
   always_ff @(posedge clk) begin
-    entry_s5         <= {term_b, term_a, index_b_q, index_b_i, index_a_q, index_a_i, winner_index_s4};
-    cross_a_s5       <= cross_a;
-    cross_b_s5       <= cross_b;
+    entry_s5         <= {term[1], term[0], index_q_s4[1], index_i_s4[1], index_q_s4[0], index_i_s4[0], winner_index_s4};
+    cross_s5         <= cross_product;
     winner_metric_s5 <= winner_metric_s4;
     fine_sum_a_s5    <= winner_fine_a_s4 + own_fine_a_s4;
     fine_sum_b_s5    <= winner_fine_b_s4 + own_fine_b_s4;
@@ -306,13 +306,13 @@ module psp_state_proc (
   logic signed [6:0] new_fine_b;
 
   psp_fine_update u_update_a (
-    .cross_product (cross_a_s5),
+    .cross_product (cross_s5[0]),
     .fine_sum      (fine_sum_a_s5),
     .new_fine      (new_fine_a)
   );
 
   psp_fine_update u_update_b (
-    .cross_product (cross_b_s5),
+    .cross_product (cross_s5[1]),
     .fine_sum      (fine_sum_b_s5),
     .new_fine      (new_fine_b)
   );
