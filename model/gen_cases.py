@@ -39,7 +39,7 @@ class Case:
 CASES = (
     Case("smoke",     3, 4, 20101, "qam"),
     Case("workload", 24, 4, 20102, "qam"),
-    Case("random",    6, 4, 20103, "random"),
+    Case("random",   16, 4, 20103, "random"),
     Case("tc2",       4, 2, 20104, "qam"),
 )
 

@@ -334,6 +334,10 @@ module llanes_psp_tb;
     mapped = address <= ADDR_FAIL1 && address[1:0] == 2'b00;
   endfunction
 
+  // Set to start the next access in the cycle after this one completes
+  bit apb_chained   = 1'b0;
+  bit apb_continued = 1'b0;
+
   // Signals change 1 ns after the pclk edge. An access that meets presetn
   // low is dropped, as a master in the same reset domain would drop it.
   task automatic apb_access(input  bit          write,
@@ -349,8 +353,11 @@ module llanes_psp_tb;
     completed   = 1'b0;
     waits       = 0;
 
-    // Setup phase
-    @(posedge pclk);
+    // Setup phase, right after the previous access when chained
+    if (apb_continued)
+      apb_continued = 1'b0;
+    else
+      @(posedge pclk);
     #(APB_HOLD);
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
@@ -381,9 +388,15 @@ module llanes_psp_tb;
         end
       end
     end
-    #(APB_HOLD);
-    apb_psel    = 1'b0;
-    apb_penable = 1'b0;
+    if (apb_chained && completed) begin
+      apb_chained   = 1'b0;
+      apb_continued = 1'b1;
+    end
+    else begin
+      #(APB_HOLD);
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+    end
 
     // Response
     if (completed) begin
@@ -667,6 +680,7 @@ module llanes_psp_tb;
           fail($sformatf("STATUS.MBIST_DONE after %0d cycles", done_cycle - write_cycle));
 
         apb_expect(ADDR_STATUS, STATUS_DONE | (expected != '0 ? STATUS_FAIL : '0));
+        apb_chained = 1'b1;
         apb_read(ADDR_FAIL0, flags_low);
         apb_read(ADDR_FAIL1, flags_high);
         if ({flags_high[15:0], flags_low} != expected || flags_high[31:16] != '0)
