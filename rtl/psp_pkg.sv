@@ -9,7 +9,7 @@ package psp_pkg;
   // ------------------------------------------------------------------------
   localparam int ENGINES        = 8;
   localparam int STATE_PROCS    = 4;
-  localparam int ENGINE_CHAINS  = 24;
+  localparam int ENGINE_CHAINS  = 26;
   localparam int SPINE_CHAINS   = 10;
   localparam int NCHAINS        = ENGINES * ENGINE_CHAINS + SPINE_CHAINS;
 

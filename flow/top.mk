@@ -1,0 +1,130 @@
+# ==========================================================================
+# top.mk : engine views and top-level flow through placement
+# ==========================================================================
+
+.PHONY: engine-views top-synth top-floorplan top-pdn top-scan top-gp top-place \
+        top-bumps top-images
+
+TOP          := build/llanes_psp
+TOP_SDC      ?= constraints/llanes_psp_flow.sdc
+TOP_STAMPS   := $(TOP)/stamps
+TOP_LOGS     := $(TOP)/logs
+
+ifneq ($(wildcard designs/llanes_psp.json),)
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/llanes_psp.json"))["files"]))')
+else
+TOP_RTL := rtl/psp_pkg.sv $(filter-out rtl/psp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# The SDC sources its neighbours, so every top SDC counts as an input.
+TOP_SDC_FILES := $(TOP_SDC) $(sort $(wildcard constraints/llanes_psp_*.sdc constraints/psp_common.sdc))
+
+TOP_ENV := DESIGN=llanes_psp OUT_DIR=$(TOP) SDC=$(TOP_SDC) ENGINE_DIR=$(ENGINE)
+
+# run_top_stage: tool command, log name. The stage's time goes to times.txt.
+define run_top_stage
+	@mkdir -p $(TOP_LOGS)
+	@echo "llanes_psp: $(2)"
+	@start=$$(date +%s); \
+	$(TOP_ENV) $(1) > $(TOP_LOGS)/$(2).log 2>&1 || { tail -n 30 $(TOP_LOGS)/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(TOP_LOGS)/times.txt
+endef
+
+# ==========================================================================
+# Engine views
+# ==========================================================================
+# The top reads the engine's latest placed database until its routed one
+# exists. Each corner's view is written in a session of its own.
+ENGINE_VIEW_DB ?= $(ENGINE)/3_place.odb
+ENGINE_VIEWS   := $(ENGINE)/psp_engine.lef $(ENGINE)/psp_engine_slow.lib $(ENGINE)/psp_engine_fast.lib
+
+VIEW_ENV := DESIGN=psp_engine OUT_DIR=$(ENGINE) SDC=$(ENGINE_SDC) ENGINE_DB=$(ENGINE_VIEW_DB)
+
+$(TOP_STAMPS)/views.sha: FORCE
+	@flow/stamp.sh $@ flow/platform.tcl flow/abstract.tcl flow/abstract_buses.py $(ENGINE_SDC_FILES)
+
+$(ENGINE)/psp_engine.lef $(ENGINE)/psp_engine_slow.lib &: $(ENGINE_VIEW_DB) $(TOP_STAMPS)/views.sha
+	$(call run_top_stage,$(VIEW_ENV) CORNER=slow $(OPENROAD) flow/abstract.tcl,0_views_slow)
+
+$(ENGINE)/psp_engine_fast.lib: $(ENGINE_VIEW_DB) $(TOP_STAMPS)/views.sha
+	$(call run_top_stage,$(VIEW_ENV) CORNER=fast $(OPENROAD) flow/abstract.tcl,0_views_fast)
+
+engine-views: $(ENGINE_VIEWS)
+
+# ==========================================================================
+# Top level
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Stage stamps
+# --------------------------------------------------------------------------
+$(TOP_STAMPS)/synth.sha: FORCE
+	@flow/stamp.sh $@ $(TOP_RTL) flow/top_synth.tcl
+
+$(TOP_STAMPS)/floorplan.sha: FORCE
+	@flow/stamp.sh $@ flow/platform.tcl flow/top_floorplan.tcl flow/top_pin_order.tcl
+
+$(TOP_STAMPS)/pdn.sha: FORCE
+	@flow/stamp.sh $@ flow/platform.tcl flow/top_pdn.tcl
+
+$(TOP_STAMPS)/scan.sha: FORCE
+	@flow/stamp.sh $@ flow/platform.tcl flow/top_scan.tcl
+
+$(TOP_STAMPS)/gp.sha: FORCE
+	@flow/stamp.sh $@ flow/platform.tcl flow/top_global_place.tcl $(TOP_SDC_FILES)
+
+$(TOP_STAMPS)/stitch.sha: FORCE
+	@flow/stamp.sh $@ flow/platform.tcl flow/top_scan_stitch.tcl rtl/psp_pkg.sv
+
+$(TOP_STAMPS)/place.sha: FORCE
+	@flow/stamp.sh $@ flow/platform.tcl flow/top_place.tcl $(TOP_SDC_FILES)
+
+$(TOP_STAMPS)/bumps.sha: FORCE
+	@flow/stamp.sh $@ flow/top_bumps.py
+
+$(TOP_STAMPS)/images.sha: FORCE
+	@flow/stamp.sh $@ flow/layout_image.tcl
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+$(TOP)/1_synth.v: $(TOP_STAMPS)/synth.sha
+	$(call run_top_stage,RTL_FILES="$(TOP_RTL)" yosys -c flow/top_synth.tcl,1_synth)
+
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(ENGINE)/psp_engine.lef $(ENGINE)/psp_engine_slow.lib $(TOP_STAMPS)/floorplan.sha
+	$(call run_top_stage,$(OPENROAD) flow/top_floorplan.tcl,2_1_floorplan)
+
+$(TOP)/2_2_pdn.odb: $(TOP)/2_1_floorplan.odb $(TOP_STAMPS)/pdn.sha
+	$(call run_top_stage,$(OPENROAD) flow/top_pdn.tcl,2_2_pdn)
+
+$(TOP)/2_3_scan.odb: $(TOP)/2_2_pdn.odb $(TOP_STAMPS)/scan.sha
+	$(call run_top_stage,$(OPENROAD) flow/top_scan.tcl,2_3_scan)
+
+$(TOP)/3_1_place_gp.odb: $(TOP)/2_3_scan.odb $(ENGINE)/psp_engine_slow.lib $(TOP_STAMPS)/gp.sha
+	$(call run_top_stage,$(OPENROAD) flow/top_global_place.tcl,3_1_place_gp)
+
+$(TOP)/3_2_place_scan.odb: $(TOP)/3_1_place_gp.odb $(TOP_STAMPS)/stitch.sha
+	$(call run_top_stage,$(OPENROAD) flow/top_scan_stitch.tcl,3_2_place_scan)
+
+$(TOP)/3_place.odb: $(TOP)/3_2_place_scan.odb $(TOP_STAMPS)/place.sha
+	$(call run_top_stage,$(OPENROAD) flow/top_place.tcl,3_place)
+
+# Supply points under the bumps, for the IR analysis at sign-off
+$(TOP)/bumps.toml: $(TOP)/2_2_pdn.odb $(TOP_STAMPS)/bumps.sha
+	$(call run_top_stage,openroad -python -no_splash -exit flow/top_bumps.py,bumps)
+
+# Layout pictures of the placed top and the placed engine
+$(TOP)/llanes_psp_place.png: $(TOP)/3_place.odb $(TOP_STAMPS)/images.sha
+	$(call run_top_stage,QT_QPA_PLATFORM=offscreen CHECKPOINT=$< IMAGE=$@ $(OPENROAD) flow/layout_image.tcl,image_top)
+
+$(ENGINE)/psp_engine_place.png: $(ENGINE_VIEW_DB) $(TOP_STAMPS)/images.sha
+	$(call run_top_stage,QT_QPA_PLATFORM=offscreen CHECKPOINT=$< IMAGE=$@ $(OPENROAD) flow/layout_image.tcl,image_engine)
+
+top-synth:     $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_1_floorplan.odb
+top-pdn:       $(TOP)/2_2_pdn.odb
+top-scan:      $(TOP)/2_3_scan.odb
+top-gp:        $(TOP)/3_1_place_gp.odb
+top-place:     $(TOP)/3_place.odb
+top-bumps:     $(TOP)/bumps.toml
+top-images:    $(TOP)/llanes_psp_place.png $(ENGINE)/psp_engine_place.png
