@@ -33,4 +33,12 @@ set_case_analysis [register_output_value $bist_active_pin 1] $bist_active_pin
 source constraints/llanes_psp_common.sdc
 source constraints/llanes_psp_ports.sdc
 
-# The scan ports take drive and load only, since the chains hold here.
+# --------------------------------------------------------------------------
+# Scan ports
+# --------------------------------------------------------------------------
+# scan_en holds the chains here, so these paths end at unselected scan
+# inputs; the delays only keep every port constrained.
+set_input_delay  {*}$clk_reference -max 0    [get_ports scan_in*]
+set_input_delay  {*}$clk_reference -min 0    [get_ports scan_in*]
+set_output_delay {*}$clk_reference -max 0    [get_ports scan_out*]
+set_output_delay {*}$clk_reference -min 0    [get_ports scan_out*]

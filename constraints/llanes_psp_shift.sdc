@@ -23,12 +23,15 @@ set_case_analysis 1 [get_ports scan_en]
 # --------------------------------------------------------------------------
 source constraints/llanes_psp_common.sdc
 
+# The data ports keep their functional budgets, so that every port stays
+# constrained while no beat or APB access moves.
+source constraints/llanes_psp_ports.sdc
+
 # --------------------------------------------------------------------------
 # Scan ports
 # --------------------------------------------------------------------------
 # The tester drives clk and pclk in phase, so a chain of pclk flops is
-# timed against clk at its ports like every other chain. The data ports
-# take drive and load only, since no beat or APB access moves here.
+# timed against clk at its ports like every other chain.
 set_input_delay  {*}$clk_reference -max 2500 [get_ports scan_in*]
 set_input_delay  {*}$clk_reference -min 0    [get_ports scan_in*]
 set_output_delay {*}$clk_reference -max 2500 [get_ports scan_out*]

@@ -31,4 +31,12 @@ set_case_analysis [register_output_value $bist_active_pin 1] $bist_active_pin
 source constraints/psp_engine_common.sdc
 source constraints/psp_engine_ports.sdc
 
-# The scan ports take drive and load only, since the chains hold here.
+# --------------------------------------------------------------------------
+# Scan ports
+# --------------------------------------------------------------------------
+# scan_en holds the chains here, so these paths end at unselected scan
+# inputs; the delays only keep every port constrained.
+set_input_delay  {*}$clk_reference -max $clk_outside [get_ports scan_in*]
+set_input_delay  {*}$clk_reference -min 0            [get_ports scan_in*]
+set_output_delay {*}$clk_reference -max $clk_outside [get_ports scan_out*]
+set_output_delay {*}$clk_reference -min 0            [get_ports scan_out*]

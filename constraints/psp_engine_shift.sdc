@@ -18,14 +18,16 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # --------------------------------------------------------------------------
-# Environment
+# Environment and data ports
 # --------------------------------------------------------------------------
+# The data ports keep their 60% budget at the shift period, so that
+# every port stays constrained while no beat moves.
 source constraints/psp_engine_common.sdc
+source constraints/psp_engine_ports.sdc
 
 # --------------------------------------------------------------------------
 # Scan ports
 # --------------------------------------------------------------------------
-# The data ports take drive and load only, since no beat moves here.
 set_input_delay  {*}$clk_reference -max $clk_outside [get_ports scan_in*]
 set_input_delay  {*}$clk_reference -min 0            [get_ports scan_in*]
 set_output_delay {*}$clk_reference -max $clk_outside [get_ports scan_out*]

@@ -489,3 +489,69 @@ at most 300 flops, balanced, each of one clock domain. The engine has
 ``ENGINE_CHAINS`` chains and the spine ``SPINE_CHAINS``, all brought to
 the top's ``scan_in`` and ``scan_out`` ports. Since the kit's scan flop
 has only an inverted output, a chain inverts between flops.
+
+7. Floorplan
+============
+
+7.1 Engine
+----------
+
+The engine's outline follows from its first synthesis. The standard
+cells take 8,561 um2, scan flops add 535 um2, and the clock tree and
+repair are expected to add 15%, which gives 10,460 um2 at sign-off. With
+the six SRAMs' 7,022 um2 and a utilization of 54%, the core is
+32,375 um2. A height of 1.2 times the width then gives the outline
+below, with the core height rounded to 2.16 um so that the SRAM pins
+stay on M4 tracks.
+
+==============================  ==========================
+Item                            Value
+==============================  ==========================
+Core                            165.240 x 196.560 um
+Die                             167.400 x 200.880 um
+Die height / width              1.2000
+Utilization, expected final     53.8%
+Signal layers                   M2 to M6
+Supply pins                     M6
+==============================  ==========================
+
+For an east engine (R0) every signal pin sits on the west edge, on M4,
+in the order in, cfg, bist, out, scan, ``clk``, ``rst_n``,
+``test_mode`` from south to north (``flow/pin_order.tcl``). A west
+engine is placed MY, which keeps each pin's height, so the order reads
+the same on the spine-facing edge of both. The four trellis SRAMs stand
+R0 in a row along the north edge from the east edge (``u_trellis0`` in
+the corner), with 14.6 um of rows between neighbours for the traceback
+and write registers in front of their pins. ``u_queue`` sits in the
+south-east corner with ``u_reorder`` west of it. Every macro is flush
+with the core's edge and has a 1.0 um halo, so no standard-cell region
+is enclosed and no row beside a macro is narrower than 14 um. Taps stand
+every 25 um.
+
+7.2 Top
+-------
+
+The top is four rows of mirrored engine pairs about a vertical spine.
+Engine ``k`` sits in row ``k >> 1`` from the south, MY on the west for
+even ``k`` and R0 on the east for odd ``k``. The plain channel between
+engine rows is 2.16 um. Every top-level signal pin (663 with the scan
+chains) sits on the south edge at the foot of the spine, alternately on
+M5 and M7 at 0.192 um on each layer, front-end pins on the west half and
+FEC decoder pins on the east half (``flow/top_pin_order.tcl``). The
+spine is as wide as that row of pins plus 2.5 um at each side, and a
+south strip of 17.28 um below the first engine row holds the port
+registers, the distributor, the collector, the control registers and
+the MBIST controller. Signals use M1 to M7 at the top, and M8 and M9
+carry only power.
+
+8. Power
+========
+
+The engine's grid has M1 and M2 rails and M5 and M6 straps, with M5
+straps every 2.7 um over each SRAM joining its M4 supply stripes, and its
+supply pins on M6. The top's M8 and M9 mesh joins the engines' M6 straps
+and the spine's rails. The static IR-drop limit of 3% per rail is shared
+as 0.5% inside an engine and 2.5% from the bumps to the engine pins. In
+the IR analysis each bump is a set of points on the M9 straps under its
+pad, on a 50 um pitch per rail, never the whole of the straps. The SRAMs
+are counted at 3.0 mW per 256x128 and 1.8 mW per 256x64 macro.

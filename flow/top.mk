@@ -36,7 +36,8 @@ endef
 # The top reads the engine's latest placed database until its routed one
 # exists. Each corner's view is written in a session of its own.
 ENGINE_VIEW_DB ?= $(ENGINE)/3_place.odb
-ENGINE_VIEWS   := $(ENGINE)/psp_engine.lef $(ENGINE)/psp_engine_slow.lib $(ENGINE)/psp_engine_fast.lib
+ENGINE_VIEWS   := $(ENGINE)/psp_engine.lef $(ENGINE)/psp_engine_slow.lib $(ENGINE)/psp_engine_typical.lib \
+                  $(ENGINE)/psp_engine_fast.lib
 
 VIEW_ENV := DESIGN=psp_engine OUT_DIR=$(ENGINE) SDC=$(ENGINE_SDC) ENGINE_DB=$(ENGINE_VIEW_DB)
 
@@ -45,6 +46,9 @@ $(TOP_STAMPS)/views.sha: FORCE
 
 $(ENGINE)/psp_engine.lef $(ENGINE)/psp_engine_slow.lib &: $(ENGINE_VIEW_DB) $(TOP_STAMPS)/views.sha
 	$(call run_top_stage,$(VIEW_ENV) CORNER=slow $(OPENROAD) flow/abstract.tcl,0_views_slow)
+
+$(ENGINE)/psp_engine_typical.lib: $(ENGINE_VIEW_DB) $(TOP_STAMPS)/views.sha
+	$(call run_top_stage,$(VIEW_ENV) CORNER=typical $(OPENROAD) flow/abstract.tcl,0_views_typical)
 
 $(ENGINE)/psp_engine_fast.lib: $(ENGINE_VIEW_DB) $(TOP_STAMPS)/views.sha
 	$(call run_top_stage,$(VIEW_ENV) CORNER=fast $(OPENROAD) flow/abstract.tcl,0_views_fast)

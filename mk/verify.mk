@@ -33,7 +33,7 @@ bench-top:
 early-engine: $(ENGINE)/3_place.odb
 	signoff run signoff/psp_engine.toml --early $(ENGINE)/3_place.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/psp_engine_early
 
-early-top: $(TOP)/1_synth.v
+early-top: $(TOP)/1_synth.v $(ENGINE_VIEWS)
 	signoff run signoff/llanes_psp.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/llanes_psp_early
 
 # --------------------------------------------------------------------------

@@ -33,7 +33,7 @@ sdc  = ["constraints/llanes_psp_shift.sdc"]
 name = "psp_engine"
 lef  = "build/psp_engine/psp_engine.lef"
 gds  = "build/psp_engine/6_final.gds"
-lib  = { slow = "build/psp_engine/psp_engine_slow.lib", fast = "build/psp_engine/psp_engine_fast.lib" }
+lib  = { slow = "build/psp_engine/psp_engine_slow.lib", typical = "build/psp_engine/psp_engine_typical.lib", fast = "build/psp_engine/psp_engine_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"

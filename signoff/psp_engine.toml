@@ -29,6 +29,13 @@ sdc  = ["constraints/psp_engine_shift.sdc"]
 # Port budgets: 60% of the period outside, 40% inside
 # --------------------------------------------------------------------------
 [[timing.port]]
+name      = "rst_n"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.750]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
 name      = "in_*"
 modes     = ["func", "mbist"]
 input_ns  = [0.0, 0.750]
