@@ -10,7 +10,7 @@ set db_file $::env(ENGINE_DB)
 # --------------------------------------------------------------------------
 # Timing views of the corner
 # --------------------------------------------------------------------------
-# Each corner is written in a session of its own. With both loaded, the
+# Each corner is written in a session of its own. With several loaded, the
 # fast view takes the slow clock-to-output and hides hold at the top.
 set corner_tags {slow SS typical TT fast FF}
 set tag [dict get $corner_tags $corner]

@@ -32,16 +32,42 @@ set engine_height [expr {[$engine_master getHeight] / double($dbu)}]
 
 # Every signal pin sits at the foot of the spine, alternately on M5 and
 # M7 and 0.192 um apart on each layer (four M5 or three M7 tracks). The
-# spine is as wide as that row of pins plus a margin at each side, and
-# the same wires then climb it on a quarter of its M5 and M7 tracks.
+# clock pin marks the spine's axis, with the front end's pins west of it
+# and the FEC decoder's east. The spine is twice as wide as the longer
+# side of the row, with a margin at each end, and the same wires then
+# climb it on a quarter of its M5 and M7 tracks.
+set pins {}
+foreach name $top_pin_order {
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    set pin [$bterm getName]
+    set plain [string map {\\ ""} $pin]
+    if {$plain eq $name} {
+      lappend bits [list -1 $pin]
+    } elseif {[regexp {^(.+)\[(\d+)\]$} $plain -> base bit] && $base eq $name} {
+      lappend bits [list $bit $pin]
+    }
+  }
+  if {$bits eq ""} {
+    error "pin order names $name, which the netlist lacks"
+  }
+  foreach bit [lsort -integer -index 0 $bits] {
+    lappend pins [lindex $bit 1]
+  }
+}
+set pin_count [llength [$block getBTerms]]
+if {[llength $pins] != $pin_count} {
+  error "pin order covers [llength $pins] of $pin_count ports"
+}
+
 set pin_pitch  0.192
 set pin_margin 2.5
-set pin_count  [llength [$block getBTerms]]
-set pin_span   [expr {ceil($pin_count / 2.0) * $pin_pitch}]
+set clock_index [lsearch -exact $pins clk]
+set half_span [expr {max($clock_index, $pin_count - 1 - $clock_index) * $pin_pitch / 2}]
 
 set site_width   0.054
 set spine_x      $engine_width
-set east_x       [expr {$site_width * ceil(($spine_x + $pin_span + 2 * $pin_margin) / $site_width)}]
+set east_x       [expr {$site_width * ceil(($spine_x + 2 * ($half_span + $pin_margin)) / $site_width)}]
 set spine_width  [expr {$east_x - $spine_x}]
 set width        [expr {$east_x + $engine_width}]
 
@@ -122,42 +148,19 @@ tapcell \
 # --------------------------------------------------------------------------
 # Signal pins, south edge
 # --------------------------------------------------------------------------
-set pins {}
-foreach name $top_pin_order {
-  set bits {}
-  foreach bterm [$block getBTerms] {
-    set pin [$bterm getName]
-    set plain [string map {\\ ""} $pin]
-    if {$plain eq $name} {
-      lappend bits [list -1 $pin]
-    } elseif {[regexp {^(.+)\[(\d+)\]$} $plain -> base bit] && $base eq $name} {
-      lappend bits [list $bit $pin]
-    }
-  }
-  if {$bits eq ""} {
-    error "pin order names $name, which the netlist lacks"
-  }
-  foreach bit [lsort -integer -index 0 $bits] {
-    lappend pins [lindex $bit 1]
-  }
-}
-if {[llength $pins] != $pin_count} {
-  error "pin order covers [llength $pins] of $pin_count ports"
-}
-
-# Pins alternate between M5 and M7, each on its own tracks, and the row
-# is centred on the spine.
+# Pins alternate between M5 and M7, each on its own tracks, counted out
+# both ways from the clock pin at the spine's axis.
 set pin_tracks {
   M5 {0.012 0.048 0.024}
   M7 {0.016 0.064 0.032}
 }
 set pin_length 0.240
-set first_x [expr {$spine_x + ($spine_width - ($pin_count - 1) * $pin_pitch / 2) / 2}]
+set axis [expr {$spine_x + $spine_width / 2}]
 set index 0
 foreach pin $pins {
   set layer [expr {$index % 2 ? "M7" : "M5"}]
   lassign [dict get $pin_tracks $layer] offset pitch pin_width
-  set target [expr {$first_x + $index * $pin_pitch / 2}]
+  set target [expr {$axis + ($index - $clock_index) * $pin_pitch / 2}]
   set x [format %.3f [expr {$offset + $pitch * round(($target - $offset) / $pitch)}]]
   place_pin -pin_name $pin -layer $layer -location "$x [expr {$pin_length / 2}]" \
     -pin_size "$pin_width $pin_length" -force_to_die_boundary
@@ -172,7 +175,7 @@ write_db $out_dir/2_1_floorplan.odb
 set outline [open $out_dir/reports/2_1_floorplan_outline.txt w]
 puts $outline [format "%-28s %10.3f x %.3f um" "engine" $engine_width $engine_height]
 puts $outline [format "%-28s %10d" "top-level signal pins" $pin_count]
-puts $outline [format "%-28s %10.3f um" "pin row" $pin_span]
+puts $outline [format "%-28s %10.3f um" "pin row, longer side" $half_span]
 puts $outline [format "%-28s %10.3f um" "spine width" $spine_width]
 puts $outline [format "%-28s %10.3f um" "south strip" $strip_height]
 puts $outline [format "%-28s %10.3f um" "engine row pitch" $row_pitch]

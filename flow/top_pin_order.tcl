@@ -5,7 +5,7 @@
 # Each name is a scalar port or a bus taken in bit order from bit 0. All
 # pins lie on the south edge at the foot of the spine. The front end's
 # pins fill the west half and the FEC decoder's the east half, with the
-# clock between them near the spine's axis, where its trunk starts.
+# clock pin between them on the spine's axis, where its trunk starts.
 set top_pin_order {
   scan_in
   test_mode

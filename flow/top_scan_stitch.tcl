@@ -70,7 +70,7 @@ proc first_stage {flop} {
 
 # Within a clock, chain k takes the k-th band of flops from the south. It
 # runs east through the lower half of its band and back west through the
-# upper half, so that both ends lie near the foot of the spine.
+# upper half, so that it enters and leaves the band on the same side.
 set chains {}
 foreach clock {clk pclk} {
   set flops [dict get $domains $clock]

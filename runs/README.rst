@@ -26,3 +26,47 @@ folder gives the cause and fix of each run that decided something.
      - DRC
      - Cell area (um2)
      - Record
+   * - synth-1
+     - psp_engine
+     - ff05d5b
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 7,824
+     - ``engine_synthesis.rst``
+   * - place-1
+     - psp_engine
+     - ff05d5b
+     - detailed placement, no setup repair
+     - -467
+     - -204.2
+     - not run
+     - not routed
+     - not routed
+     - 9,328
+     - ``engine_placement.rst``
+   * - synth-2
+     - psp_engine
+     - 7be4285
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,561
+     - ``engine_synthesis.rst``
+   * - place-2
+     - psp_engine
+     - 12920d5
+     - detailed placement with setup repair
+     - -4.1
+     - -0.005
+     - not run
+     - not routed
+     - not routed
+     - 9,569
+     - ``engine_placement.rst``

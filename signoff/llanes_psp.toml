@@ -27,6 +27,43 @@ name = "shift"
 sdc  = ["constraints/llanes_psp_shift.sdc"]
 
 # --------------------------------------------------------------------------
+# Ports in the modes that the locked limits leave to drive and load
+# --------------------------------------------------------------------------
+# scan ports outside shift, where scan_en holds the chains
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# data ports in shift keep their functional budgets
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# --------------------------------------------------------------------------
 # Hardened engine and memories
 # --------------------------------------------------------------------------
 [[macro]]

@@ -74,6 +74,54 @@ output_ns = [0.0, 6.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
+# scan ports outside shift, and data ports in shift: the same 60% of the
+# mode's period, so that every port is constrained in every mode
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "bist_*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
