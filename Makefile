@@ -135,6 +135,11 @@ define check_bad_inputs
 	@! python3 flow/check_floorplan.py $(CHECK_CASES)/missing.odb > $(CHECK_CASES)/missing.txt
 	@grep -q "cannot read" $(CHECK_CASES)/missing.txt
 	@echo "check_floorplan: every bad input failed"
+	@$(ENGINE_ENV) ENGINE_DB=$(1) BAD_DIR=$(CHECK_CASES) \
+	  $(OPENROAD) tests/cases/flow_checks_bad.tcl > $(CHECK_CASES)/flow_checks.log 2>&1 \
+	  || { tail -n 5 $(CHECK_CASES)/flow_checks.log; exit 1; }
+	@grep -q "every bad input was caught" $(CHECK_CASES)/flow_checks.log
+	@echo "flow checks: every bad input failed"
 endef
 
 test-check-floorplan: $(ENGINE)/3_place.odb

@@ -8,7 +8,10 @@ read_db $out_dir/2_3_scan.odb
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_sdc $::env(SDC)
+source flow/checks.tcl
+read_sdc_strict $::env(SDC)
+require_legal_macros
+require_supplies
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

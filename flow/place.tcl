@@ -8,7 +8,9 @@ read_db $out_dir/3_2_place_scan.odb
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_sdc $::env(SDC)
+source flow/checks.tcl
+read_sdc_strict $::env(SDC)
+require_constrained
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $repair_dont_use
@@ -42,6 +44,8 @@ detailed_placement
 check_placement -verbose
 
 global_connect
+require_supplies
+require_legal_macros
 estimate_parasitics -placement
 
 write_db $out_dir/3_place.odb
