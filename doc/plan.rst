@@ -555,3 +555,38 @@ as 0.5% inside an engine and 2.5% from the bumps to the engine pins. In
 the IR analysis each bump is a set of points on the M9 straps under its
 pad, on a 50 um pitch per rail, never the whole of the straps. The SRAMs
 are counted at 3.0 mW per 256x128 and 1.8 mW per 256x64 macro.
+
+9. Verification
+===============
+
+The testbench (``tb/llanes_psp_tb.sv``) checks every output beat against
+the model's files and has the runs below. All of them run through the
+sign-off command at both levels.
+
+==================  ==============================================================
+Run                 Purpose
+==================  ==============================================================
+smoke               three blocks end to end
+workload            24 blocks at full input pressure, throughput figure, activity
+backpressure        random valid gaps and ``out_ready`` patterns, 16 random blocks
+burst               back-to-back input after reset and after a long output stall
+reset_clk           ``rst_n`` alone in mid-traffic, a beat in the first cycle after
+reset_apb           ``presetn`` alone in an APB access and in traffic
+reset_both          both resets at their minimum length in each crossing cycle
+mbist               the full March C- run, status per macro
+mbist_fault         one faulty macro flagged alone
+mbist_traffic       MBIST started in mid-traffic, a beat in the first cycle after
+truth               decisions against the transmitted symbols, six blocks in range
+==================  ==============================================================
+
+The project's own scripts add the checks that sign-off does not make.
+The scan shift simulation flushes a pattern through every chain on the
+final netlists of both levels. A four-state Icarus run checks that no
+control output is unknown after reset. Flat timing reads both levels'
+netlists and parasitics in ``func``, ``mbist`` and ``shift`` at the slow
+and fast corners. Its shift run sets ``scan_en`` by case analysis only at
+the flops' scan-enable pins, so that every clock gate still passes the
+clock, and it fails on any unclocked flop. A fourth run times capture,
+with ``test_mode`` at 1, ``scan_en`` at 0 and 10 ns clocks, for the paths
+from the collars' bypass flops. These scripts follow the clock tree and
+routing, and are not written yet.
