@@ -70,3 +70,14 @@ folder gives the cause and fix of each run that decided something.
      - not routed
      - 9,569
      - ``engine_placement.rst``
+   * - place-1
+     - llanes_psp
+     - 12920d5
+     - placement of the spine on the engine's placed views
+     - -2,624 (+142 functional)
+     - -1,033.4
+     - -2.2
+     - not routed
+     - not routed
+     - 2,689
+     - ``top_placement.rst``
