@@ -147,3 +147,14 @@ def test_committed_cases_equal_a_fresh_generation():
     for case in gen_cases.CASES:
         for name, text in gen_cases.build_case(case).texts().items():
             assert (CASE_DIRECTORY / name).read_text() == text, name
+
+
+def test_committed_rom_equals_a_fresh_generation(tmp_path, monkeypatch):
+    import gen_sincos_rom
+
+    committed = gen_sincos_rom.OUTPUT.read_text()
+    monkeypatch.setattr(gen_sincos_rom, "OUTPUT", tmp_path / "psp_sincos_rom.sv")
+    gen_sincos_rom.main()
+    assert (tmp_path / "psp_sincos_rom.sv").read_text() == committed
+    for angle in (0, 1, 128, 255):
+        assert f"8'd{angle}".ljust(6) + f" : table_word = {{9'd{model.COS[angle]}, 9'd{model.SIN[angle]}}};" in committed

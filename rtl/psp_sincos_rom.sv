@@ -1,5 +1,5 @@
 // ==========================================================================
-// psp_sincos_rom.sv : quarter-turn cosine and sine table
+// psp_sincos_rom.sv : cosine and sine table, from gen_sincos_rom.py
 // ==========================================================================
 
 module psp_sincos_rom (
