@@ -143,8 +143,44 @@ incremental global route then wrote guides for all 720,237 net pieces,
 and detailed routing reported 962,176 markers at 30% of its first pass,
 so it was stopped.
 
-The ECO stage is open. The next attempt routes only the changed nets,
-with the other nets' wires held, and repairs hold against the extracted
-arrivals before it (the 10 ps margin of the earlier stages was not
-enough once the tree was extracted). Fill, GDS, the routed engine's
-views and the engine's sign-off run wait for it.
+6. Hold ECO with the other wires kept (eco-3)
+=============================================
+
+Commit: the one after 9c178c3 that splits the ECO stage. The rounds were
+rewritten: every endpoint under an 8 ps margin at either corner gets the
+smallest delay cell (HB1 to HB4) that covers its deficit at the fast
+corner, provided that its setup slack keeps the cell's slow delay and
+15 ps. The new nets stay unannotated, so that the extracted parasitics of
+every other net hold while the rounds run. Two rounds put 1,156 delay
+cells ahead of 956 endpoints, with none left for want of setup slack:
+
+::
+
+   == routed, extracted
+   slow   min  worst    -26.48 ps  total     -671.74 ps
+   fast   min  worst    -29.68 ps  total    -3908.82 ps
+   endpoints under the 8.0 ps hold margin: 956
+   == after delay cells (new nets unannotated)
+   slow   min  worst     17.78 ps  total        0.00 ps
+   fast   min  worst      8.01 ps  total        0.00 ps
+
+Legalisation moved only the new cells (3.0 um at most). The 2,098 nets
+of the new cells lost their wires, and every other routed net had its
+guides cleared, so that track assignment laid wires for the changed nets
+alone (11,005 wires against 554,438 in route-1). The first pass of the
+detailed route still reported 961,917 violations at 30%, as eco-2 had,
+and its memory reached 28.6 GB, so it was stopped. The violations do not
+come from the changed nets or from the guides: the router reads the kept
+wires of the routed database back with violations that it did not report
+when it wrote them. Their kind is not known, since the run was stopped
+before its DRC report.
+
+7. Hold ECO with a full detailed route (eco-4)
+==============================================
+
+The ECO stage is now two stages. ``flow/eco.tcl`` makes the same edits
+on the routed, extracted database, then removes the wires of every
+signal net, writes guides for the new nets by incremental global route
+and saves ``5_3_eco_grt.odb``. ``flow/eco_route.tcl`` routes the whole
+engine again from the guides, as route-1 did, and times the result
+with extracted parasitics.
