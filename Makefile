@@ -84,9 +84,6 @@ $(STAMPS)/drt.sha: FORCE
 $(STAMPS)/eco.sha: FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/eco.tcl $(ENGINE_SDC_FILES)
 
-$(STAMPS)/eco_route.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/eco_route.tcl $(ENGINE_SDC_FILES)
-
 $(STAMPS)/final.sha: FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/final.tcl $(ENGINE_SDC_FILES)
 
@@ -126,11 +123,8 @@ $(ENGINE)/5_1_grt.odb: $(ENGINE)/4_cts.odb $(STAMPS)/grt.sha
 $(ENGINE)/5_2_route.odb: $(ENGINE)/5_1_grt.odb $(STAMPS)/drt.sha
 	$(call run_stage,$(OPENROAD) flow/detail_route.tcl,5_2_route)
 
-$(ENGINE)/5_3_eco_grt.odb: $(ENGINE)/5_2_route.odb $(STAMPS)/eco.sha
-	$(call run_stage,$(OPENROAD) flow/eco.tcl,5_3_eco_grt)
-
-$(ENGINE)/5_3_eco.odb: $(ENGINE)/5_3_eco_grt.odb $(STAMPS)/eco_route.sha
-	$(call run_stage,$(OPENROAD) flow/eco_route.tcl,5_3_eco)
+$(ENGINE)/5_3_eco.odb: $(ENGINE)/5_2_route.odb $(STAMPS)/eco.sha
+	$(call run_stage,$(OPENROAD) flow/eco.tcl,5_3_eco)
 
 $(ENGINE)/6_final.odb: $(ENGINE)/5_3_eco.odb $(STAMPS)/final.sha
 	$(call run_stage,$(OPENROAD) flow/final.tcl,6_final)

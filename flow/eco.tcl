@@ -1,16 +1,21 @@
 # ==========================================================================
-# eco.tcl : hold repair on the routed engine with extracted parasitics
+# eco.tcl : hold repair on the routed engine by threshold-voltage swaps
 # ==========================================================================
-# The routed database is timed with parasitics extracted from its wires.
-# Every endpoint whose hold slack, at either corner, lies under the margin
-# gets a delay cell in front of it. The database then goes back to global
-# routing: every signal net loses its wires and keeps its guides, the new
-# cells' nets get guides of their own, and eco_route.tcl routes the whole
-# engine again.
+# The routed database is timed with parasitics extracted from its wires
+# and read back at both corners. Each endpoint whose hold slack lies under
+# the margin at either corner gets the cells of its shortest path, from
+# the launching flop on, swapped one at a time to the next slower Vt
+# flavour (SLVT to LVT, LVT to RVT), for as long as every path through
+# the cell keeps its setup margin. The kit draws the flavours of a cell
+# with the same pins and metal, and only the implant differs, so the
+# routed wires stay as they are and nothing is routed again.
 #
-# Routing only the changed nets, with the other nets' wires kept, was
-# tried twice: the router read the kept wires back with some 960,000
-# violations in its first pass (runs/engine_routing.rst).
+# Earlier versions of this stage inserted delay cells and routed the
+# engine again (runs/engine_routing.rst, eco-1 to eco-4). They timed the
+# database after extract_parasitics alone, which leaves every net
+# unannotated in this OpenROAD; the parasitics are now written as SPEF
+# and read back for each corner, and report_parasitic_annotation must
+# find no unannotated driver.
 
 source flow/platform.tcl
 
@@ -26,14 +31,32 @@ source flow/checks.tcl
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/5_2_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/5_2_route.spef
+}
+
+# require_annotated: stop unless every driver carries parasitics.
+proc require_annotated {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {![regexp {Found 0 unannotated drivers} $text] ||
+      ![regexp {Found 0 partially unannotated drivers} $text]} {
+    error "parasitics: [string trim $text]"
+  }
+}
+require_annotated
 
 # Hold at the top is timed flat, where the engine's own paths read 4 to 6
-# ps worse than alone, so the engine keeps 8 ps.
-set hold_margin 8.0
+# ps worse than alone, so the engine keeps 8 ps. A swap must leave every
+# path through the cell 10 ps of setup slack.
+set hold_margin  8.0
+set setup_margin 10.0
 
 # report_slacks: worst and total slack of each corner and side, in ps.
 proc report_slacks {file title} {
@@ -50,152 +73,114 @@ proc report_slacks {file title} {
   close $stream
 }
 
+# hold_endpoints: endpoints under the margin, each with its slack.
+proc hold_endpoints {margin} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] \
+                         [get_property $path slack]]
+  }
+  return $endpoints
+}
+
 set report $out_dir/reports/5_3_eco.rpt
 file delete $report
 report_slacks $report "routed, extracted"
 set stream [open $report a]
 puts $stream [format "endpoints under the %.1f ps hold margin: %d" $hold_margin \
-  [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-             -slack_max $hold_margin]]]
+  [llength [hold_endpoints $hold_margin]]]
 close $stream
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $report
 
 # --------------------------------------------------------------------------
-# Delay cells
+# Threshold-voltage swaps
 # --------------------------------------------------------------------------
-# Delay of each cell at a light load, fast and slow corner (ps, from the
-# kit's Liberty tables), and the least setup slack that the endpoint must
-# keep for the cell to go in: the slow delay and 15 ps.
-set delay_cells {
-  HB1xp67_ASAP7_75t_L 14 40
-  HB2xp67_ASAP7_75t_L 21 50
-  HB3xp67_ASAP7_75t_L 27 62
-  HB4xp67_ASAP7_75t_L 34 75
-}
-set hb_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-unset_dont_use $hb_cells
-
-set block [ord::get_db_block]
-set routed_insts [dict create]
-foreach inst [$block getInsts] {
-  dict set routed_insts [$inst getName] [[$inst getMaster] getName]
-}
-
-# choose_cell: the smallest cell that covers the deficit, or the largest
-# that setup allows; empty when none fits.
-proc choose_cell {deficit setup_slack} {
-  set fitting {}
-  foreach {cell fast_ps setup_need} $::delay_cells {
-    if {$setup_slack < $setup_need} {
-      break
-    }
-    set fitting $cell
-    if {$fast_ps >= $deficit} {
-      break
+# slower_master: the next slower flavour of a cell, or empty.
+proc slower_master {name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $name]} {
+      set slower [string range $name 0 end-[string length $from]]$to
+      if {[llength [get_lib_cells -quiet */$slower]] > 0} {
+        return $slower
+      }
+      return ""
     }
   }
-  return $fitting
+  return ""
 }
 
-global_route -start_incremental
-
-set added 0
-set skipped [dict create]
-for {set round 0} {$round < 6} {incr round} {
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max $hold_margin] {
-    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+# worst_setup: the worst setup slack through a pin, in ps.
+proc worst_setup {pin} {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e6
   }
-  set inserted 0
-  foreach entry $endpoints {
-    lassign $entry name slack
-    if {[dict exists $skipped $name]} {
+  return $slack
+}
+
+# path_cells: the instances that drive the data path to the endpoint, from
+# the launching flop on. Clock-network cells stay out.
+proc path_cells {endpoint} {
+  set cells {}
+  set path [find_timing_paths -path_delay min -to [get_pins $endpoint]]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
       continue
     }
-    set pin [get_pins $name]
-    set setup_slack [get_property $pin slack_max]
-    if {$setup_slack eq "" || $setup_slack eq "INF"} {
-      set setup_slack 1e6
+    set inst [get_cells -of_objects $pin]
+    if {[lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
     }
-    set cell [choose_cell [expr {$hold_margin - $slack}] $setup_slack]
-    if {$cell eq ""} {
-      dict set skipped $name [format "hold %.1f ps, setup %.1f ps" $slack $setup_slack]
+  }
+  return $cells
+}
+
+set swaps 0
+set left [dict create]
+foreach entry [hold_endpoints $hold_margin] {
+  lassign $entry endpoint slack
+  foreach inst [path_cells $endpoint] {
+    set path [find_timing_paths -path_delay min -to [get_pins $endpoint]]
+    if {[get_property $path slack] >= $hold_margin} {
+      break
+    }
+    set name   [get_full_name $inst]
+    set master [get_property $inst ref_name]
+    set slower [slower_master $master]
+    if {$slower eq ""} {
       continue
     }
-    insert_buffer -buffer_cell $cell -load_pins [list $name] \
-      -buffer_name eco_hold_$added -net_name eco_hold_net_$added
-    incr added
-    incr inserted
+    replace_cell $name $slower
+    set worst 1e6
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set worst [expr {min($worst, [worst_setup $pin])}]
+    }
+    if {$worst < $setup_margin} {
+      replace_cell $name $master
+      continue
+    }
+    incr swaps
   }
-  puts "eco round $round: $inserted delay cells for [llength $endpoints] endpoints"
-  if {$inserted == 0} {
-    break
+  set path [find_timing_paths -path_delay min -to [get_pins $endpoint]]
+  set slack [get_property $path slack]
+  if {$slack < $hold_margin} {
+    dict set left $endpoint $slack
   }
 }
-set_dont_use $hb_cells
 
 set stream [open $report a]
-puts $stream "delay cells added: $added"
-dict for {name why} $skipped {
-  puts $stream "left, setup too short: $name ($why)"
+puts $stream "threshold-voltage swaps: $swaps"
+puts $stream "endpoints left under the margin: [dict size $left]"
+dict for {endpoint slack} $left {
+  puts $stream [format "  %-70s %8.2f ps" $endpoint $slack]
 }
 close $stream
-report_slacks $report "after delay cells (new nets unannotated)"
+report_slacks $report "after the swaps"
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 
-# --------------------------------------------------------------------------
-# Legalisation of the new cells
-# --------------------------------------------------------------------------
-# Cells as routed stay where they are: only the new cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $routed_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets of new cells, for the record.
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $routed_insts [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-puts "nets of the new cells: [dict size $changed_nets]"
-
-# Every signal net loses its wires.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "wires removed from $destroyed nets"
-
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $out_dir/reports/5_3_eco_congestion.rpt
 global_connect
 require_supplies
-
-set stream [open $report a]
-puts $stream "nets of the new cells: [dict size $changed_nets]"
-close $stream
-
-write_db $out_dir/5_3_eco_grt.odb
+write_db $out_dir/5_3_eco.odb

@@ -49,17 +49,21 @@ write_verilog -remove_cells $physical_only $out_dir/6_final.v
 # Parasitics
 # --------------------------------------------------------------------------
 # The kit has one set of extraction rules, so every corner reads the same
-# parasitics.
+# parasitics, each by its own read_spef: extract_parasitics alone leaves
+# the timer's nets unannotated.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
-read_spef $out_dir/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/6_final.spef
+}
 
 # --------------------------------------------------------------------------
 # Reports
 # --------------------------------------------------------------------------
 set report $out_dir/reports/6_final_timing.rpt
-report_worst_slack -max > $report
+report_parasitic_annotation > $report
+report_worst_slack -max >> $report
 report_tns >> $report
 report_worst_slack -min >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

@@ -3,7 +3,7 @@
 # ==========================================================================
 
 .PHONY: engine-views top-synth top-floorplan top-pdn top-scan top-gp top-place \
-        top-cts top-grt top-route top-final top-gds engine-gds test-write-gds top-bumps top-images
+        top-cts top-grt top-route top-eco top-final top-gds engine-gds test-write-gds top-bumps top-images
 
 TOP          := build/llanes_psp
 TOP_SDC      ?= constraints/llanes_psp_flow.sdc
@@ -95,6 +95,9 @@ $(TOP_STAMPS)/grt.sha: $(ENGINE_VIEWS) FORCE
 $(TOP_STAMPS)/route.sha: FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/top_route.tcl
 
+$(TOP_STAMPS)/eco.sha: $(ENGINE_VIEWS) FORCE
+	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_eco.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
+
 $(TOP_STAMPS)/final.sha: $(ENGINE_VIEWS) FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/top_final.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
@@ -140,7 +143,10 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(TOP_STAMPS)/grt.sha
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(TOP_STAMPS)/route.sha
 	$(call run_top_stage,ROUTE_STEP=detailed $(OPENROAD) flow/top_route.tcl,5_route)
 
-$(TOP)/6_final.odb $(TOP)/6_final.def &: $(TOP)/5_route.odb $(TOP_STAMPS)/final.sha
+$(TOP)/5_3_eco.odb: $(TOP)/5_route.odb $(TOP_STAMPS)/eco.sha
+	$(call run_top_stage,$(OPENROAD) flow/top_eco.tcl,5_3_eco)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def &: $(TOP)/5_3_eco.odb $(TOP_STAMPS)/final.sha
 	$(call run_top_stage,$(OPENROAD) flow/top_final.tcl,6_final)
 
 # --------------------------------------------------------------------------
@@ -201,6 +207,7 @@ top-place:     $(TOP)/3_place.odb
 top-cts:       $(TOP)/4_cts.odb
 top-grt:       $(TOP)/5_1_grt.odb
 top-route:     $(TOP)/5_route.odb
+top-eco:       $(TOP)/5_3_eco.odb
 top-final:     $(TOP)/6_final.odb
 top-gds:       $(TOP)/6_final.gds
 engine-gds:    $(ENGINE)/6_final.gds

@@ -6,14 +6,20 @@ source flow/platform.tcl
 
 set engine_dir $::env(ENGINE_DIR)
 
-read_db $out_dir/5_route.odb
+read_db $out_dir/5_3_eco.odb
 
 # --------------------------------------------------------------------------
 # Fill
 # --------------------------------------------------------------------------
 # Plain fillers only. Decap cells carry M1 shapes of their own, which can
-# break spacing to the routed wires once routing is done.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# break spacing to the routed wires once routing is done. The placer
+# fills each gap with the Vt flavour of its neighbours, so each flavour
+# in the spine needs its own fillers (DPL-0050 without the R and SL ones).
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -119,22 +125,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-set wire_length 0.0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set wire_length [expr {$wire_length + [$wire getLength] / double($dbu)}]
-  }
-}
-
 set summary [open $out_dir/reports/6_final_summary.txt w]
 puts $summary [format "%-32s %10d" "cells, fill and taps aside" [dict get $counts cells]]
 puts $summary [format "%-32s %10d" "buffers and delay cells" [dict get $counts buffers]]
 puts $summary [format "%-32s %10d" "fillers" [dict get $counts fill]]
-puts $summary [format "%-32s %10.1f um" "signal wire length" $wire_length]
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   puts $summary [format "%-32s %10.1f ps" "worst setup slack, $corner" \

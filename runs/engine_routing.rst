@@ -121,66 +121,77 @@ south-east corner.
 5. Hold ECO (eco-1, eco-2)
 ==========================
 
-On the routed database with extracted parasitics, setup improves to
-+99.3 ps, since the extracted clock and signal wires are faster than the
-estimates, but the tree's arrivals shift and hold misses at 801 endpoints
-against the 5 ps margin, the worst on the reorder SRAM's write data:
+These two runs, in the previous session, timed the routed database after
+``extract_parasitics`` alone. In this OpenROAD that leaves every net of
+the timer unannotated (``report_parasitic_annotation``: 73,258
+unannotated drivers, found in a probe on 5_2_route.odb this session), so
+their figures, setup +99.3 ps and hold -29.68 ps with 801 endpoints under
+a 5 ps margin, are the engine without wire parasitics and do not stand.
+What they showed of the tools still stands: ``repair_timing -hold``
+inserted no buffer (RSZ-0064); the first run (eco-1) stopped in the
+incremental global route with GRT-0116, because the routed wires of every
+other net count as used; the second (eco-2) allowed that congestion,
+destroyed the wires of the 804 nets of its 60 new cells, and its
+detailed route reported 962,176 violations at 30% of the first pass, so
+it was stopped.
 
-::
+6. Delay cells with the other wires kept (eco-3)
+================================================
 
-   worst slack max 99.28
-   worst slack min -29.68
-   u_reorder.u_macro/wd_in[25] (fakeram_256x64)  215.22  185.54  -29.68 (VIOLATED)
+On commit 9c178c3 with a rewritten ``flow/eco.tcl``, again without
+annotated parasitics: 1,156 delay cells for 956 endpoints under an 8 ps
+margin. Legalisation moved only the new cells (3.0 um at most). The 2,098
+nets of the new cells lost their wires, and every other routed net had
+its guides cleared, so that track assignment laid wires for the changed
+nets alone (11,005 wires against 554,438 in route-1). The first pass
+still reported 961,917 violations at 30%, as eco-2 had, at 28.6 GB, so
+it was stopped. The violations come neither from the changed nets nor
+from the guides: the router reads the kept wires of a routed database
+back with violations that it did not report when it wrote them. Their
+kind is not known, since both runs were stopped before their DRC report.
+A routed database is therefore not edited and routed again here.
 
-``repair_timing -hold`` resized five cells, inserted no buffer and
-stopped with RSZ-0064 at -17.0 ps; the script's own rounds then put 60
-delay cells ahead of the worst endpoints. The first run (eco-1) stopped in
-the incremental global route with GRT-0116, because the routed wires of
-every other net count as used. The second (eco-2) allowed that
-congestion, kept unchanged cells locked in detailed placement and
-destroyed the wires of the 804 nets of new and resized cells. The
-incremental global route then wrote guides for all 720,237 net pieces,
-and detailed routing reported 962,176 markers at 30% of its first pass,
-so it was stopped.
+7. Delay cells and a full detailed route (eco-4)
+================================================
 
-6. Hold ECO with the other wires kept (eco-3)
-=============================================
+Commit 6182c7a: the same edits, then every signal wire removed and the
+whole engine routed again from the guides. Its first pass ended with
+22,518 violations (route-1: 21,804). It was stopped in the second pass
+when the missing annotation was found, since its delay cells answered
+the wire-less timing.
 
-Commit: the one after 9c178c3 that splits the ECO stage. The rounds were
-rewritten: every endpoint under an 8 ps margin at either corner gets the
-smallest delay cell (HB1 to HB4) that covers its deficit at the fast
-corner, provided that its setup slack keeps the cell's slow delay and
-15 ps. The new nets stay unannotated, so that the extracted parasitics of
-every other net hold while the rounds run. Two rounds put 1,156 delay
-cells ahead of 956 endpoints, with none left for want of setup slack:
+8. Threshold-voltage swaps (eco-5)
+==================================
+
+The ECO stage now writes the extracted parasitics as SPEF, reads them
+back for each corner and stops unless ``report_parasitic_annotation``
+finds no unannotated driver. On the routed engine the real figures are:
 
 ::
 
    == routed, extracted
-   slow   min  worst    -26.48 ps  total     -671.74 ps
-   fast   min  worst    -29.68 ps  total    -3908.82 ps
-   endpoints under the 8.0 ps hold margin: 956
-   == after delay cells (new nets unannotated)
-   slow   min  worst     17.78 ps  total        0.00 ps
-   fast   min  worst      8.01 ps  total        0.00 ps
+   slow   max  worst     20.27 ps  total        0.00 ps
+   slow   min  worst     10.33 ps  total        0.00 ps
+   fast   max  worst    224.12 ps  total        0.00 ps
+   fast   min  worst     -1.53 ps  total       -1.53 ps
+   endpoints under the 8.0 ps hold margin: 50
 
-Legalisation moved only the new cells (3.0 um at most). The 2,098 nets
-of the new cells lost their wires, and every other routed net had its
-guides cleared, so that track assignment laid wires for the changed nets
-alone (11,005 wires against 554,438 in route-1). The first pass of the
-detailed route still reported 961,917 violations at 30%, as eco-2 had,
-and its memory reached 28.6 GB, so it was stopped. The violations do not
-come from the changed nets or from the guides: the router reads the kept
-wires of the routed database back with violations that it did not report
-when it wrote them. Their kind is not known, since the run was stopped
-before its DRC report.
+Most of the 50 are scan-shift paths into the metric file's SI pins. The
+kit draws the Vt flavours of a cell with the same pins and metal, only
+the implant layers differ (checked on all 212 cells of the L, R and SL
+LEFs), so the stage swaps cells of each short path to the next slower
+flavour, from the launching flop on, and keeps a swap only while every
+path through the cell keeps 10 ps of setup slack. No wire changes and
+nothing is routed again. 51 swaps brought every endpoint over the margin:
 
-7. Hold ECO with a full detailed route (eco-4)
-==============================================
+::
 
-The ECO stage is now two stages. ``flow/eco.tcl`` makes the same edits
-on the routed, extracted database, then removes the wires of every
-signal net, writes guides for the new nets by incremental global route
-and saves ``5_3_eco_grt.odb``. ``flow/eco_route.tcl`` routes the whole
-engine again from the guides, as route-1 did, and times the result
-with extracted parasitics.
+   threshold-voltage swaps: 51
+   endpoints left under the margin: 0
+   fast   min  worst      8.03 ps  total        0.00 ps
+   u_core.g_lane[3].u_proc.rotated_q_s3[0][12]$_DFF_P_/D  1511.97 1499.83   12.15 (MET)
+
+After the swaps, ``report_checks`` gives a worst setup path of +12.15 ps,
+but the session's worst-slack sum reads -1,037.65 ps with no path in any
+report to match it; the final stage, in a fresh session, is the figure
+that counts (section 9).
