@@ -85,7 +85,7 @@ $(STAMPS)/eco.sha: FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/eco.tcl $(ENGINE_SDC_FILES)
 
 $(STAMPS)/final.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/final.tcl $(ENGINE_SDC_FILES)
+	@flow/stamp.sh $@ flow/platform.tcl flow/final.tcl flow/final_timing.tcl flow/ports.tcl $(ENGINE_SDC_FILES)
 
 $(STAMPS)/func.sha: FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/timing_func.tcl $(ENGINE_SDC_FILES)
@@ -128,6 +128,11 @@ $(ENGINE)/5_3_eco.odb: $(ENGINE)/5_2_route.odb $(STAMPS)/eco.sha
 
 $(ENGINE)/6_final.odb: $(ENGINE)/5_3_eco.odb $(STAMPS)/final.sha
 	$(call run_stage,$(OPENROAD) flow/final.tcl,6_final)
+	$(call run_stage,$(OPENROAD) flow/final_timing.tcl,6_final_timing)
+
+# The synthesised netlist with the RTL's bus ports, for sign-off
+$(ENGINE)/1_synth_bus.v: $(ENGINE)/1_synth.v flow/bus_ports.py
+	python3 flow/bus_ports.py $< --top psp_engine --out $@
 
 # Picture of the routed engine for the run records
 runs/psp_engine_route.png: $(ENGINE)/5_2_route.odb flow/layout_image.tcl

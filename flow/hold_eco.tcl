@@ -5,17 +5,36 @@
 # own copy until its stage runs again). The kit draws the Vt flavours of
 # a cell with the same pins and metal, so a swap needs no routing.
 
-# require_annotated: stop unless every driver carries parasitics.
-proc require_annotated {} {
+# require_annotated: stop unless every driver carries parasitics, bar the
+# drivers that match a pattern of the allowed list.
+proc require_annotated {{allowed {}}} {
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
   puts -nonewline $text
-  if {![regexp {Found 0 unannotated drivers} $text] ||
-      ![regexp {Found 0 partially unannotated drivers} $text]} {
-    error "parasitics: [string trim $text]"
+  if {![regexp {Found \d+ unannotated drivers} $text] ||
+      ![regexp {Found \d+ partially unannotated drivers} $text]} {
+    error "parasitics: no annotation report"
+  }
+  # Drivers stand one space in, their loads two.
+  foreach line [split $text \n] {
+    if {![regexp {^ (\S.*)$} $line -> driver]} {
+      continue
+    }
+    set driver [string map {\\ {}} [string trim $driver]]
+    set matched 0
+    foreach pattern $allowed {
+      if {[string match $pattern $driver]} {
+        set matched 1
+        break
+      }
+    }
+    if {!$matched} {
+      error "parasitics: $driver is not annotated"
+    }
   }
 }
+
 # report_slacks: worst and total slack of each corner and side, in ps.
 proc report_slacks {file title} {
   set stream [open $file a]
@@ -121,4 +140,109 @@ proc vt_swap_hold {hold_margin setup_margin} {
     }
   }
   return [list $swaps $left]
+}
+
+# --------------------------------------------------------------------------
+# Delay cells, for endpoints that swaps leave under the margin
+# --------------------------------------------------------------------------
+# Delay of each cell at a light load, fast and slow corner (ps, from the
+# kit's Liberty tables), and the least setup slack that the endpoint must
+# keep for the cell to go in: the slow delay and 15 ps.
+set ::hold_delay_cells {
+  HB1xp67_ASAP7_75t_L 14 40
+  HB2xp67_ASAP7_75t_L 21 50
+  HB3xp67_ASAP7_75t_L 27 62
+  HB4xp67_ASAP7_75t_L 34 75
+}
+
+# hold_choose_cell: the smallest cell that covers the deficit, or the
+# largest that setup allows; empty when none fits.
+proc hold_choose_cell {deficit setup_slack} {
+  set fitting {}
+  foreach {cell fast_ps setup_need} $::hold_delay_cells {
+    if {$setup_slack < $setup_need} {
+      break
+    }
+    set fitting $cell
+    if {$fast_ps >= $deficit} {
+      break
+    }
+  }
+  return $fitting
+}
+
+# hold_delay_rounds: rounds of one delay cell ahead of each endpoint under
+# the margin (ps). The new nets stay unannotated, which counts them with
+# no wire and so errs towards more delay. Returns the number of cells and
+# a dict of the endpoints left for want of setup slack.
+proc hold_delay_rounds {margin prefix} {
+  set cells {}
+  foreach {cell fast_ps setup_need} $::hold_delay_cells {
+    lappend cells $cell
+  }
+  unset_dont_use [get_lib_cells $cells]
+  set added 0
+  set skipped [dict create]
+  for {set round 0} {$round < 6} {incr round} {
+    set inserted 0
+    set endpoints [hold_endpoints $margin]
+    foreach entry $endpoints {
+      lassign $entry name slack
+      if {[dict exists $skipped $name]} {
+        continue
+      }
+      set setup_slack [worst_setup [get_pins $name]]
+      set cell [hold_choose_cell [expr {$margin - $slack}] $setup_slack]
+      if {$cell eq ""} {
+        dict set skipped $name [format "hold %.1f ps, setup %.1f ps" $slack $setup_slack]
+        continue
+      }
+      insert_buffer -buffer_cell $cell -load_pins [list $name] \
+        -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+      incr added
+      incr inserted
+    }
+    puts "hold round $round: $inserted delay cells for [llength $endpoints] endpoints"
+    if {$inserted == 0} {
+      break
+    }
+  }
+  set_dont_use [get_lib_cells $cells]
+  return [list $added $skipped]
+}
+
+# legalize_new_cells: detailed placement that moves only the cells not
+# named in the dict of cells as routed.
+proc legalize_new_cells {routed_insts} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $routed_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# remove_signal_wires: every signal net loses its wires; returns the count.
+# The router reads the kept wires of a routed database back with some
+# 960,000 violations (runs/engine_routing.rst), so a database that gains
+# cells is routed again whole, from its guides.
+proc remove_signal_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
 }

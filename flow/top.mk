@@ -3,7 +3,7 @@
 # ==========================================================================
 
 .PHONY: engine-views top-synth top-floorplan top-pdn top-scan top-gp top-place \
-        top-cts top-grt top-route top-eco top-final top-gds engine-gds test-write-gds top-bumps top-images
+        top-cts top-grt top-route top-eco top-final top-gds engine-gds test-write-gds test-bus-ports top-bumps top-images
 
 TOP          := build/llanes_psp
 TOP_SDC      ?= constraints/llanes_psp_flow.sdc
@@ -98,8 +98,11 @@ $(TOP_STAMPS)/route.sha: FORCE
 $(TOP_STAMPS)/eco.sha: $(ENGINE_VIEWS) FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_eco.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
+$(TOP_STAMPS)/eco_route.sha: FORCE
+	@flow/stamp.sh $@ flow/platform.tcl flow/top_eco_route.tcl
+
 $(TOP_STAMPS)/final.sha: $(ENGINE_VIEWS) FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/top_final.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
+	@flow/stamp.sh $@ flow/platform.tcl flow/top_final.tcl flow/top_final_timing.tcl flow/ports.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
 $(TOP_STAMPS)/gds.sha: FORCE
 	@flow/stamp.sh $@ flow/write_gds.py
@@ -143,11 +146,15 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(TOP_STAMPS)/grt.sha
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(TOP_STAMPS)/route.sha
 	$(call run_top_stage,ROUTE_STEP=detailed $(OPENROAD) flow/top_route.tcl,5_route)
 
-$(TOP)/5_3_eco.odb: $(TOP)/5_route.odb $(TOP_STAMPS)/eco.sha
-	$(call run_top_stage,$(OPENROAD) flow/top_eco.tcl,5_3_eco)
+$(TOP)/5_2_eco_grt.odb: $(TOP)/5_route.odb $(TOP_STAMPS)/eco.sha
+	$(call run_top_stage,$(OPENROAD) flow/top_eco.tcl,5_2_eco_grt)
+
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_eco_grt.odb $(TOP_STAMPS)/eco_route.sha
+	$(call run_top_stage,$(OPENROAD) flow/top_eco_route.tcl,5_3_eco)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def &: $(TOP)/5_3_eco.odb $(TOP_STAMPS)/final.sha
 	$(call run_top_stage,$(OPENROAD) flow/top_final.tcl,6_final)
+	$(call run_top_stage,$(OPENROAD) flow/top_final_timing.tcl,6_final_timing)
 
 # --------------------------------------------------------------------------
 # GDS of both levels
@@ -173,19 +180,54 @@ $(ENGINE)/6_final.gds: $(ENGINE)/6_final.odb $(TOP_STAMPS)/gds.sha
 
 # A DEF read without its technology LEF keeps its via references, but
 # the reader cannot build those vias. The case routes one net through two
-# of the LEF's vias, and the writer must pass it with the LEF and refuse
-# it without.
+# of the LEF's vias and ends on a stack of two at one point, which the
+# count must take as two; the writer must pass it with the LEF and refuse
+# it without. The second case ends a wire with a covered stub, and the
+# wire's end extension must reach the GDS.
 GDS_CASES := $(TOP)/check_cases
 
-test-write-gds: tests/cases/gds_tech_via.def $(TOP_STAMPS)/gds.sha
+# GDS_STUB_CHECK: GDS file, least right edge of its M2 (20/0) in nm.
+define GDS_STUB_CHECK
+import sys, klayout.db as db
+layout = db.Layout(); layout.read(sys.argv[1])
+box = db.Region(layout.top_cell().begin_shapes_rec(layout.layer(20, 0))).bbox()
+right = box.right * layout.dbu * 1000
+print(f"M2 ends at {right:.0f} nm")
+sys.exit(0 if right >= int(sys.argv[2]) else 1)
+endef
+export GDS_STUB_CHECK
+
+test-write-gds: tests/cases/gds_tech_via.def tests/cases/gds_stub.def $(TOP_STAMPS)/gds.sha
 	@mkdir -p $(GDS_CASES)
 	@$(PYTHON_EXE) flow/write_gds.py --def $< --top gds_tech_via --tech $(GDS_TECH) \
 	  --lef $(GDS_LEFS) --gds $(KIT_GDS) --out $(GDS_CASES)/tech_via.gds > $(GDS_CASES)/tech_via.txt 2>&1
 	@! $(PYTHON_EXE) flow/write_gds.py --def $< --top gds_tech_via --tech $(GDS_TECH) \
 	  --lef $(filter-out %/asap7_tech_1x_201209.lef,$(GDS_LEFS)) --gds $(KIT_GDS) \
 	  --out $(GDS_CASES)/no_tech_lef.gds > $(GDS_CASES)/no_tech_lef.txt 2>&1
-	@grep -q "^error: 0 vias in the layout, 2 in the DEF" $(GDS_CASES)/no_tech_lef.txt
+	@grep -q "^error: 0 vias in the layout, 4 in the DEF" $(GDS_CASES)/no_tech_lef.txt
 	@echo "write_gds: the case passed with its technology LEF and failed without"
+	@$(PYTHON_EXE) flow/write_gds.py --def tests/cases/gds_stub.def --top gds_stub --tech $(GDS_TECH) \
+	  --lef $(GDS_LEFS) --gds $(KIT_GDS) --out $(GDS_CASES)/stub.gds > $(GDS_CASES)/stub.txt 2>&1
+	@$(PYTHON_EXE) flow/write_gds.py --def tests/cases/gds_stub.def --top gds_stub --tech $(GDS_TECH) \
+	  --lef $(GDS_LEFS) --gds $(KIT_GDS) --keep-stubs --out $(GDS_CASES)/stub_kept.gds > $(GDS_CASES)/stub_kept.txt 2>&1
+	@$(PYTHON_EXE) -c "$$GDS_STUB_CHECK" $(GDS_CASES)/stub.gds 1509
+	@! $(PYTHON_EXE) -c "$$GDS_STUB_CHECK" $(GDS_CASES)/stub_kept.gds 1509
+	@echo "write_gds: the wire kept its end extension past the stub, and lost it with the stub passed on"
+
+# The synthesised netlist with the RTL's bus ports, for sign-off. The
+# cases: two buses converted, and a bus with a missing bit refused.
+$(TOP)/1_synth_bus.v: $(TOP)/1_synth.v flow/bus_ports.py
+	python3 flow/bus_ports.py $< --top llanes_psp --out $@
+
+test-bus-ports: tests/cases/bus_ports_ok.v tests/cases/bus_ports_gap.v flow/bus_ports.py
+	@mkdir -p $(GDS_CASES)
+	@python3 flow/bus_ports.py tests/cases/bus_ports_ok.v --top bus_case --out $(GDS_CASES)/bus_ok.v > /dev/null
+	@grep -q "^  input \[1:0\] d;" $(GDS_CASES)/bus_ok.v
+	@grep -q "(.A(d\[1\] ), .Y(q\[1\] ))" $(GDS_CASES)/bus_ok.v
+	@! python3 flow/bus_ports.py tests/cases/bus_ports_gap.v --top bus_case \
+	  --out $(GDS_CASES)/bus_gap.v > $(GDS_CASES)/bus_gap.txt 2>&1
+	@grep -q "^error: bus d lacks bits \[1\]" $(GDS_CASES)/bus_gap.txt
+	@echo "bus_ports: the case converted, and the bus with a missing bit was refused"
 
 # Supply points under the bumps, for the IR analysis at sign-off
 $(TOP)/bumps.toml: $(TOP)/2_2_pdn.odb $(TOP_STAMPS)/bumps.sha

@@ -1,10 +1,12 @@
 # ==========================================================================
-# top_eco.tcl : hold repair on the routed top by threshold-voltage swaps
+# top_eco.tcl : hold repair on the routed top
 # ==========================================================================
 # As the engine's ECO: the routed top is timed with parasitics extracted
 # from its wires and read back at both corners, with the engines' views,
-# and the cells of each short path swap to a slower Vt flavour. No wire
-# changes and nothing is routed again.
+# and the cells of each short path swap to a slower Vt flavour. Endpoints
+# that the swaps leave under the margin get delay cells; the top then
+# loses every signal wire, keeps its guides, and top_eco_route.tcl routes
+# it again.
 
 source flow/platform.tcl
 source flow/hold_eco.tcl
@@ -32,7 +34,10 @@ write_spef $out_dir/5_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/5_route.spef
 }
-require_annotated
+# Without parasitics may stay: the APB write-data inputs that no register
+# reads (bits 4 to 31), whose nets have no wire, and the trunk's delay
+# chains, whose cells abut so that the extracted nets miss some pins.
+require_annotated {apb_pwdata* clk_*_delay*/Y}
 
 # The engines' inputs take their hold from the engines' views; the top
 # keeps 10 ps, and a swap leaves 10 ps of setup.
@@ -48,6 +53,13 @@ puts $stream [format "endpoints under the %.1f ps hold margin: %d" $hold_margin 
 close $stream
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end >> $report
 
+set block [ord::get_db_block]
+set routed_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_insts [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
 lassign [vt_swap_hold $hold_margin $setup_margin] swaps left
 set stream [open $report a]
 puts $stream "threshold-voltage swaps: $swaps"
@@ -57,8 +69,23 @@ dict for {endpoint slack} $left {
 }
 close $stream
 report_slacks $report "after the swaps"
+
+lassign [hold_delay_rounds $hold_margin top_hold] added skipped
+set stream [open $report a]
+puts $stream "delay cells added: $added"
+dict for {name why} $skipped {
+  puts $stream "left, setup too short: $name ($why)"
+}
+close $stream
+report_slacks $report "after delay cells (new nets unannotated)"
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+
+set_placement_padding -global -left 0 -right 0
+legalize_new_cells $routed_insts
+puts "wires removed from [remove_signal_wires] nets"
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $out_dir/reports/5_2_eco_congestion.rpt
 
 global_connect
 require_supplies
-write_db $out_dir/5_3_eco.odb
+write_db $out_dir/5_2_eco_grt.odb

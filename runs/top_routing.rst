@@ -83,7 +83,54 @@ V8          1,554,476     126,896
 
 On a scratch copy with the new grid, 20% of the first pass took 6 min at
 7.3 GB (24.1 GB before) and left the same 1,296 markers, so the grid was
-the cause of the memory but not of the slow first pass, which is still
-open. The top's detailed routing, fill, GDS and sign-off have not run.
-The engine's grid has the same full-length rail vias (2.5 M V1 cuts),
-which is likely why its detailed route held 26 GB.
+the cause of the memory.
+
+5. Detailed route (route-2)
+===========================
+
+Commit 9c178c3, on the global route of grt-2 (the engine's views from
+its global route), 6 threads. The route ended with no marker after six
+passes in 4,111 s, at a peak of 12.4 GB:
+
+==========  ==========  ===============
+Pass        Markers     Time (min)
+==========  ==========  ===============
+0           5,672       25.1
+1           1,188       28.3
+2           982         7.3
+3           30          3.4
+4           1           0.8
+5           0           0.2
+==========  ==========  ===============
+
+539,485 um of signal wire, 192,244 vias; 58% of the wire is on M3.
+
+6. Timing of the routed top, and the hold ECO (eco-1, eco-2)
+============================================================
+
+The first fill of the routed top stopped with DPL-0050 (no filler for the
+RVT rows); ``flow/top_final.tcl`` now fills with all three flavours. With
+the fill in place, the top timed with extracted parasitics read back per
+corner, and the engine's global-route views, gave a fast-corner hold
+miss of -39.6 ps on the engines' ``in_valid`` pins (the functional setup
+misses are on ``scan_out``, which this flow SDC times at the functional
+period). The static IR estimate of OpenROAD, with the engines counted by
+their SRAMs alone, read 6.10% on VDD and 6.00% on VSS, against the top's
+2.5% share.
+
+The first ECO run (eco-1) timed the database after ``extract_parasitics``
+alone, which leaves every net unannotated in this OpenROAD: it read
+-127 ps of hold and put 7,933 delay cells in, and was stopped once the
+missing annotation was seen. The ECO stage now reads the SPEF back for
+each corner, and stops on any unannotated driver but two named kinds:
+the APB write-data inputs that no register reads (bits 4 to 31) and the
+trunk's delay chains, whose abutting cells leave some pins out of the
+extracted nets.
+
+eco-2, with the views of the final engine: 190 endpoints under the 10 ps
+margin, -16.49 ps at worst. 209 Vt swaps left 43 endpoints under the
+margin, and 56 delay cells (HB1 to HB4) brought the worst to +10.01 ps
+with the new nets unannotated. The top then lost every signal wire and
+is routed again whole from its guides (``flow/top_eco_route.tcl``),
+since the router reads kept wires back with violations
+(``engine_routing.rst``, eco-3).

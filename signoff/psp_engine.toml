@@ -6,7 +6,7 @@ include = "signoff/psp_engine.limits.toml"
 design  = "designs/psp_engine.json"
 
 [files]
-synth = "build/psp_engine/1_synth.v"
+synth = "build/psp_engine/1_synth_bus.v"
 odb   = "build/psp_engine/6_final.odb"
 gds   = "build/psp_engine/6_final.gds"
 
