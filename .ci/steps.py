@@ -16,6 +16,7 @@ FUNCTION_STEPS = [
     ("model",                   "make model-test"),
     ("bench psp_engine",        "make bench-engine"),
     ("bench and mutants",       "make bench-top"),
+    ("GDS writer and bus ports, cases", "make test-write-gds test-bus-ports"),
 ]
 
 FLOW_STEPS = [

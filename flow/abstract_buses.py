@@ -3,10 +3,13 @@
 # abstract_buses.py : bus pins in the engine's LEF and Liberty views
 # ==========================================================================
 
-"""OpenROAD writes every bit of an engine bus as a scalar pin with escaped
-brackets (in_data\\[0\\]). The top's netlist connects the engine by whole
-buses, so the LEF pins lose the escapes and the Liberty bits are grouped
-into bus groups with a type each, as in the kit's SRAM views."""
+"""The top's netlist connects the engine by whole buses. From a database
+whose bus ports have escaped names, OpenROAD writes every bit of an
+engine bus as a scalar pin with escaped brackets (in_data\\[0\\]): the LEF
+pins then lose the escapes, and the Liberty bits are grouped into bus
+groups with a type each, as in the kit's SRAM views. From plain names
+OpenROAD writes the bus groups itself, and the Liberty view stays as it
+is."""
 
 import re
 import sys
@@ -30,7 +33,12 @@ def group_end(lines, start):
 
 
 def rewrite_liberty(path):
-    lines = plain_bits(path.read_text()).splitlines()
+    text = path.read_text()
+    # A database whose bus ports carry plain names gives a view with its
+    # own bus groups, which stays as written.
+    if re.search(r"^\s*bus\s*\(", text, re.M):
+        return
+    lines = plain_bits(text).splitlines()
 
     # Bits of each bus, in the order of the file
     buses = {}

@@ -133,22 +133,28 @@ def expected_chains(arguments):
 # --------------------------------------------------------------------------
 # Netlist ports and bus wrapper
 # --------------------------------------------------------------------------
-# OpenROAD writes a block's ports bit by bit (\scan_in[0] ) while an
-# instance of that block is connected by buses, so each netlist module is
-# renamed NAME_cells and wrapped in a module NAME with bus ports.
+# OpenROAD writes a block's ports bit by bit (\scan_in[0] ) where the
+# database's port names are escaped, and as buses (input [25:0] scan_in)
+# where they are plain. An instance of the block is connected by buses,
+# so each netlist module is renamed NAME_cells and wrapped in a module
+# NAME with bus ports.
 def netlist_ports(text, module):
     header = re.search(rf"^module {module} \((.*?)\);", text, re.S | re.M)
     if not header:
         fail(f"module {module} not found in its netlist")
     ports = {}
     order = []
-    for direction, name in re.findall(r"^ (input|output|inout)\s+(\\\S+|\w+)\s*;", text, re.M):
+    declarations = re.findall(r"^ (input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\\\S+|\w+)\s*;",
+                              text, re.M)
+    for direction, high, low, name in declarations:
         match = re.fullmatch(r"\\?(\w+)\[(\d+)\]", name)
         base, index = (match.group(1), int(match.group(2))) if match else (name.lstrip("\\"), None)
         if base not in ports:
-            ports[base] = {"direction": direction, "bits": []}
+            ports[base] = {"direction": direction, "bits": [], "bus": bool(high)}
             order.append(base)
-        if index is not None:
+        if high:
+            ports[base]["bits"].extend(range(min(int(low), int(high)), max(int(low), int(high)) + 1))
+        elif index is not None:
             ports[base]["bits"].append(index)
     for base, port in ports.items():
         bits = sorted(port["bits"])
@@ -171,7 +177,7 @@ def wrap_netlist(source, module, target):
     for base, port in ports:
         width = f"[{port['width'] - 1}:0] " if port["width"] else ""
         lines.append(f"  {port['direction']} {width}{base};")
-        if port["width"]:
+        if port["width"] and not port["bus"]:
             connections += [f".\\{base}[{bit}] ({base}[{bit}])" for bit in range(port["width"])]
         else:
             connections.append(f".{base}({base})")
@@ -411,6 +417,8 @@ def simulate(arguments):
     missing_bits = sorted(table_bits - set(range(chain_count)))
     extra_bits = sorted(set(range(chain_count)) - table_bits)
     chains = [chain for chain in chains if chain["bit"] < chain_count]
+    if not chains:
+        fail(f"{arguments.level} has no scan_in bit that a chain table names")
 
     cycles = 2 * max(chain["length"] for chain in chains) + MIN_OVERLAP
     generator = random.Random(SEED)
