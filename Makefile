@@ -82,7 +82,7 @@ $(STAMPS)/drt.sha: FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/detail_route.tcl
 
 $(STAMPS)/eco.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/eco.tcl $(ENGINE_SDC_FILES)
+	@flow/stamp.sh $@ flow/platform.tcl flow/eco_extract.tcl flow/eco.tcl $(ENGINE_SDC_FILES)
 
 $(STAMPS)/final.sha: FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/final.tcl flow/final_timing.tcl flow/ports.tcl $(ENGINE_SDC_FILES)
@@ -124,6 +124,7 @@ $(ENGINE)/5_2_route.odb: $(ENGINE)/5_1_grt.odb $(STAMPS)/drt.sha
 	$(call run_stage,$(OPENROAD) flow/detail_route.tcl,5_2_route)
 
 $(ENGINE)/5_3_eco.odb: $(ENGINE)/5_2_route.odb $(STAMPS)/eco.sha
+	$(call run_stage,$(OPENROAD) flow/eco_extract.tcl,5_3_eco_extract)
 	$(call run_stage,$(OPENROAD) flow/eco.tcl,5_3_eco)
 
 $(ENGINE)/6_final.odb: $(ENGINE)/5_3_eco.odb $(STAMPS)/final.sha

@@ -32,9 +32,9 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_2_route.spef
+# The parasitics come from eco_extract.tcl, run in a session of its own:
+# extract_parasitics drops the router's patches from the database, which
+# this stage writes.
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/5_2_route.spef
 }

@@ -118,10 +118,11 @@ elapsed "libraries read"
 # No view of psp_engine is read, so every engine instance links to the
 # engine's netlist.
 
-# The engine's netlist, written from its layout, declares each bus bit as a
-# port of its own (\in_data[0]), while the top connects whole buses
-# (.in_data({...})). A copy with the bits gathered into buses is read, so
-# that every bit links. Returns the names of the buses.
+# The engine's netlist, written from a layout with escaped port names,
+# declares each bus bit as a port of its own (\in_data[0]), while the top
+# connects whole buses (.in_data({...})). A copy with the bits gathered
+# into buses is read, so that every bit links. Returns the names of the
+# buses, whether gathered here or declared so in the netlist.
 proc engine_with_buses {source copy} {
   set text [read_file $source]
   if {![regexp {module\s+psp_engine\s*\(([^;]*)\);} $text -> port_list]} {
@@ -158,7 +159,16 @@ proc engine_with_buses {source copy} {
   set header "module psp_engine ([join $ports {, }]);\n[join $declarations \n]"
   regsub {module\s+psp_engine\s*\([^;]*\);} $text $header text
   write_file $copy $text
-  return [dict keys $widths]
+
+  # A netlist from a database with plain bus names declares its buses
+  # itself (input [95:0] in_data;); their names count too.
+  set buses [dict keys $widths]
+  foreach {- name} [regexp -all -inline {\n\s*(?:input|output)\s+\[\d+:\d+\]\s*([A-Za-z_]\w*)\s*;} $text] {
+    if {$name ni $buses} {
+      lappend buses $name
+    }
+  }
+  return $buses
 }
 
 if {$top_netlist eq "none"} {

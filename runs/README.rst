@@ -163,10 +163,65 @@ folder gives the cause and fix of each run that decided something.
      - psp_engine
      - 3e8b2ef, with the ECO script of this record
      - hold ECO on the routed database, stopped in detailed routing
-     - +99.3 (extracted)
+     - +99.3, without wire parasitics (see the record)
      - 0.000
-     - -29.7 before, 801 endpoints
+     - -29.7 without wire parasitics
      - 0
      - 962,176 markers at 30%, stopped
      - 9,958
      - ``engine_routing.rst``
+   * - eco-3
+     - psp_engine
+     - 9c178c3, with the ECO script of this record
+     - delay cells, other wires kept; stopped in detailed routing
+     - not annotated
+     - 
+     - not annotated
+     - 0
+     - 961,917 markers at 30%, stopped
+     - 
+     - ``engine_routing.rst``
+   * - eco-4
+     - psp_engine
+     - 6182c7a
+     - delay cells, full detailed route; stopped in the second pass
+     - not annotated
+     - 
+     - not annotated
+     - 0
+     - 22,518 after the first pass
+     - 
+     - ``engine_routing.rst``
+   * - eco-5
+     - psp_engine
+     - c77d573
+     - Vt swaps on the routed database (51), no routing
+     - +12.15
+     - 0.000
+     - +8.03 (fast)
+     - 0
+     - 0 (router)
+     - 
+     - ``engine_routing.rst``
+   * - route-2
+     - llanes_psp
+     - 9c178c3
+     - detailed route, 6 passes, 4,111 s, 12.4 GB
+     - -188.7 (``scan_out`` at the functional period)
+     - -3.05
+     - -39.6 (fast, engine global-route views)
+     - 0
+     - 0 (router)
+     - 
+     - ``top_routing.rst``
+   * - eco-1
+     - llanes_psp
+     - c77d573 before its commit
+     - hold ECO without annotated parasitics; stopped
+     - not annotated
+     - 
+     - not annotated
+     - 0
+     - not routed
+     - 
+     - ``top_routing.rst``
