@@ -3,7 +3,7 @@
 # ==========================================================================
 
 .PHONY: engine-views top-synth top-floorplan top-pdn top-scan top-gp top-place \
-        top-cts top-grt top-route top-eco top-final top-gds engine-gds test-write-gds test-bus-ports top-bumps top-images
+        top-cts top-grt top-route top-eco top-final top-gds engine-gds test-write-gds test-bus-ports top-bumps top-images top-image
 
 TOP          := build/llanes_psp
 TOP_SDC      ?= constraints/llanes_psp_flow.sdc
@@ -102,7 +102,7 @@ $(TOP_STAMPS)/eco_route.sha: FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/top_eco_route.tcl
 
 $(TOP_STAMPS)/final.sha: $(ENGINE_VIEWS) FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/top_final.tcl flow/top_final_timing.tcl flow/ports.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
+	@flow/stamp.sh $@ flow/platform.tcl flow/top_final.tcl flow/top_final_timing.tcl flow/ports.tcl flow/names.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
 $(TOP_STAMPS)/gds.sha: FORCE
 	@flow/stamp.sh $@ flow/write_gds.py
@@ -236,6 +236,12 @@ $(TOP)/bumps.toml: $(TOP)/2_2_pdn.odb $(TOP_STAMPS)/bumps.sha
 # Layout pictures of the placed top and the placed engine
 $(TOP)/llanes_psp_place.png: $(TOP)/3_place.odb $(TOP_STAMPS)/images.sha
 	$(call run_top_stage,QT_QPA_PLATFORM=offscreen CHECKPOINT=$< IMAGE=$@ $(OPENROAD) flow/layout_image.tcl,image_top)
+
+# Picture of the routed top, before fill, for the run records
+runs/llanes_psp_route.png: $(TOP)/5_3_eco.odb $(TOP_STAMPS)/images.sha
+	$(call run_top_stage,QT_QPA_PLATFORM=offscreen CHECKPOINT=$< IMAGE=$@ IMAGE_PIXELS=1600 $(OPENROAD) flow/layout_image.tcl,image_top_route)
+
+top-image: runs/llanes_psp_route.png
 
 $(ENGINE)/psp_engine_place.png: $(ENGINE_VIEW_DB) $(TOP_STAMPS)/images.sha
 	$(call run_top_stage,QT_QPA_PLATFORM=offscreen CHECKPOINT=$< IMAGE=$@ $(OPENROAD) flow/layout_image.tcl,image_engine)

@@ -34,6 +34,8 @@ require_legal_macros
 # RTL's buses.
 source flow/ports.tcl
 puts "ports renamed: [plain_bus_ports]"
+source flow/names.tcl
+puts "nets renamed apart from instances: [distinct_net_names]"
 
 write_db  $out_dir/6_final.odb
 write_def $out_dir/6_final.def

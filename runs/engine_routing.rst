@@ -195,3 +195,42 @@ After the swaps, ``report_checks`` gives a worst setup path of +12.15 ps,
 but the session's worst-slack sum reads -1,037.65 ps with no path in any
 report to match it; the final stage, in a fresh session, is the figure
 that counts (section 9).
+
+9. Final engine and its sign-off runs
+=====================================
+
+``make engine-final`` fills the engine with the three Vt flavours' fillers,
+gives the bus ports plain names, writes the database and DEF, and times
+the result in a session of its own (``flow/final_timing.tcl``) with the
+SPEF read back per corner:
+
+::
+
+   Found 0 unannotated drivers.
+   worst slack max 12.15
+   worst slack min 8.03
+
+Sign-off runs on the final engine (``signoff run signoff/psp_engine.toml
+-j 8 --record``):
+
+- Run 1, on 5b4076b's parents (ECO database written after extraction,
+  bit-split ports): gatesim, power and ir stopped because the netlists
+  lacked the RTL's bus ports; lvs and drc found 9 wire ends missing from
+  the GDS (the layout reader's joined stubs); drc also found 19,960
+  V1.M2.EN.2, 1,531 M3.S.6, 358 M2.S.6, 15 V1.S.3 and 2 M4.S.2; it was
+  stopped in the routing check.
+- Run 2, on 362a966: 24 checks passed, among them slack (54 items),
+  clocks, sdc, constrained, exceptions, electrical, lvs, gatesim (24
+  items, the MBIST runs on the netlist included) and power. Failed:
+  drc (the same five rules), routing (5 of 21 items: corner spacing on
+  M2 to M6, 833, 4,628, 1,407, 74 and 1; end-of-line keep-outs and
+  spacing on M2 to M4, 27 in all; with the note that no wire has a
+  patch), ir (0.509% on VDD and 0.557% on VSS, against 0.5%) and mutants
+  (25 of 30, 83.3%, against 85%).
+
+The routing check's note gave the cause of the DRC and routing errors:
+``extract_parasitics`` drops the router's patch wires from the database
+in memory, and the ECO stage wrote its database after extracting. The
+extraction now runs in ``flow/eco_extract.tcl``, which writes only the
+SPEF, and the ECO reads it into the routed database as the router wrote
+it (commit 3d84b85). The swaps are the same 51.

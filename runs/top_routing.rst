@@ -134,3 +134,35 @@ with the new nets unannotated. The top then lost every signal wire and
 is routed again whole from its guides (``flow/top_eco_route.tcl``),
 since the router reads kept wires back with violations
 (``engine_routing.rst``, eco-3).
+
+7. ECO route, final top and GDS (eco-2, final-1)
+================================================
+
+The ECO's detailed route ran at 6 threads beside the engine's sign-off
+runs, and ended with no marker after seven passes in 4,820 s at a peak
+of 11.6 GB (first pass 5,529 markers; the last five cleared in a
+stubborn-tiles pass). The final stage fills the spine with the three
+flavours' fillers (2,187,873 instances), gives the bus ports plain
+names and renames the nets that the clock-tree script had named after
+their buffers (Yosys refuses a netlist in which a cell and a net share a
+name, which stopped sign-off's equivalence check in a first top run).
+Timing of the final top, with the final engine's views and the SPEF read
+back per corner (``flow/top_final_timing.tcl``):
+
+::
+
+   slow   max  worst    -112.6 ps   (scan_out and test_mode, at the functional period in the flow SDC)
+   slow   min  worst      17.2 ps
+   fast   max  worst     174.8 ps
+   fast   min  worst       5.5 ps
+
+The GDS merges the top's DEF with the kit's cells and the engine's GDS
+(361,821 vias in the DEF and the GDS, 70 s). The routed top is pictured
+in ``llanes_psp_route.png`` (``make top-image``, before fill).
+
+The top's clock tree, global route and first detailed route were built
+on the views of the engine's global-route database (grt-2, route-2); the
+ECO and final stages read the views of the final engine. Since the views
+changed after the top's clock tree was built, ``make`` would build the
+top again from its clock tree with the final views; that rebuild has not
+run.
