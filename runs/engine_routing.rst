@@ -234,3 +234,11 @@ in memory, and the ECO stage wrote its database after extracting. The
 extraction now runs in ``flow/eco_extract.tcl``, which writes only the
 SPEF, and the ECO reads it into the routed database as the router wrote
 it (commit 3d84b85). The swaps are the same 51.
+
+- Run 3, on the layout of 3d84b85 (patches kept), 2,435 s: SIGNOFF FAIL
+  with 26 checks passed. drc and routing now pass (the patch wires were
+  the cause), as do lvs, slack (54 items), clocks, sdc, gatesim and
+  power. Failed: mutants (25 of 30, 83.3%; survivors in
+  ``signoff/pending``) and ir (0.509% on VDD, 0.557% on VSS, against
+  0.5%, at clkbuf_2_3_0_clk_regs). Its figures are in ``runs/signoff.csv``
+  (written with ``--record``).

@@ -10,15 +10,18 @@ scan. The specification is `doc/plan.rst`, the ports and registers are
 in `doc/interface.rst`, and the review findings are in
 `doc/design_review.rst`.
 
-![Placed engine](runs/psp_engine_place.png)
+![Routed top](runs/llanes_psp_route.png)
 
-The design is **not signed off**. The engine is routed on M1 to M6 with
-no router marker, and meets setup with extracted parasitics (+99.3 ps)
-but misses hold by up to 29.7 ps; its hold ECO did not route
-(`runs/engine_routing.rst`). The ECO, fill, GDS and views of the engine,
-the top's detailed routing and GDS (`runs/top_routing.rst`), and the full
-sign-off run at both levels are the next work. Open
-items stand in `signoff/pending`.
+The design is **not signed off**. Both levels are routed to GDS at full
+size. The engine's sign-off run (`signoff run signoff/psp_engine.toml`,
+on the layout of commit 3d84b85) ends SIGNOFF FAIL with 26 checks
+passed, among them slack in all three modes at every corner, drc, lvs,
+routing and the MBIST gate simulation; it fails mutants (25 of 30 at the
+engine's own draw) and ir (0.509% and 0.557% against 0.5%). The top's run
+was still going when this landed; the checks that had failed by then are
+structure, crossings, macros, electrical, slack (scan_out in func and
+mbist) and clocks (`runs/top_routing.rst`, `runs/engine_routing.rst`).
+Open items stand in `signoff/pending`.
 
 The RTL is frozen at commit `3e8b2ef`. From there on, an RTL change needs
 a reason from a report, a review or a failing test, given in its commit
@@ -45,21 +48,21 @@ come from the stage's own reports, not from sign-off.
 | Engine worst setup slack after global route | met | -0.04 ps | 3e8b2ef, `make engine-grt` |
 | Engine worst hold slack after global route | met | -21.1 ps (five collar bypass paths, for the ECO) | 3e8b2ef, `make engine-grt` |
 | Engine detailed routing, M1 to M6 | no marker | 0 markers after 7 passes | 3e8b2ef, `make engine-route` |
-| Engine slack on the routed database, extracted | met | setup +99.3 ps, hold -29.7 ps (801 endpoints under the 5 ps margin), open | 3e8b2ef, `make engine-eco` (before the repair) |
+| Engine slack on the final database, extracted | met | setup +12.15 ps, hold +8.03 ps (51 Vt swaps, no routing change) | 3d84b85, `make engine-final`; sign-off slack 54 of 54 items |
 | Traceback loop slack, both test muxes in | met | +274.1 ps at placement | 12920d5, `make engine-place` |
-| At most one test mux between an SRAM pin and its flop | 1 | 1 (1,346 pins) | placed engine, `make check-targets` |
+| At most one test mux between an SRAM pin and its flop | 1 | 2 on u_reorder.u_macro/addr_in[4] (final engine), open | fd71c4f, `make check-targets` |
 | Engine utilization | 54% | 52.3% after global route (no taps or fill) | 3e8b2ef, `make engine-grt` |
 | Engine outline, height / width | 1.19 to 1.21 | 1.2000 (167.4 x 200.9 um) | 3e8b2ef, `make engine-floorplan` |
 | SLVT share, engine | at most 28% | 3.3% | 3e8b2ef, `make engine-place` |
 | SLVT share, spine | at most 28% | 8.9% | 12920d5, `make top-place` |
 | Scan chains, engine | at most 300 flops | 26 chains of 282 to 283 | 3e8b2ef, `make engine-place` |
 | Scan chains, spine | at most 300 flops | 9 of 299 to 300 (clk), 1 of 63 (pclk) | 12920d5, `make top-place` |
-| Scan shift through every chain | all pass | 26 of 26 engine, 218 of 218 top, placed netlists | `make scan-sim-engine scan-sim-top` |
+| Scan shift through every chain | all pass | 26 of 26 engine (final netlist); top on its placed netlist only | 362a966, `make scan-sim-engine` |
 | Engine port registers within 30 ps of the mean arrival | all | 199 of 199 (358.6 to 399.3 ps, mean 374.3 ps, slow) | trial tree on `235e187`, `runs/engine_routing.rst` |
 | Channels between engine rows | at most 12 um | 2.256 um | 12920d5, `make top-floorplan` |
-| Static IR drop | 0.5% engine, 2.5% top | not run | |
-| Flat timing, three modes and capture | met | not run on routed levels | |
-| Sign-off at both levels, three modes | SIGNOFF PASS | not run | |
+| Static IR drop | 0.5% engine, 2.5% top | engine 0.509% VDD, 0.557% VSS (open); top passed | sign-off runs on 3d84b85 and fd71c4f layouts |
+| Flat timing, three modes and capture | met | not run on the routed levels this session | |
+| Sign-off at both levels, three modes | SIGNOFF PASS | engine SIGNOFF FAIL (mutants, ir); top run not finished at landing | `signoff run` on both levels |
 
 Every figure before the clock tree uses ideal clocks and placement
 parasitics. The SRAMs have only a typical timing view, so every figure
