@@ -225,3 +225,36 @@ folder gives the cause and fix of each run that decided something.
      - not routed
      - 
      - ``top_routing.rst``
+   * - eco-2
+     - llanes_psp
+     - c77d573 with the scripts of 5b4076b
+     - 209 Vt swaps and 56 delay cells, full detailed route (4,820 s)
+     - -112.6 (scan_out, test_mode at the functional period)
+     - -1.09
+     - +5.5 (fast)
+     - 0
+     - 0 (router)
+     - 
+     - ``top_routing.rst``
+   * - signoff-3
+     - psp_engine
+     - 3d84b85 layout
+     - SIGNOFF FAIL, 26 passed; mutants, ir
+     - +12.1
+     - 0.000
+     - +8.0
+     - 0
+     - drc and routing pass
+     - 9,958
+     - ``engine_routing.rst``
+   * - signoff-1
+     - llanes_psp
+     - fd71c4f layout
+     - not finished at landing; structure, crossings, macros, electrical, slack, clocks failed
+     - -170.4 (scan_out, func and mbist)
+     - 
+     - 
+     - 0
+     - not reached
+     - 
+     - ``top_routing.rst``
