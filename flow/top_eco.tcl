@@ -84,6 +84,233 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # --------------------------------------------------------------------------
+# Clock arrivals on the routed tree
+# --------------------------------------------------------------------------
+# The tree step balances the row stages and the south strip on estimated
+# wires, and the routed trunk then reached the upper rows' engines up to
+# 100 ps sooner than estimated while the stage trees shrank more: on the
+# a478487 layout row 3's stage ran 92 ps ahead of its engines' mean port
+# register arrival (design review R7), and the spine's port registers,
+# within 22 ps of each other, ran 57 to 73 ps ahead of the mean of all clk
+# registers, which the late row stages lift and against which sign-off
+# holds port registers to 62.5 ps. With the extracted wires, each row's
+# stage tap gets delay buffers ahead of it until its registers' mean meets
+# the engines' pin arrival plus the engine's mean register arrival (the
+# midpoint of its view's clock tree path arcs), and the port registers of
+# each leaf net move to a leaf buffer of their own, with delay buffers
+# ahead of it, until their mean meets the mean of all clk registers.
+# Arrivals are the slow corner's late ones throughout.
+set clock_report [open $out_dir/reports/5_2_eco_clock.txt w]
+set eco_delay_cell BUFx2_ASAP7_75t_L
+set eco_leaf_cell  BUFx8_ASAP7_75t_L
+
+proc late_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc view_mean_arrival {lib_file} {
+  set stream [open $lib_file]
+  set text [read $stream]
+  close $stream
+  foreach side {min max} {
+    set pattern "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[-0-9.eE\]+)\"\\)"
+    if {![regexp $pattern $text -> arc($side)]} {
+      error "$lib_file has no ${side}_clock_tree_path arc"
+    }
+  }
+  return [expr {($arc(min) + $arc(max)) / 2}]
+}
+
+proc pin_xy {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# delay_ahead: buffer, clock pins behind it, delay, name. Delay buffers go
+# in ahead of the buffer's input, one at a time, until the pins' mean has
+# moved to within half a buffer's step of the delay, at most 12.
+proc delay_ahead {buffer pins delay name} {
+  set start [late_mean $pins]
+  set step 0.0
+  set count 0
+  while {$delay - ([late_mean $pins] - $start) > $step / 2} {
+    if {$count == 12} {
+      break
+    }
+    set before [late_mean $pins]
+    set input [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]
+    set added [insert_buffer -buffer_cell $::eco_delay_cell -load_pins $input \
+      -location [pin_xy $input] -buffer_name ${name}_$count -net_name ${name}_net_$count]
+    set buffer [get_full_name $added]
+    set step [expr {[late_mean $pins] - $before}]
+    incr count
+  }
+  return [list $count [expr {[late_mean $pins] - $start}]]
+}
+
+set engine_mean [view_mean_arrival $engine_dir/psp_engine_slow.lib]
+puts $clock_report [format "engine mean register arrival (slow view): %.1f ps" $engine_mean]
+puts $clock_report ""
+puts $clock_report [format "%-6s %10s %10s %10s %8s %10s" row "pins mean" "target" "stage" "buffers" "stage now"]
+
+set block [ord::get_db_block]
+set clock_buffers 0
+set clk_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![string match fakeram* [get_property [$pin instance] ref_name]]} {
+    lappend clk_pins $pin
+  }
+}
+set clk_by_instance [dict create]
+foreach pin $clk_pins {
+  if {![string match u_engine* [get_full_name [$pin instance]]]} {
+    dict set clk_by_instance [get_full_name [$pin instance]] $pin
+  }
+}
+set rows [expr {[llength [get_cells u_engine*]] / 2}]
+for {set row 0} {$row < $rows} {incr row} {
+  set tap ""
+  foreach inst [$block getInsts] {
+    if {[regexp "^clk_stage_${row}\\d+\$" [$inst getName]]} {
+      lappend tap [$inst getName]
+    }
+  }
+  if {[llength $tap] != 1} {
+    error "row $row: expected one stage tap, found [llength $tap]: $tap"
+  }
+  # The stage registers as flow/clock_report.tcl takes them: the spine's
+  # clk registers on a path to or from the row's engines' data pins.
+  set engine_in  {}
+  set engine_out {}
+  foreach index [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
+    foreach pin [get_pins u_engine$index/*] {
+      set name [lindex [split [get_full_name $pin] /] end]
+      set data 1
+      foreach pattern {clk pclk test_mode scan_en scan_in* scan_out*} {
+        if {[string match $pattern $name]} { set data 0 }
+      }
+      if {!$data} { continue }
+      if {[get_property $pin direction] eq "input"} { lappend engine_in $pin } else { lappend engine_out $pin }
+    }
+  }
+  set stage_set [dict create]
+  foreach pin [concat \
+      [get_fanout -from $engine_out -flat -endpoints_only -trace_arcs enabled] \
+      [get_fanin -to $engine_in -flat -startpoints_only -trace_arcs enabled]] {
+    set instance [get_full_name [$pin instance]]
+    if {[dict exists $clk_by_instance $instance]} {
+      dict set stage_set $instance [dict get $clk_by_instance $instance]
+    }
+  }
+  set stage_pins [dict values $stage_set]
+  if {[llength $stage_pins] == 0} {
+    error "row $row: no stage register clock pins"
+  }
+  set engine_pins [get_pins [list u_engine[expr {2 * $row}]/clk u_engine[expr {2 * $row + 1}]/clk]]
+  set target [expr {[late_mean $engine_pins] + $engine_mean}]
+  set stage [late_mean $stage_pins]
+  set added 0
+  if {$target - $stage > 10.0} {
+    lassign [delay_ahead $tap $stage_pins [expr {$target - $stage}] eco_clk_stage_$row] added moved
+    incr clock_buffers $added
+  }
+  puts $clock_report [format "%-6d %10.1f %10.1f %10.1f %8d %10.1f" $row \
+    [late_mean $engine_pins] $target $stage $added [late_mean $stage_pins]]
+}
+
+# Port registers as sign-off and flow/clock_report.tcl take them: the clk
+# registers with a combinational path from a data input or to a data
+# output, leaving out the clocks, the static test inputs, the chain ends
+# and the asynchronous resets.
+set exempt {clk pclk test_mode scan_en scan_in* scan_out* rst_n presetn}
+proc data_ports {ports exempt} {
+  set found {}
+  foreach port $ports {
+    set keep 1
+    foreach pattern $exempt {
+      if {[string match $pattern [get_full_name $port]]} { set keep 0 }
+    }
+    if {$keep} { lappend found $port }
+  }
+  return $found
+}
+set port_pins [dict create]
+foreach pin [concat \
+    [get_fanout -from [data_ports [all_inputs] $exempt] -flat -endpoints_only -trace_arcs enabled] \
+    [get_fanin -to [data_ports [all_outputs] $exempt] -flat -startpoints_only -trace_arcs enabled]] {
+  set instance [get_full_name [$pin instance]]
+  if {[dict exists $clk_by_instance $instance]} {
+    dict set port_pins $instance [dict get $clk_by_instance $instance]
+  }
+}
+set port_clock_pins [dict values $port_pins]
+if {[llength $port_clock_pins] == 0} {
+  error "no port register found on clk"
+}
+set all_mean [late_mean $clk_pins]
+set port_mean [late_mean $port_clock_pins]
+puts $clock_report ""
+puts $clock_report [format "clk registers %d, mean %.1f ps; port registers %d, mean %.1f ps" \
+  [llength $clk_pins] $all_mean [llength $port_clock_pins] $port_mean]
+
+# Port registers by the net that clocks them.
+set groups [dict create]
+foreach pin $port_clock_pins {
+  dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+}
+puts $clock_report [format "%-40s %6s %10s %8s %10s" "leaf net" pins mean buffers now]
+set group_index 0
+dict for {net pins} $groups {
+  # Each group moves to the mean as it stands before the move; moving the
+  # port registers lifts the mean by about a tenth of their move.
+  set target [expr {$all_mean + 3.0}]
+  set mean [late_mean $pins]
+  set added 0
+  if {$target - $mean > 8.0} {
+    set xs 0.0
+    set ys 0.0
+    foreach pin $pins {
+      lassign [pin_xy $pin] x y
+      set xs [expr {$xs + $x / [llength $pins]}]
+      set ys [expr {$ys + $y / [llength $pins]}]
+    }
+    set leaf [insert_buffer -buffer_cell $eco_leaf_cell -net $net -load_pins $pins \
+      -location [list $xs $ys] -buffer_name eco_port_leaf_$group_index \
+      -net_name eco_port_leaf_net_$group_index]
+    set added 1
+    set remaining [expr {$target - [late_mean $pins]}]
+    if {$remaining > 8.0} {
+      lassign [delay_ahead [get_full_name $leaf] $pins $remaining eco_port_delay_$group_index] more moved
+      incr added $more
+    }
+    incr group_index
+  }
+  incr clock_buffers $added
+  puts $clock_report [format "%-40s %6d %10.1f %8d %10.1f" $net [llength $pins] $mean $added [late_mean $pins]]
+}
+set all_after [late_mean $clk_pins]
+set offsets [lmap pin $port_clock_pins {expr {abs([get_property $pin arrival_max_rise] - $all_after)}}]
+puts $clock_report [format "after: clk mean %.1f ps, port registers' mean %.1f ps, largest offset %.1f ps, %d clock buffers" \
+  $all_after [late_mean $port_clock_pins] [tcl::mathfunc::max {*}$offsets] $clock_buffers]
+close $clock_report
+
+# The port budgets count from the mean arrival, so the constraints are
+# read again, and the wires with them, since a load set after the
+# parasitics is timed wrongly until they are read again.
+read_sdc_strict $::env(SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/5_route.spef
+}
+report_slacks $report "after clock balancing (new nets unannotated)"
+
+# --------------------------------------------------------------------------
 # Clock pins
 # --------------------------------------------------------------------------
 # A register that the tree hangs straight on a long branch net sees the
@@ -255,6 +482,36 @@ legalize_new_cells $routed_insts
 puts "wires removed from [remove_signal_wires] nets"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $out_dir/reports/5_2_eco_congestion.rpt
+
+# --------------------------------------------------------------------------
+# Second electrical round
+# --------------------------------------------------------------------------
+# The first round saw the new cells' nets without wires: on the a478487
+# layout sign-off then read 18 pins over the 320 ps slew limit at SS, the
+# worst on a new repeater (0.458 ns) and on new hold cells. With every
+# net estimated from its global route, repair_design runs once more and
+# its cells are legalized and routed into the guides.
+estimate_parasitics -global_routing
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set before [sta::redirect_string_end]
+set stream [open $report a]
+puts $stream "== second electrical round, global-route parasitics"
+puts $stream [string trim $before]
+close $stream
+set second_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set second_insts [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design -max_wire_length 200 -slew_margin 20 -cap_margin 15
+legalize_new_cells $second_insts
+remove_signal_wires
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $out_dir/reports/5_2_eco_congestion_2.rpt
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators >> $report
+report_slacks $report "after the second electrical round, global-route parasitics"
 
 global_connect
 require_supplies
