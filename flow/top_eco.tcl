@@ -167,10 +167,12 @@ foreach pin [all_registers -clock clk -clock_pins] {
     lappend clk_pins $pin
   }
 }
+# Keyed by the database's instance name.
 set clk_by_instance [dict create]
 foreach pin $clk_pins {
-  if {![string match u_engine* [get_full_name [$pin instance]]]} {
-    dict set clk_by_instance [get_full_name [$pin instance]] $pin
+  set name [[sta::sta_to_db_inst [$pin instance]] getName]
+  if {![string match u_engine* $name]} {
+    dict set clk_by_instance $name $pin
   }
 }
 set rows [expr {[llength [get_cells u_engine*]] / 2}]
@@ -184,31 +186,15 @@ for {set row 0} {$row < $rows} {incr row} {
   if {[llength $tap] != 1} {
     error "row $row: expected one stage tap, found [llength $tap]: $tap"
   }
-  # The stage registers as flow/clock_report.tcl takes them: the spine's
-  # clk registers on a path to or from the row's engines' data pins.
-  set engine_in  {}
-  set engine_out {}
-  foreach index [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
-    foreach pin [get_pins u_engine$index/*] {
-      set name [lindex [split [get_full_name $pin] /] end]
-      set data 1
-      foreach pattern {clk pclk test_mode scan_en scan_in* scan_out*} {
-        if {[string match $pattern $name]} { set data 0 }
-      }
-      if {!$data} { continue }
-      if {[get_property $pin direction] eq "input"} { lappend engine_in $pin } else { lappend engine_out $pin }
+  # The row's stage registers, all of which hang on the stage tap.
+  # (OpenROAD's get_fanin crashed on the engines' pins, so the stage is
+  # taken by name rather than by its paths to the engines.)
+  set stage_pins {}
+  dict for {instance pin} $clk_by_instance {
+    if {[regexp {^\\?g_row\\?\[(\d+)} $instance -> index] && $index == $row} {
+      lappend stage_pins $pin
     }
   }
-  set stage_set [dict create]
-  foreach pin [concat \
-      [get_fanout -from $engine_out -flat -endpoints_only -trace_arcs enabled] \
-      [get_fanin -to $engine_in -flat -startpoints_only -trace_arcs enabled]] {
-    set instance [get_full_name [$pin instance]]
-    if {[dict exists $clk_by_instance $instance]} {
-      dict set stage_set $instance [dict get $clk_by_instance $instance]
-    }
-  }
-  set stage_pins [dict values $stage_set]
   if {[llength $stage_pins] == 0} {
     error "row $row: no stage register clock pins"
   }
@@ -229,22 +215,58 @@ for {set row 0} {$row < $rows} {incr row} {
 # output, leaving out the clocks, the static test inputs, the chain ends
 # and the asynchronous resets.
 set exempt {clk pclk test_mode scan_en scan_in* scan_out* rst_n presetn}
-proc data_ports {ports exempt} {
-  set found {}
-  foreach port $ports {
-    set keep 1
-    foreach pattern $exempt {
-      if {[string match $pattern [get_full_name $port]]} { set keep 0 }
-    }
-    if {$keep} { lappend found $port }
+# The cones are traced through the database: combinational cells are
+# crossed, registers end the trace, and the engines stop it.
+proc sequential {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK GCLK}} { return 1 }
   }
-  return $found
+  return 0
+}
+proc cone_registers {start_nets forward} {
+  set seen [dict create]
+  set found [dict create]
+  set queue $start_nets
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen [$net getName]]} { continue }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$forward == [$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} { continue }
+      if {[sequential $inst]} {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+          set next [$other getNet]
+          if {$next ne "NULL" && ![$next isSpecial]} { lappend queue $next }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+set input_nets {}
+set output_nets {}
+foreach bterm [$block getBTerms] {
+  set keep 1
+  foreach pattern $exempt {
+    if {[string match $pattern [$bterm getName]]} { set keep 0 }
+  }
+  if {!$keep || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} { continue }
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend input_nets [$bterm getNet]
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    lappend output_nets [$bterm getNet]
+  }
 }
 set port_pins [dict create]
-foreach pin [concat \
-    [get_fanout -from [data_ports [all_inputs] $exempt] -flat -endpoints_only -trace_arcs enabled] \
-    [get_fanin -to [data_ports [all_outputs] $exempt] -flat -startpoints_only -trace_arcs enabled]] {
-  set instance [get_full_name [$pin instance]]
+foreach inst [concat [cone_registers $input_nets 1] [cone_registers $output_nets 0]] {
+  set instance [$inst getName]
   if {[dict exists $clk_by_instance $instance]} {
     dict set port_pins $instance [dict get $clk_by_instance $instance]
   }
