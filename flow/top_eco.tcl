@@ -506,34 +506,20 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $out_dir/reports/5_2_eco_congestion.rpt
 
 # --------------------------------------------------------------------------
-# Second electrical round
+# Slew on global-route parasitics
 # --------------------------------------------------------------------------
-# The first round saw the new cells' nets without wires: on the a478487
-# layout sign-off then read 18 pins over the 320 ps slew limit at SS, the
-# worst on a new repeater (0.458 ns) and on new hold cells. With every
-# net estimated from its global route, repair_design runs once more and
-# its cells are legalized and routed into the guides.
+# The electrical repair above saw the new cells' nets without wires: on
+# the a478487 layout sign-off then read 18 pins over the 320 ps slew limit
+# at SS, the worst on a new repeater (0.458 ns) and on new hold cells.
+# With every net estimated from its global route, the misses are written
+# to the report. A second repair_design round here stopped with RSZ-0074
+# (a global route that reached one of a net's two pins, on _04548_), so
+# this section only reports.
 estimate_parasitics -global_routing
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set before [sta::redirect_string_end]
 set stream [open $report a]
-puts $stream "== second electrical round, global-route parasitics"
-puts $stream [string trim $before]
+puts $stream "== slew and capacitance on global-route parasitics"
 close $stream
-set second_insts [dict create]
-foreach inst [$block getInsts] {
-  dict set second_insts [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_design -max_wire_length 200 -slew_margin 20 -cap_margin 15
-legalize_new_cells $second_insts
-remove_signal_wires
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $out_dir/reports/5_2_eco_congestion_2.rpt
-estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators >> $report
-report_slacks $report "after the second electrical round, global-route parasitics"
 
 global_connect
 require_supplies
