@@ -357,6 +357,28 @@ folder gives the cause and fix of each run that decided something.
      - drc passes; routing: 6 shorts
      -
      - ``top_routing.rst``
+   * - route-5
+     - llanes_psp
+     - 9c0e07b
+     - grid cut out of the engine columns, then place to detailed route on the final engine views (clock tree 344 s, global route 327 s, detailed route 1,714 s at 12 threads, 13.2 GB)
+     - -146.5 at global route (test_mode at the functional period)
+     - -1.222
+     - +9.8 (fast, global route)
+     - 0
+     - 0 (router)
+     -
+     - ``top_routing.rst``
+   * - eco-5
+     - llanes_psp
+     - 738bb76
+     - ECO on the extracted route: 16 stage-tap and 147 port-leaf clock buffers, 438 slew buffers on 277 nets, 1,873 Vt swaps, 839 delay cells; ECO route 2,250 s at 12 threads, 7 passes, 13.8 GB
+     - -415.8 final (test_mode); -88.2 at u_collector.out_data_q, functional
+     - -9.724
+     - -99.8 (fast, final, scan_out[217]; out_data about -60)
+     - 0
+     - 0 (router)
+     -
+     - ``top_routing.rst``
    * - flat-2
      - both levels
      - rebuild-2 engine and eco-4 top (sign-off runs 5 and 3 extractions)

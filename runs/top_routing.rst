@@ -351,3 +351,88 @@ port-register arrival; row 3's stage comes 91.6 ps before its engines'
 mean at SS (116.7 ps at worst), 81.9 ps at TT and 63.5 ps at FF, a miss
 of the plan's rule for the trunk. The engines alone keep their port
 registers within 13.6 ps of their mean at every corner.
+
+11. Grid out of the engine columns, clock rebalancing on the route (route-5, eco-5)
+===================================================================================
+
+Commits 9c0e07b, 3067c7b and 738bb76, built with ``make top-place``,
+``make top-route`` (12 threads) and ``make top-eco`` on the signed-off
+rebuild-2 engine's final views.
+
+Grid (``flow/top_pdn.tcl``). The six M6 shorts of signoff-3 lay where
+pdngen had left core straps on M5 and M6 in the 2.256 um channel
+between engine rows 2 and 3. The top's M6 straps at y 622.833 and
+628.233 um ran across the whole die, 1.6 um inside ``u_engine4``/``5``
+and 1.5 um inside ``u_engine6``/``7``, and M5 stubs from y 622.8 to 628.5 um
+joined them; the straps in the channel between rows 1 and 2 also reached
+the die's edges. The
+stage now cuts every top supply wire below M7 back out of the engine
+columns (the engines' x range from the lowest engine up to the die's
+top), with the vias below V6, the V6 cuts on the straps cut back, and
+the pins that pdngen drew where those straps met the die's edge. It
+checks that no such shape is left, other than the V6 cuts of the
+engine grid on the engines' own M6 pins, and stops otherwise: with
+``TOP_PDN_TRIM=0`` it stopped on 1,224 shapes; with the trim, 256 wires
+were cut back and 990 vias and pin shapes removed, and both supplies
+stayed connected (PSM-0040).
+
+Rebuild. Placement as before; clock tree 344 s; global route 327 s,
+0 overflow, hold +9.8 ps (fast), setup -146.5 ps only on ``test_mode``
+into the engines, which the flow SDC times at the functional period;
+detailed route 1,714 s at 12 threads, 0 markers, 13.2 GB peak.
+
+Clocks on the routed tree (``flow/top_eco.tcl``,
+``reports/5_2_eco_clock.txt``). On the extracted route, at the slow
+corner's late arrival:
+
+======  ==============  ==========  ===========  ========  ============
+Row     Engine pins     Target      Stage        Buffers   Stage after
+======  ==============  ==========  ===========  ========  ============
+0       206.5           539.2       551.9        0         551.9
+1       334.0           666.8       662.7        0         662.7
+2       430.0           762.7       694.5        4         768.2
+3       577.8           910.7       733.2        12        868.6
+======  ==============  ==========  ===========  ========  ============
+
+The target is the engines' pin arrival plus 332.7 ps, the midpoint of
+the final engine view's clock tree path arcs. Row 3 stopped at the cap
+of 12 delay buffers, 42 ps short. The 275 port registers sat on 45 leaf
+nets at a mean of 526.1 ps against 587.6 ps for all 2,707 clk
+registers; each leaf's port registers now hang on a BUFx8 of their own
+with two to four BUFx2 ahead of it. The estimate after the move reads
+a mean of 594.4 ps for all registers, 593.5 ps for the port registers,
+and 12.0 ps as the largest offset, with 163 clock buffers in all. New
+nets were unannotated in that estimate, and sign-off has not judged it.
+
+A second ``repair_design`` round on global-route parasitics, meant for
+the slew misses of signoff-3, stopped with RSZ-0074 (a global route
+reaching one of ``_04548_``'s two pins); the stage now only reports slew
+on those parasitics: one pin over 320 ps, the first delay buffer ahead
+of row 3's stage tap (379.6 ps).
+
+ECO. The ECO also added 438 slew buffers on 277 nets, one clock leaf
+and one port buffer, made 1,873 Vt swaps and added 839 delay cells. Its
+estimate (new nets unannotated) after the clock moves read setup
+-200.9 ps at SS (paths not listed) and hold down to -43.9 ps, which the
+swaps and delay cells brought to +20.0 ps at FF and +41.2 ps at SS. The ECO route took 2,250 s at 12 threads, 7 passes, and ended
+with 0 markers (13.8 GB peak).
+
+Final timing of the flow (``top_final_timing.tcl``,
+``reports/6_final_timing.rpt``, flow SDC, extracted, both corners) shows
+that this layout is worse than eco-4 and is not a sign-off candidate:
+
+* setup at SS -415.8 ps on ``test_mode`` into the engines (the flow SDC
+  times it at the functional period; -250.5 ps on eco-4), and -88.2 ps
+  at ``u_collector.out_data_q[59]`` and ``[39]``, a functional miss
+  that eco-4 did not have; -124.7 ps on scan-enable pins of pclk
+  registers (``u_apb_regs``), whose cause was not traced;
+* hold at FF -99.8 ps at ``scan_out[217]`` and about -60 ps at ten
+  ``out_data`` outputs (eco-4: +15.8 ps); hold at SS -17.3 ps;
+* slew over 320 ps at 7 pins at SS (worst ``_10284_/B`` 395.8 ps).
+
+The port-register move shifted the output registers against the port
+budgets that the ECO's hold repair saw, and the collector's output
+registers against the row stages that feed them; these paths were not
+read before the run ended. The grid change stands on its own; the clock
+move in ``flow/top_eco.tcl`` needs those paths timed before the next
+ECO.

@@ -23,10 +23,20 @@ of the old ir miss. With that row removed, run 6 of the same layout ends
 sign-off run 3 on the a478487 layout reported every check but ir before
 the machine's memory limit stopped it, so it has no verdict: slack in
 all three modes, drc, lvs, structure, crossings, macros, equiv, bench,
-gatesim and mutants passed, and three items are open: electrical (slew
+gatesim and mutants passed, and three items were open: electrical (slew
 over 0.32 ns at 18 pins), clocks (port-register skew 73.3 ps against
 62.5 ps) and routing (6 shorts between the top grid and four engines'
-M6 obstructions). Flat timing of both levels (`make flat-timing`, flat-2) passes
+M6 obstructions). The top was then rebuilt from its grid on 9c0e07b to
+738bb76 (route-5, eco-5): the grid below M7 no longer enters the engine
+columns, and the ECO on the extracted route delays the port registers'
+clock leaves and the row stage taps. That layout has not yet been
+through sign-off, so the three items stay pending (`signoff/pending`).
+Its flow final timing is worse than the a478487 top's: a functional
+setup miss of -88.2 ps at the collector's output registers and hold
+misses at the outputs down to -99.8 ps at the fast corner, which came
+with the clock move (`runs/top_routing.rst` §11). The a478487 top stays
+the reference for the figures below.
+Flat timing of both levels on the a478487 top (`make flat-timing`, flat-2) passes
 func, mbist, shift and capture at both corners (hold +2.2 ps at worst). Open items stand in `signoff/pending`
 (`runs/top_routing.rst`, `runs/engine_routing.rst`).
 
@@ -70,7 +80,7 @@ come from the stage's own reports, not from sign-off.
 | Channels between engine rows | at most 12 um | 2.256 um | 12920d5, `make top-floorplan` |
 | Static IR drop | 0.5% engine, 2.5% top | engine 0.232% VDD, 0.265% VSS; top not judged on a478487 (its sign-off run was stopped in ir by the machine's memory limit; passed on fd71c4f) | engine: sign-off run 5 on the rebuild-2 layout (9991860); top: sign-off run 3 on the a478487 layout |
 | Flat timing, three modes and capture | met | func and mbist: setup +16.9 ps, hold +2.2 ps (slow) and +8.1 ps (fast); shift setup +604.3 ps, hold +2.2 ps (slow); fast +845.2 ps and +8.1 ps; capture as shift; all eight sessions PASS (`runs/flat-2_summary.txt`) | rebuild-2 engine and a478487 top, `make flat-timing` on the sign-off runs' extractions (flat-2) |
-| Sign-off at both levels, three modes | SIGNOFF PASS | engine: run 5 passed every check, ir included, and ended SIGNOFF FAIL only on the stale ir pending row (removed); run 6 on the same layout: **SIGNOFF PASS**, 28 passed. Top: run 3 reported every check but ir and was stopped by the memory limit before its verdict; open electrical and clocks, routing failed (6 shorts, now pending) | `signoff run` on both levels |
+| Sign-off at both levels, three modes | SIGNOFF PASS | engine: run 5 passed every check, ir included, and ended SIGNOFF FAIL only on the stale ir pending row (removed); run 6 on the same layout: **SIGNOFF PASS**, 28 passed. Top: run 3 (a478487 layout) reported every check but ir and was stopped by the memory limit before its verdict; open electrical and clocks, routing failed (6 shorts, now pending). The top rebuilt on 738bb76 (route-5, eco-5) has not been through sign-off | `signoff run` on both levels |
 
 Every figure before the clock tree uses ideal clocks and placement
 parasitics. The SRAMs have only a typical timing view, so every figure
