@@ -61,6 +61,27 @@ proc hold_endpoints {margin} {
   return $endpoints
 }
 
+# endpoint_object: the pin or the output port of an endpoint's name.
+proc endpoint_object {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins]} {
+    return $pins
+  }
+  return [get_ports $name]
+}
+
+# worst_hold_path: the endpoint's worst hold path. An output port with a
+# delay for each clock has a path in each group.
+proc worst_hold_path {endpoint} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -to [endpoint_object $endpoint]] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
 # slower_master: the next slower flavour of a cell, or empty.
 proc slower_master {name} {
   foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
@@ -85,13 +106,19 @@ proc worst_setup {pin} {
 }
 
 # path_cells: the instances that drive the data path to the endpoint, from
-# the launching flop on. Clock-network cells stay out.
+# the launching flop on. Clock-network cells stay out, and only points
+# from the startpoint on count.
 proc path_cells {endpoint} {
   set cells {}
-  set path [find_timing_paths -path_delay min -to [get_pins $endpoint]]
+  set path [worst_hold_path $endpoint]
+  set start [get_full_name [get_property $path startpoint]]
+  set started 0
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+    if {!$started} {
+      set started [expr {[get_full_name $pin] eq $start}]
+    }
+    if {!$started || [get_property $pin direction] ne "output" || [get_property $pin is_port]} {
       continue
     }
     set inst [get_cells -of_objects $pin]
@@ -104,15 +131,18 @@ proc path_cells {endpoint} {
 
 # vt_swap_hold: swaps along the short paths of every endpoint under the
 # hold margin, each kept only while every path through the cell keeps the
-# setup margin (ps). Returns the number of swaps and a dict of the
-# endpoints left under the margin with their slack.
+# setup margin (ps) and the design's setup slack does not fall. Returns
+# the number of swaps and a dict of the endpoints left under the margin
+# with their slack; ::vt_swap_reverted names the swaps that the design's
+# slack turned back.
 proc vt_swap_hold {hold_margin setup_margin} {
   set swaps 0
   set left [dict create]
+  set ::vt_swap_reverted {}
   foreach entry [hold_endpoints $hold_margin] {
     lassign $entry endpoint slack
     foreach inst [path_cells $endpoint] {
-      set path [find_timing_paths -path_delay min -to [get_pins $endpoint]]
+      set path [worst_hold_path $endpoint]
       if {[get_property $path slack] >= $hold_margin} {
         break
       }
@@ -122,6 +152,8 @@ proc vt_swap_hold {hold_margin setup_margin} {
       if {$slower eq ""} {
         continue
       }
+      set worst_before [sta::worst_slack_cmd max]
+      set total_before [sta::total_negative_slack_cmd max]
       replace_cell $name $slower
       set worst 1e6
       foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
@@ -131,9 +163,17 @@ proc vt_swap_hold {hold_margin setup_margin} {
         replace_cell $name $master
         continue
       }
+      # The design's worst and total setup slack must hold as well.
+      set worst_after [sta::worst_slack_cmd max]
+      set total_after [sta::total_negative_slack_cmd max]
+      if {$worst_after < $worst_before - 1e-13 || $total_after < $total_before - 1e-13} {
+        replace_cell $name $master
+        lappend ::vt_swap_reverted $name
+        continue
+      }
       incr swaps
     }
-    set path [find_timing_paths -path_delay min -to [get_pins $endpoint]]
+    set path [worst_hold_path $endpoint]
     set slack [get_property $path slack]
     if {$slack < $hold_margin} {
       dict set left $endpoint $slack
@@ -191,6 +231,12 @@ proc hold_delay_rounds {margin prefix} {
       if {[dict exists $skipped $name]} {
         continue
       }
+      # A delay cell goes ahead of a register pin; an output port keeps
+      # only its swaps.
+      if {[llength [get_pins -quiet $name]] == 0} {
+        dict set skipped $name [format "hold %.1f ps, output port" $slack]
+        continue
+      }
       set setup_slack [worst_setup [get_pins $name]]
       set cell [hold_choose_cell [expr {$margin - $slack}] $setup_slack]
       if {$cell eq ""} {
@@ -209,6 +255,132 @@ proc hold_delay_rounds {margin prefix} {
   }
   set_dont_use [get_lib_cells $cells]
   return [list $added $skipped]
+}
+
+# split_net: repeaters on a net, at most spacing um apart along the line
+# from its driver to the mean of its loads, and one beside the driver
+# unless that is a strong buffer. New cells and nets take the prefix and
+# the net's index. Returns the number of buffers.
+proc split_net {sta_net spacing index prefix} {
+  set net [sta::sta_to_db_net $sta_net]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    return 0
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  set x1 0.0
+  set y1 0.0
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    set x1 [expr {$x1 + $x / double([llength $loads])}]
+    set y1 [expr {$y1 + $y / double([llength $loads])}]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+  set fractions {}
+  if {![string match BUFx1\[26\]f* [[[$driver getInst] getMaster] getName]]} {
+    lappend fractions 0.0
+  }
+  set count [expr {int(ceil($length / $spacing)) - 1}]
+  for {set k 1} {$k <= $count} {incr k} {
+    lappend fractions [expr {double($k) / ($count + 1)}]
+  }
+  # The loads stay on the net and the driver gets a new one, so buffers go
+  # in from the driver's end.
+  set added 0
+  foreach fraction $fractions {
+    set x [expr {($x0 + $fraction * ($x1 - $x0)) / $dbu}]
+    set y [expr {($y0 + $fraction * ($y1 - $y0)) / $dbu}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $sta_net -location [list $x $y] \
+      -buffer_name ${prefix}_buffer_${index}_$added -net_name ${prefix}_net_${index}_$added
+    incr added
+  }
+  return $added
+}
+
+# repair_slew_nets: every net with an input pin over the fraction of the
+# slew limit (ps), or over the limit in report_check_types, gets split_net
+# at the spacing (um). Returns the buffers added and the nets split.
+proc repair_slew_nets {slew_limit fraction spacing prefix} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set violators [sta::redirect_string_end]
+  set slew_nets {}
+  foreach line [split $violators \n] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-?[\d.]+ \((VIOLATED|MET)\)} $line -> pin slew]} {
+      lappend slew_nets [get_nets -of_objects [get_pins $pin]]
+    }
+  }
+  # Nets near the limit too
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[get_property $pin slew_max_rise] > $fraction * $slew_limit ||
+        [get_property $pin slew_max_fall] > $fraction * $slew_limit} {
+      lappend slew_nets [get_nets -of_objects $pin]
+    }
+  }
+  set slew_buffers 0
+  set index 0
+  set slew_nets [lsort -unique $slew_nets]
+  foreach net $slew_nets {
+    set added [split_net $net $spacing $index $prefix]
+    puts "slew repair $index: [get_full_name $net], $added buffers"
+    incr slew_buffers $added
+    incr index
+  }
+  return [list $slew_buffers [llength $slew_nets]]
+}
+
+# --------------------------------------------------------------------------
+# Clock moves
+# --------------------------------------------------------------------------
+# late_mean: the mean slow-corner late arrival at the clock pins, in ps.
+proc late_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# pin_xy: a pin's centre in um.
+proc pin_xy {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# delay_ahead: buffer, clock pins behind it, delay, name. Delay buffers go
+# in ahead of the buffer's input, one at a time, until the pins' mean has
+# moved to within half a buffer's step of the delay, at most 12.
+proc delay_ahead {buffer pins delay name} {
+  set start [late_mean $pins]
+  set step 0.0
+  set count 0
+  while {$delay - ([late_mean $pins] - $start) > $step / 2} {
+    if {$count == 12} {
+      break
+    }
+    set before [late_mean $pins]
+    set input [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]
+    set added [insert_buffer -buffer_cell $::eco_delay_cell -load_pins $input \
+      -location [pin_xy $input] -buffer_name ${name}_$count -net_name ${name}_net_$count]
+    set buffer [get_full_name $added]
+    set step [expr {[late_mean $pins] - $before}]
+    incr count
+  }
+  return [list $count [expr {[late_mean $pins] - $start}]]
 }
 
 # legalize_new_cells: detailed placement that moves only the cells not

@@ -98,6 +98,9 @@ $(TOP_STAMPS)/route.sha: FORCE
 $(TOP_STAMPS)/eco.sha: $(ENGINE_VIEWS) FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_eco.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
+$(TOP_STAMPS)/eco_hold.sha: $(ENGINE_VIEWS) FORCE
+	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_eco_hold.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
+
 $(TOP_STAMPS)/eco_route.sha: FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/top_eco_route.tcl
 
@@ -150,9 +153,17 @@ $(TOP)/5_2_eco_grt.odb: $(TOP)/5_route.odb $(TOP_STAMPS)/eco.sha
 	$(call run_top_stage,$(OPENROAD) flow/top_eco.tcl,5_2_eco_grt)
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_eco_grt.odb $(TOP_STAMPS)/eco_route.sha
-	$(call run_top_stage,$(OPENROAD) flow/top_eco_route.tcl,5_3_eco)
+	$(call run_top_stage,ECO_IN=5_2_eco_grt ECO_OUT=5_3_eco $(OPENROAD) flow/top_eco_route.tcl,5_3_eco)
 
-$(TOP)/6_final.odb $(TOP)/6_final.def &: $(TOP)/5_3_eco.odb $(TOP_STAMPS)/final.sha
+# A second round repairs hold and slew on the routed first round, whose
+# clock moves and new cells were timed without wires.
+$(TOP)/5_4_eco_grt.odb: $(TOP)/5_3_eco.odb $(TOP_STAMPS)/eco_hold.sha
+	$(call run_top_stage,$(OPENROAD) flow/top_eco_hold.tcl,5_4_eco_grt)
+
+$(TOP)/5_5_eco.odb: $(TOP)/5_4_eco_grt.odb $(TOP_STAMPS)/eco_route.sha
+	$(call run_top_stage,ECO_IN=5_4_eco_grt ECO_OUT=5_5_eco $(OPENROAD) flow/top_eco_route.tcl,5_5_eco)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def &: $(TOP)/5_5_eco.odb $(TOP_STAMPS)/final.sha
 	$(call run_top_stage,$(OPENROAD) flow/top_final.tcl,6_final)
 	$(call run_top_stage,$(OPENROAD) flow/top_final_timing.tcl,6_final_timing)
 
@@ -238,7 +249,7 @@ $(TOP)/llanes_psp_place.png: $(TOP)/3_place.odb $(TOP_STAMPS)/images.sha
 	$(call run_top_stage,QT_QPA_PLATFORM=offscreen CHECKPOINT=$< IMAGE=$@ $(OPENROAD) flow/layout_image.tcl,image_top)
 
 # Picture of the routed top, before fill, for the run records
-runs/llanes_psp_route.png: $(TOP)/5_3_eco.odb $(TOP_STAMPS)/images.sha
+runs/llanes_psp_route.png: $(TOP)/5_5_eco.odb $(TOP_STAMPS)/images.sha
 	$(call run_top_stage,QT_QPA_PLATFORM=offscreen CHECKPOINT=$< IMAGE=$@ IMAGE_PIXELS=1600 $(OPENROAD) flow/layout_image.tcl,image_top_route)
 
 top-image: runs/llanes_psp_route.png
@@ -255,7 +266,7 @@ top-place:     $(TOP)/3_place.odb
 top-cts:       $(TOP)/4_cts.odb
 top-grt:       $(TOP)/5_1_grt.odb
 top-route:     $(TOP)/5_route.odb
-top-eco:       $(TOP)/5_3_eco.odb
+top-eco:       $(TOP)/5_5_eco.odb
 top-final:     $(TOP)/6_final.odb
 top-gds:       $(TOP)/6_final.gds
 engine-gds:    $(ENGINE)/6_final.gds

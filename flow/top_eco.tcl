@@ -104,14 +104,6 @@ set clock_report [open $out_dir/reports/5_2_eco_clock.txt w]
 set eco_delay_cell BUFx2_ASAP7_75t_L
 set eco_leaf_cell  BUFx8_ASAP7_75t_L
 
-proc late_mean {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
 proc view_mean_arrival {lib_file} {
   set stream [open $lib_file]
   set text [read $stream]
@@ -123,35 +115,6 @@ proc view_mean_arrival {lib_file} {
     }
   }
   return [expr {($arc(min) + $arc(max)) / 2}]
-}
-
-proc pin_xy {pin} {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-# delay_ahead: buffer, clock pins behind it, delay, name. Delay buffers go
-# in ahead of the buffer's input, one at a time, until the pins' mean has
-# moved to within half a buffer's step of the delay, at most 12.
-proc delay_ahead {buffer pins delay name} {
-  set start [late_mean $pins]
-  set step 0.0
-  set count 0
-  while {$delay - ([late_mean $pins] - $start) > $step / 2} {
-    if {$count == 12} {
-      break
-    }
-    set before [late_mean $pins]
-    set input [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]
-    set added [insert_buffer -buffer_cell $::eco_delay_cell -load_pins $input \
-      -location [pin_xy $input] -buffer_name ${name}_$count -net_name ${name}_net_$count]
-    set buffer [get_full_name $added]
-    set step [expr {[late_mean $pins] - $before}]
-    incr count
-  }
-  return [list $count [expr {[late_mean $pins] - $start}]]
 }
 
 set engine_mean [view_mean_arrival $engine_dir/psp_engine_slow.lib]
@@ -210,10 +173,11 @@ for {set row 0} {$row < $rows} {incr row} {
     [late_mean $engine_pins] $target $stage $added [late_mean $stage_pins]]
 }
 
-# Port registers as sign-off and flow/clock_report.tcl take them: the clk
-# registers with a combinational path from a data input or to a data
-# output, leaving out the clocks, the static test inputs, the chain ends
-# and the asynchronous resets.
+# Port registers as flow/clock_report.tcl takes them: the clk registers
+# with a combinational path from a data input or to a data output,
+# leaving out the clocks, the static test inputs, the chain ends and the
+# asynchronous resets. Sign-off counts the chain heads too, in func and
+# mbist; top_eco_hold.tcl moves those.
 set exempt {clk pclk test_mode scan_en scan_in* scan_out* rst_n presetn}
 # The cones are traced through the database: combinational cells are
 # crossed, registers end the trace, and the engines stop it.
@@ -393,79 +357,7 @@ foreach port [get_ports -filter "direction == input"] {
 # repair_design, which estimates the wires again, sees no miss on them.
 # Each net over 90% of the limit gets repeaters at most 90 um apart,
 # and one beside its driver unless that is a strong buffer.
-proc split_net {sta_net spacing index} {
-  set net [sta::sta_to_db_net $sta_net]
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "" || [llength $loads] == 0} {
-    return 0
-  }
-  lassign [$driver getAvgXY] found x0 y0
-  set x1 0.0
-  set y1 0.0
-  foreach load $loads {
-    lassign [$load getAvgXY] found x y
-    set x1 [expr {$x1 + $x / double([llength $loads])}]
-    set y1 [expr {$y1 + $y / double([llength $loads])}]
-  }
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
-  set fractions {}
-  if {![string match BUFx1\[26\]f* [[[$driver getInst] getMaster] getName]]} {
-    lappend fractions 0.0
-  }
-  set count [expr {int(ceil($length / $spacing)) - 1}]
-  for {set k 1} {$k <= $count} {incr k} {
-    lappend fractions [expr {double($k) / ($count + 1)}]
-  }
-  # The loads stay on the net and the driver gets a new one, so buffers go
-  # in from the driver's end.
-  set added 0
-  foreach fraction $fractions {
-    set x [expr {($x0 + $fraction * ($x1 - $x0)) / $dbu}]
-    set y [expr {($y0 + $fraction * ($y1 - $y0)) / $dbu}]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $sta_net -location [list $x $y] \
-      -buffer_name slew_buffer_${index}_$added -net_name slew_net_${index}_$added
-    incr added
-  }
-  return $added
-}
-
-set slew_limit 320.0
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set violators [sta::redirect_string_end]
-set slew_nets {}
-foreach line [split $violators \n] {
-  if {[regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-?[\d.]+ \((VIOLATED|MET)\)} $line -> pin slew]} {
-    lappend slew_nets [get_nets -of_objects [get_pins $pin]]
-  }
-}
-# Nets near the limit too
-foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] ne "input"} {
-    continue
-  }
-  if {[get_property $pin slew_max_rise] > 0.9 * $slew_limit || [get_property $pin slew_max_fall] > 0.9 * $slew_limit} {
-    lappend slew_nets [get_nets -of_objects $pin]
-  }
-}
-set slew_buffers 0
-set index 0
-set slew_nets [lsort -unique $slew_nets]
-foreach net $slew_nets {
-  set added [split_net $net 90.0 $index]
-  puts "slew repair $index: [get_full_name $net], $added buffers"
-  incr slew_buffers $added
-  incr index
-}
+lassign [repair_slew_nets 320.0 0.9 90.0 slew] slew_buffers slew_net_count
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
 repair_design -max_wire_length 200 -slew_margin 15 -cap_margin 15
@@ -473,7 +365,7 @@ report_slacks $report "after leaf and port buffers and electrical repair (new ne
 set stream [open $report a]
 puts $stream "clock leaf buffers: $leaves"
 puts $stream "port buffers: $port_buffers"
-puts $stream "slew repair: $slew_buffers buffers on [llength $slew_nets] nets"
+puts $stream "slew repair: $slew_buffers buffers on $slew_net_count nets"
 close $stream
 report_check_types -max_slew -max_capacitance -violators >> $report
 report_checks -path_delay max -to [get_ports scan_out*] -group_path_count 10 \

@@ -22,15 +22,23 @@ foreach lib $fast_libs {
 read_liberty -corner slow $engine_dir/psp_engine_slow.lib
 read_liberty -corner fast $engine_dir/psp_engine_fast.lib
 set ::clock_tree_built 1
-read_sdc_strict $::env(SDC)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
 # The kit has one set of extraction rules, so both corners read the same
-# SPEF, each by its own read_spef.
+# SPEF, each by its own read_spef. The port budgets count from the
+# register nearest the mean clock arrival, found when the SDC is read, so
+# the SDC comes after the wires: read before them on eco-5, it chose a
+# reference 87 ps after sign-off's mean at FF. The wires are read again
+# after it, since a load set after the parasitics is timed wrongly until
+# they are read again.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/6_final.spef
+}
+read_sdc_strict $::env(SDC)
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/6_final.spef
 }
