@@ -379,6 +379,50 @@ folder gives the cause and fix of each run that decided something.
      - 0 (router)
      -
      - ``top_routing.rst``
+   * - signoff-4
+     - llanes_psp
+     - eco-5 layout (738bb76)
+     - ``--only timing,clocks,electrical`` (2,919 s): slack passed in all three modes; open electrical (9 pins over 320 ps at SS) and clocks (port-register skew 88.6 ps, 5 chain heads)
+     - +69.3 (func)
+     - 0.000
+     - +13.0 (fast)
+     -
+     - not run
+     -
+     - ``top_routing.rst``
+   * - eco-6, final-4
+     - llanes_psp
+     - 0651a5f
+     - second ECO round on the extracted ECO route: 27 clock buffers on 8 chain heads, 165 slew buffers on 125 nets, 43 Vt swaps, 58 delay cells; ECO route 2,206 s at 12 threads, 4 passes, 13.7 GB; GDS
+     - -243.9 final (flow SDC, test_mode); functional paths met
+     - -2.167
+     - +11.6 (fast, final)
+     - 0
+     - 0 (router)
+     -
+     - ``top_routing.rst``
+   * - signoff-5
+     - llanes_psp
+     - eco-6 layout (0651a5f)
+     - SIGNOFF PASS, 29 passed (6,576 s at 12 cores); ir 2.420% / 2.433%
+     - +64.4
+     - 0.000
+     - +11.6 (fast)
+     - 0
+     - drc and routing pass
+     - 3,260.8
+     - ``top_routing.rst``
+   * - scan-3
+     - both levels
+     - eco-6 top (0651a5f), rebuild-2 engine
+     - scan shift through 218 of 218 chains on the final netlists, PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``scan-3_summary.txt``
    * - flat-2
      - both levels
      - rebuild-2 engine and eco-4 top (sign-off runs 5 and 3 extractions)
@@ -390,3 +434,25 @@ folder gives the cause and fix of each run that decided something.
      -
      -
      - ``flat-2_summary.txt``
+   * - flat-3
+     - both levels
+     - rebuild-2 engine and eco-6 top (the extractions of both levels' sign-off runs 5), 0651a5f
+     - ``make -j4 flat-timing``, four modes at two corners, all PASS (``flat-3_summary.txt``)
+     - +16.9 (func and mbist); shift and capture +612.6
+     - 0.000
+     - +23.1 (slow), +8.1 (fast)
+     - 0
+     -
+     -
+     - ``flat-3_summary.txt``
+   * - clock-3
+     - both levels
+     - rebuild-2 engine and eco-6 top, 0651a5f
+     - ``make -j3 clock-report``: every group within its limit at SS, TT and FF (``clock-3_report.txt``)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock-3_report.txt``

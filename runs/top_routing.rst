@@ -436,3 +436,127 @@ registers against the row stages that feed them; these paths were not
 read before the run ended. The grid change stands on its own; the clock
 move in ``flow/top_eco.tcl`` needs those paths timed before the next
 ECO.
+
+12. Sign-off reading of eco-5, and a second ECO round (signoff-4, eco-6)
+========================================================================
+
+Sign-off's timing, clocks and electrical checks ran alone on the eco-5
+layout (signoff-4, ``--only timing,clocks,electrical``, 2,919 s). Slack
+passed in every mode and corner (54 of 54 items), so the setup miss at
+``u_collector.out_data_q`` and the output hold misses of §11 were the
+flow's own. Its final timing had read the SDC before the parasitics,
+and ``at_mean_arrival`` then chose ``g_row[2].u_stage.down_out_data_q[3]``
+as the clk reference, 444.6 ps at FF against sign-off's mean of
+357.9 ps. Read after the wires, the same SDC chooses
+``u_skid_buffer.entry_data[0][43]``, as sign-off does, and the flow's
+worst hold at FF reads +13.4 ps against sign-off's +13.0 ps.
+
+Two items stayed open on eco-5. Slew was over 320 ps at 9 pins at SS,
+all on nets of 90 to 170 um: engine scan outputs into the chain-end AND
+gates (worst ``_10284_/B``, 395.8 ps), long repair wires on the spine,
+and stage registers driving inverters far away. Port-register skew was
+88.6 ps at SS in func (5 of 283 port registers over 62.5 ps). The five
+are scan chain heads. In func and mbist the scan inputs keep budgets, so
+sign-off counts each chain's first flop as a port register, while the
+first round's cone trace, like the plan's port rule, leaves the scan
+ports out. The earliest was ``u_collector.fifo[1][8]``, head of chain
+211, at 477.4 ps against a mean of 566.0 ps.
+
+The second round (``flow/top_eco_hold.tcl``, 46c3a10) times the routed
+first round with every net extracted. It moves the eight clk chain heads
+that ran early onto leaf buffers of their own, with BUFx2s ahead, to the
+mean of all clk registers (``reports/5_4_eco.rpt``):
+
+======  ===================================  ===========  ========  ===========
+Chain   Head                                 Before (ps)  Buffers   After (ps)
+======  ===================================  ===========  ========  ===========
+208     u_skid_buffer.entry_data[1][12]      597.5        0         597.5
+209     u_collector.fifo[0][16]              518.6        4         600.4
+210     u_collector.fifo[4][9]               513.4        4         594.8
+211     u_collector.fifo[1][8]               505.4        5         605.4
+212     u_collector.fifo[8][8]               509.4        4         591.5
+213     u_collector.fifo[10][0]              509.9        4         591.9
+214     g_row[0].u_stage.up_out_req_q[0]     570.0        1         593.9
+215     g_row[0].u_stage.up_in_valid_q[4]    556.4        2         602.3
+216     g_row[0].u_stage.up_in_start_q[6]    538.7        3         601.4
+======  ===================================  ===========  ========  ===========
+
+The mean of the 2,707 clk registers was 600.0 ps (slow corner, late
+arrival, new nets unannotated). The round then split 125 nets over 80%
+of the slew limit with 165 buffers, made 43 Vt swaps and added 58 delay
+cells, which left hold at +20.0 ps at FF by its own count. It turned
+back 10 swaps that lowered the design's setup slack. Its session read
+-749.0 ps of setup at SS after the swaps, which the written database,
+timed again on global-route parasitics, did not show (-247.9 ps, on
+``test_mode`` alone); the cause inside the session was not traced. The
+ECO route took 2,206 s at 12 threads, 4 passes, 0 markers and a
+13.7 GB peak.
+
+eco-6 reuses eco-5's first round without running it again. The first
+round's scripts changed in 46c3a10 by moving procedures into
+``flow/hold_eco.tcl`` and by two additions that eco-5's run did not
+have: output ports as hold endpoints, and the turn-back of swaps that
+lower setup. Whether the turn-back would have changed any of its 1,873
+swaps was not checked. A build from a clean checkout runs both rounds.
+
+The flow's final timing of eco-6 (``reports/6_final_timing.rpt``, SDC
+read after the wires) reads:
+
+=======================  ====================  ====================
+Figure                   eco-5                 eco-6
+=======================  ====================  ====================
+Setup, SS, functional    -88.2 ps              met
+Setup, SS, flow only     -415.8 ps             -243.9 ps
+Hold, FF                 -99.8 ps              +11.6 ps
+Hold, SS                 -17.3 ps              +35.1 ps
+Pins over 320 ps slew    9                     0
+=======================  ====================  ====================
+
+The flow-only setup misses are ``test_mode`` into the engines and
+``scan_out[187]`` and ``[188]`` (-71.9 ps), which the flow SDC times at
+the functional period and sign-off's modes hold or budget otherwise.
+
+Sign-off of eco-6 (signoff-5, ``signoff run signoff/llanes_psp.toml
+-j 12 --record`` on 0651a5f, 6,576 s, drc the last to finish) ended
+SIGNOFF PASS with 29 checks passed, and the three pending rows of the
+top were taken out before it. Its figures against eco-5's partial run:
+
+===============================  ====================  ====================
+Figure                           signoff-4 (eco-5)     signoff-5 (eco-6)
+===============================  ====================  ====================
+Setup, SS, func                  +69.3 ps              +64.4 ps
+Hold, FF, func                   +13.0 ps              +11.6 ps
+Pins over 320 ps slew, SS        9                     0 (worst 301.4 ps)
+Port-register skew, SS, func     88.6 ps (5 over)      20.3 ps (0 over)
+IR drop, VDD and VSS             not run               2.420% and 2.433%
+DRC and routing violations       not run               0 and 0
+===============================  ====================  ====================
+
+The IR drop stands 0.07 points under the top's 2.5% share, with the
+worst point at the engines of rows 2 and 3.
+
+Mutant survivors. The top's draw caught 28 of 30 and 18 of 20, the
+engine's 29 of 30 and 17 of 20, all above the bars. The survivors were
+examined for a port-level test, and none was found:
+
+* Collar bypass fold (top 2, engine 26) and bypass gate enable (top 104,
+  engine 100). Both change the SRAM bypass only in test mode. Every
+  engine carries the mutant, and nothing defines the capture-mode
+  output, so no expected value exists. A capture-mode check that
+  compared all eight engines with engine 0 passed on the design and
+  missed mutant 26 for that reason, and was not kept.
+* Slicer bound (top 3). ``value[0]`` inverted in ``value > 2111``
+  gives the same result for every value, since 2112 is even.
+* APB ``served_q`` (top 90). With a master that follows the protocol,
+  the inverted next state equals the right one in the only cycle that
+  reads it. It shows only when ``psel`` and ``penable`` stay high after
+  a transfer, which ``doc/interface.rst`` does not define. A port-level
+  APB protocol monitor was written and passed both benches but still
+  missed the mutant; it has not run at gate level and was not added.
+* Metric-file reset enable (engine 94) and ``final_step`` in the best
+  state search (engine 109). The metric words loaded in reset are
+  never read before every bank is written, and slot 0 of step 63
+  forces the same best state either way.
+
+These are reasoned from the RTL and from simulations of hand-made
+copies of the mutants, not proved.
