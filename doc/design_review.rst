@@ -95,14 +95,14 @@ The findings of the first review are listed below.
      - Flat timing with extracted parasitics at the fast corner
        (``make flat-timing``): hold -4.2 ps on engine outputs into row
        0's stage on the fd71c4f layouts, a miss; +8.1 ps at the fast
-       corner and +2.2 ps at the slow corner in func and mbist on the
-       rebuild-2 engine and the a478487 top (flat-2). The clock report
-       of that top (``runs/clock-2_report.txt``) has row 3's stage
-       91.6 ps before its engines' mean at SS, a miss of the rule. The
-       top's ECO (``flow/top_eco.tcl``, 3067c7b) now delays each stage
-       tap on the extracted route; on the rebuilt top (eco-5) its own
-       estimate leaves row 3 42 ps short at its 12-buffer cap. Neither
-       the clock report nor flat timing has run on that top.
+       corner and +23.1 ps at the slow corner in func and mbist on the
+       rebuild-2 engine and the eco-6 top (0651a5f, flat-3). The clock
+       report of that top (``runs/clock-3_report.txt``) has every row's
+       stage within 62.5 ps of its engines' mean port-register arrival
+       at SS (largest offset 45.6 ps, row 2), after the top's ECO
+       (``flow/top_eco.tcl``) delayed the row 2 and row 3 stage taps on
+       the extracted route. On the a478487 top row 3's stage had been
+       91.6 ps early.
    * - R8
      - low
      - At ``P = 5`` or 6 a step's 16 words do not fit one single-port

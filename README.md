@@ -12,33 +12,26 @@ in `doc/interface.rst`, and the review findings are in
 
 ![Routed top](runs/llanes_psp_route.png)
 
-The design as a whole is **not signed off**. Both levels are routed to GDS at full
-size. The engine's grid now has its M5 straps phased to the SRAMs
-(9991860), and on the layout that `make engine-final` builds from that
-commit its sign-off run 5 (`signoff run signoff/psp_engine.toml`)
-passed every check, ir included (0.23% on VDD and 0.26% on VSS against
-the engine's 0.5% share); it ended SIGNOFF FAIL only on the pending row
-of the old ir miss. With that row removed, run 6 of the same layout ends
-**SIGNOFF PASS** for `psp_engine` (28 checks passed). The top's
-sign-off run 3 on the a478487 layout reported every check but ir before
-the machine's memory limit stopped it, so it has no verdict: slack in
-all three modes, drc, lvs, structure, crossings, macros, equiv, bench,
-gatesim and mutants passed, and three items were open: electrical (slew
-over 0.32 ns at 18 pins), clocks (port-register skew 73.3 ps against
-62.5 ps) and routing (6 shorts between the top grid and four engines'
-M6 obstructions). The top was then rebuilt from its grid on 9c0e07b to
-738bb76 (route-5, eco-5): the grid below M7 no longer enters the engine
-columns, and the ECO on the extracted route delays the port registers'
-clock leaves and the row stage taps. That layout has not yet been
-through sign-off, so the three items stay pending (`signoff/pending`).
-Its flow final timing is worse than the a478487 top's: a functional
-setup miss of -88.2 ps at the collector's output registers and hold
-misses at the outputs down to -99.8 ps at the fast corner, which came
-with the clock move (`runs/top_routing.rst` §11). The a478487 top stays
-the reference for the figures below.
-Flat timing of both levels on the a478487 top (`make flat-timing`, flat-2) passes
-func, mbist, shift and capture at both corners (hold +2.2 ps at worst). Open items stand in `signoff/pending`
-(`runs/top_routing.rst`, `runs/engine_routing.rst`).
+Both levels are routed to GDS at full size, and the sign-off command
+passes both. The engine (rebuild-2 layout, 9991860) ended **SIGNOFF
+PASS** in its run 6 with 28 checks passed. The top was rebuilt on
+9c0e07b to 0651a5f with its grid out of the engine columns and an ECO
+on the extracted route in two rounds, the second of which balances the
+scan chain heads and repairs slew (route-5, eco-5, eco-6). Its run 5
+(`signoff run signoff/llanes_psp.toml`, on 0651a5f) ended **SIGNOFF
+PASS** with 29 checks passed, drc, lvs and ir (2.43% against 2.5%)
+included (`runs/top_routing.rst` §12).
+
+The project's own checks leave one target unmet. The final engine has
+two test muxes between `u_reorder.u_macro/addr_in[4]` and its functional
+flop, where the plan allows one (`signoff/pending`). The mutant checks
+pass at both levels, but four engine survivors and four top survivors
+have no catching test, for the reasons given in `runs/top_routing.rst`
+§12.
+
+Flat timing of both levels on the eco-6 top (`make flat-timing`, flat-3)
+passes func, mbist, shift and capture at both corners (hold +8.1 ps at
+worst, at the fast corner).
 
 The RTL is frozen at commit `3e8b2ef`. From there on, an RTL change needs
 a reason from a report, a review or a failing test, given in its commit
@@ -56,9 +49,9 @@ come from the stage's own reports, not from sign-off.
 |---|---|---|---|
 | Throughput per stream | at least 218 Msym/s | 300.0 Msym/s | 3e8b2ef, `signoff run --only lock,design,bench` (workload) |
 | Bench runs on RTL, both levels | all pass | 15 of 15 items (engine), 16 of 16 (top) | 9eef22e, `signoff run --only lock,design,bench,mutants,coverage` at each level |
-| Mutants over all modules | 26 of 30 | top 27 of 30 (90%), engine 29 of 30 (96.7%) | 9eef22e, same runs |
-| Mutants in control logic | 14 of 20 | top 18 of 20, engine 17 of 20 | 9eef22e, same runs |
-| Coverage, lines and branches | 90% | top 99.1% and 99.1%, engine 98.7% and 99.1% | 9eef22e, same runs |
+| Mutants over all modules | 26 of 30 | top 28 of 30 (93.3%), engine 29 of 30 (96.7%) | top: 0651a5f, sign-off run 5; engine: 9eef22e, `signoff run --only lock,design,bench,mutants,coverage` |
+| Mutants in control logic | 14 of 20 | top 18 of 20, engine 17 of 20 | top: 0651a5f, sign-off run 5; engine: 9eef22e, same run |
+| Coverage, lines and branches | 90% | top 99.1% and 99.1%, engine 98.7% and 99.1% | top: 0651a5f, sign-off run 5; engine: 9eef22e |
 | No control output unknown after reset | none | none (4 outputs, 1,747 clk and 216 pclk cycles) | 3e8b2ef, `make xcheck` |
 | State processors per engine | 3 to 6 | 4 | `runs/engine_synthesis.rst` |
 | Engine cells after synthesis | 52,000 in the limits, at most 1.5 times that (78,000) | 63,134 | 3e8b2ef, `make engine-synth` |
@@ -72,15 +65,16 @@ come from the stage's own reports, not from sign-off.
 | Engine utilization | 54% | 52.3% after global route (no taps or fill) | 3e8b2ef, `make engine-grt` |
 | Engine outline, height / width | 1.19 to 1.21 | 1.2000 (167.4 x 200.9 um) | 3e8b2ef, `make engine-floorplan` |
 | SLVT share, engine | at most 28% | 4.1% (final engine) | 9991860 layout (rebuild-2), `make check-targets` |
-| SLVT share, spine | at most 28% | 7.3% (final top) | a478487 layout (route-4 and eco-4), `make check-targets` |
+| SLVT share, spine | at most 28% | 7.0% (final top) | eco-6 layout (0651a5f), `make check-targets` |
 | Scan chains, engine | at most 300 flops | 26 chains of 282 to 283 | 3e8b2ef, `make engine-place` |
-| Scan chains, spine | at most 300 flops | 9 of 299 to 300 (clk), 1 of 63 (pclk), ends on south and row 0 flops | a478487 layout, `make check-targets` |
-| Scan shift through every chain | all pass | 26 of 26 engine, 218 of 218 top (final netlists) | rebuild-2 engine, `make scan-sim-engine`; a478487 top, `verify/scan_shift.py` by hand as in `mk/scan.mk` |
-| Engine port registers within 30 ps of the mean arrival | all | 199 of 199 (329.5 to 349.8 ps against a mean of 343.1 ps, slow; at most 13.6 ps off at any corner) | rebuild-2 engine, `make clock-report` (`runs/clock-2_report.txt`) |
+| Scan chains, spine | at most 300 flops | 9 of 299 to 300 (clk), 1 of 63 (pclk), ends on south and row 0 flops | eco-6 layout (0651a5f), `make check-targets` |
+| Scan shift through every chain | all pass | 26 of 26 engine, 218 of 218 top (final netlists) | rebuild-2 engine, `make scan-sim-engine`; eco-6 top (0651a5f), `verify/scan_shift.py` by hand as in `mk/scan.mk` (`runs/scan-3_summary.txt`) |
+| Engine port registers within 30 ps of the mean arrival | all | 199 of 199 (329.5 to 349.8 ps against a mean of 343.1 ps, slow; at most 13.6 ps off at any corner) | rebuild-2 engine, `make clock-report` (`runs/clock-3_report.txt`) |
+| Row stages at their engines' mean port-register arrival (R7) | within 62.5 ps | all four rows at every corner (largest register offset 52.4 ps, row 0 at FF); spine port registers within 30.7 ps of the mean | eco-6 top (0651a5f), `make clock-report` (`runs/clock-3_report.txt`) |
 | Channels between engine rows | at most 12 um | 2.256 um | 12920d5, `make top-floorplan` |
-| Static IR drop | 0.5% engine, 2.5% top | engine 0.232% VDD, 0.265% VSS; top not judged on a478487 (its sign-off run was stopped in ir by the machine's memory limit; passed on fd71c4f) | engine: sign-off run 5 on the rebuild-2 layout (9991860); top: sign-off run 3 on the a478487 layout |
-| Flat timing, three modes and capture | met | func and mbist: setup +16.9 ps, hold +2.2 ps (slow) and +8.1 ps (fast); shift setup +604.3 ps, hold +2.2 ps (slow); fast +845.2 ps and +8.1 ps; capture as shift; all eight sessions PASS (`runs/flat-2_summary.txt`) | rebuild-2 engine and a478487 top, `make flat-timing` on the sign-off runs' extractions (flat-2) |
-| Sign-off at both levels, three modes | SIGNOFF PASS | engine: run 5 passed every check, ir included, and ended SIGNOFF FAIL only on the stale ir pending row (removed); run 6 on the same layout: **SIGNOFF PASS**, 28 passed. Top: run 3 (a478487 layout) reported every check but ir and was stopped by the memory limit before its verdict; open electrical and clocks, routing failed (6 shorts, now pending). The top rebuilt on 738bb76 (route-5, eco-5) has not been through sign-off | `signoff run` on both levels |
+| Static IR drop | 0.5% engine, 2.5% top | engine 0.232% VDD, 0.265% VSS; top 2.420% VDD, 2.433% VSS | engine: sign-off run 5 on the rebuild-2 layout (9991860); top: sign-off run 5 on the eco-6 layout (0651a5f) |
+| Flat timing, three modes and capture | met | func and mbist: setup +16.9 ps, hold +23.1 ps (slow) and +8.1 ps (fast); shift and capture: setup +612.6 ps, hold +23.1 ps (slow); +857.8 ps and +8.1 ps (fast); all eight sessions PASS (`runs/flat-3_summary.txt`) | rebuild-2 engine and eco-6 top (0651a5f), `make flat-timing` on the sign-off runs' extractions (flat-3) |
+| Sign-off at both levels, three modes | SIGNOFF PASS | engine: run 6, **SIGNOFF PASS**, 28 passed; top: run 5, **SIGNOFF PASS**, 29 passed (setup +64.4 ps at SS, hold +11.6 ps at FF, port-register skew 20.3 ps at SS, slew 301 ps at worst, 0 drc and routing violations) | engine: rebuild-2 layout (9991860); top: eco-6 layout (0651a5f), `signoff run` |
 
 Every figure before the clock tree uses ideal clocks and placement
 parasitics. The SRAMs have only a typical timing view, so every figure
