@@ -37,3 +37,11 @@ figure = "outline_aspect"
 value  = "die_height_um / die_width_um"
 min    = 1.19
 max    = 1.21
+
+# outline at the specification's 54% engine utilization, from the frozen
+# RTL's routed engine: (9,952 um2 of cells + 7,022 um2 of SRAMs) / 0.54
+# gives a core of 31,434 um2, and the core margins add 3.5%
+[[goal]]
+figure = "die_area_um2"
+min    = 31700
+max    = 32600
