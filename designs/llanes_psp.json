@@ -10,6 +10,7 @@
     "rtl/psp_state_proc.sv",
     "rtl/psp_metric_file.sv",
     "rtl/psp_acs_core.sv",
+    "rtl/psp_test_mux.sv",
     "rtl/psp_sram_collar.sv",
     "rtl/psp_sram_256x128.sv",
     "rtl/psp_sram_256x64.sv",

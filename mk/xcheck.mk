@@ -5,7 +5,7 @@
 XCHECK_OUT     := build/xcheck
 XCHECK_SECONDS ?= 120
 XCHECK_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/llanes_psp.json"))["files"]))')
-XCHECK_MODELS  := tb/psp_fault_pkg.sv tb/models/asap7_icg.sv tb/fakeram_256x128.sv tb/fakeram_256x64.sv
+XCHECK_MODELS  := tb/psp_fault_pkg.sv tb/models/asap7_icg.sv tb/models/asap7_aoi22.sv tb/fakeram_256x128.sv tb/fakeram_256x64.sv
 
 .PHONY: xcheck test-xcheck
 

@@ -48,10 +48,48 @@ module psp_sram_collar #(
   // ------------------------------------------------------------------------
   // Input test mux
   // ------------------------------------------------------------------------
-  assign mem_ce    = !test_mode & (bist_active ? bist_valid : func_ce);
-  assign mem_we    = bist_active ? bist_we : func_we;
-  assign mem_addr  = bist_active ? bist_addr : func_addr;
-  assign mem_wdata = bist_active ? bist_word : func_wdata;
+  logic func_access;
+  logic ce_mux_n;
+
+  assign func_access = !bist_active;
+
+  psp_test_mux u_ce_mux (
+    .func_select (func_access),
+    .test_select (bist_active),
+    .func_in     (func_ce),
+    .test_in     (bist_valid),
+    .out_n       (ce_mux_n)
+  );
+
+  assign mem_ce = !(test_mode | ce_mux_n);
+
+  psp_test_mux u_we_mux (
+    .func_select (func_access),
+    .test_select (bist_active),
+    .func_in     (!func_we),
+    .test_in     (!bist_we),
+    .out_n       (mem_we)
+  );
+
+  for (genvar i = 0; i < 8; i++) begin : g_addr_mux
+    psp_test_mux u_mux (
+      .func_select (func_access),
+      .test_select (bist_active),
+      .func_in     (!func_addr[i]),
+      .test_in     (!bist_addr[i]),
+      .out_n       (mem_addr[i])
+    );
+  end
+
+  for (genvar i = 0; i < WIDTH; i++) begin : g_wdata_mux
+    psp_test_mux u_mux (
+      .func_select (func_access),
+      .test_select (bist_active),
+      .func_in     (!func_wdata[i]),
+      .test_in     (!bist_word[i]),
+      .out_n       (mem_wdata[i])
+    );
+  end
 
   // ------------------------------------------------------------------------
   // Scan bypass
@@ -81,7 +119,22 @@ module psp_sram_collar #(
     bypass_q <= bypass_d;
   end
 
-  assign rdata = test_mode ? bypass_q : mem_rdata;
+  logic             func_mode;
+  logic [WIDTH-1:0] rdata_n;
+
+  assign func_mode = !test_mode;
+
+  for (genvar i = 0; i < WIDTH; i++) begin : g_rdata_mux
+    psp_test_mux u_mux (
+      .func_select (func_mode),
+      .test_select (test_mode),
+      .func_in     (mem_rdata[i]),
+      .test_in     (bypass_q[i]),
+      .out_n       (rdata_n[i])
+    );
+  end
+
+  assign rdata = ~rdata_n;
 
   // ------------------------------------------------------------------------
   // BIST comparator
