@@ -11,7 +11,8 @@ import subprocess
 import sys
 
 UTILIZATION_TARGET = 54.0
-UTILIZATION_BAND = 4.0
+UTILIZATION_BAND = 1.0
+PLACED_UTILIZATION_BAND = 4.0
 ASPECT_RANGE = (1.19, 1.21)
 MAX_CHAIN_LENGTH = 300
 MAX_SLVT_SHARE = 28.0
@@ -21,9 +22,10 @@ TOP_TOP_LAYER = 7
 POWER_ONLY_LAYERS = ("M8", "M9")
 DUMP_MARK = "FLOORPLAN-DUMP "
 
-# Taps, fill and decap are no part of the logic, so they count neither in
-# the utilization nor in the SLVT share.
-EXCLUDED_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")
+# Utilization counts taps, as the sign-off placement figure does, and
+# leaves out fill and decap. The SLVT share counts only the logic.
+TAP_TYPES = ("CORE_WELLTAP", "ENDCAP")
+EXCLUDED_TYPES = TAP_TYPES + ("CORE_SPACER",)
 
 
 def fail(message):
@@ -80,6 +82,7 @@ def dump(odb_path):
     cells = {}
     drivers = {}
     std_area = 0
+    tap_area = 0
     std_cells = 0
     slvt_cells = 0
     for inst in block.getInsts():
@@ -103,6 +106,8 @@ def dump(odb_path):
                 "halo": box(halo) if halo else None,
                 "pins": pins,
             })
+        elif master.getType().startswith(TAP_TYPES):
+            tap_area += master.getWidth() * master.getHeight()
         elif not master.getType().startswith(EXCLUDED_TYPES):
             std_area += master.getWidth() * master.getHeight()
             std_cells += 1
@@ -158,6 +163,7 @@ def dump(odb_path):
         "die": box(block.getDieArea()),
         "core": box(block.getCoreArea()),
         "std_area": std_area,
+        "tap_area": tap_area,
         "std_cells": std_cells,
         "slvt_cells": slvt_cells,
         "macros": macros,
@@ -346,13 +352,14 @@ def check_engine(design, args, table):
     die = design["die"]
     core = design["core"]
 
-    # Utilization counts the SRAMs and the standard cells without taps, fill
-    # and decap, over the core. The outline was sized for the final database,
-    # with its clock tree and repair, so a placed one reads a few points low.
+    # The outline was sized for the final database, with its clock tree and
+    # repair, so a placed one reads a few points low and is held only to
+    # the wide band.
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum(m["size"][0] * m["size"][1] for m in design["macros"])
-    utilization = 100.0 * (design["std_area"] + macro_area) / core_area
-    low, high = UTILIZATION_TARGET - UTILIZATION_BAND, UTILIZATION_TARGET + UTILIZATION_BAND
+    utilization = 100.0 * (design["std_area"] + design["tap_area"] + macro_area) / core_area
+    band = UTILIZATION_BAND if args.final else PLACED_UTILIZATION_BAND
+    low, high = UTILIZATION_TARGET - band, UTILIZATION_TARGET + band
     faults = []
     if not low <= utilization <= high:
         faults.append(f"utilization {utilization:.1f}% lies outside {low:.0f} to {high:.0f}%")
@@ -671,6 +678,7 @@ def main():
     parser.add_argument("odb")
     parser.add_argument("--dump", action="store_true", help=argparse.SUPPRESS)
     parser.add_argument("--level", choices=("engine", "top"), default="engine")
+    parser.add_argument("--final", action="store_true", help="hold the utilization to the final band")
     parser.add_argument("--settings", default="flow/platform.tcl")
     parser.add_argument("--top-settings", default="flow/top_place.tcl")
     parser.add_argument("--pin-order", default="flow/pin_order.tcl")

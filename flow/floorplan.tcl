@@ -39,25 +39,32 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The clock tree, port buffers and timing repair are expected to add 15% to
-# the scan netlist's cell area by the routed database.
-set growth      1.15
-set target_util 0.54
+# The clock tree, port buffers, repair and taps grew the routed engine's
+# cells by 10.2% over the scan netlist (9,033 to 9,952 um2), so the core is
+# sized for that growth. At 54.0% the die came to 32,649 um2, over its goal
+# of 32,600, because the collar's kept test-mux cells add 35 um2 to the
+# netlist that set the goal, so the core is sized for 54.2%.
+set growth      1.102
+set target_util 0.542
 set aspect      1.2
 set final_cells [expr {($cell_area + $scan_area) * $growth}]
 set core_area   [expr {($final_cells + $macro_area) / $target_util}]
 
-# The core height is a whole number of 2.16 um steps (eight rows and 45 M4
-# tracks), and so is the margin above and below, so that an SRAM flush with
-# the core's north or south edge keeps its pins on M4 tracks. The side
-# margins hold the pins and keep the cells' M1 grid on the tracks.
-set row_step      2.16
+# The die width follows from the aspect and the core area with the margins
+# around the core. The core is a whole number of rows high and of sites
+# wide. The side margins hold the pins and keep the cells' M1 grid on the
+# tracks, and the south margin keeps an SRAM flush with the core's south
+# edge on the M4 tracks.
+set row_height    0.27
 set site_width    0.054
 set margin_x      1.08
 set margin_y      2.16
-set core_height [expr {$row_step * round(sqrt($aspect * $core_area) / $row_step)}]
+set linear      [expr {2 * $margin_y + 2 * $margin_x * $aspect}]
+set constant    [expr {4 * $margin_x * $margin_y - $core_area}]
+set die_estimate [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
+set core_height [expr {$row_height * round(($aspect * $die_estimate - 2 * $margin_y) / $row_height)}]
+set core_width  [expr {$site_width * round($core_area / $core_height / $site_width)}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
-set core_width  [expr {$site_width * round(($die_height / $aspect - 2 * $margin_x) / $site_width)}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
 
 set core_box [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
@@ -117,7 +124,10 @@ set ram_pitch  [expr {$ram_width + 2 * $halo + $channel}]
 set east_x     [format %.3f [expr {$margin_x + $core_width - $ram_width}]]
 set west_x     [format %.3f [expr {$east_x - $ram_pitch}]]
 set south_y    [format %.3f $margin_y]
-set north_y    [format %.3f [expr {$margin_y + $core_height - 84.0}]]
+# The north macros sit below the core's north edge on the nearest M4 track
+# step, since the core height is set in rows.
+set m4_pitch   0.048
+set north_y    [format %.3f [expr {$m4_pitch * floor(($margin_y + $core_height - 84.0) / $m4_pitch + 1e-6)}]]
 
 set column 0
 foreach name $trellis_rams {

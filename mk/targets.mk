@@ -20,7 +20,7 @@ check-targets:
 	@mkdir -p $(TARGETS_OUT)
 	@rm -f $(TARGETS_OUT)/engine.tsv $(TARGETS_OUT)/test_muxes.tsv $(TARGETS_OUT)/top.tsv
 	@status=0; \
-	python3 flow/check_floorplan.py --level engine --table $(TARGETS_OUT)/engine.tsv $(ENGINE_FINAL_DB) \
+	python3 flow/check_floorplan.py --level engine --final --table $(TARGETS_OUT)/engine.tsv $(ENGINE_FINAL_DB) \
 	  > $(TARGETS_OUT)/engine.txt || status=1; \
 	python3 flow/check_test_muxes.py --table $(TARGETS_OUT)/test_muxes.tsv $(ENGINE_FINAL_DB) \
 	  > $(TARGETS_OUT)/test_muxes.txt || status=1; \
@@ -52,10 +52,11 @@ endef
 
 test-check-targets:
 	@mkdir -p $(TARGETS_CASES)
-	@python3 flow/check_floorplan.py --level engine $(ENGINE_FINAL_DB) > $(TARGETS_CASES)/good.txt || true
+	@python3 flow/check_floorplan.py --level engine --final $(ENGINE_FINAL_DB) > $(TARGETS_CASES)/good.txt || true
 	@python3 flow/check_test_muxes.py $(ENGINE_FINAL_DB) >> $(TARGETS_CASES)/good.txt || true
 	@python3 flow/check_floorplan.py --level top $(TOP_FINAL_DB) >> $(TARGETS_CASES)/good.txt || true
-	$(call bad_case,tests/cases/targets_cells_removed.tcl,ENGINE_DB,$(ENGINE_FINAL_DB),flow/check_floorplan.py --level engine,utilization .* lies outside)
+	$(call bad_case,tests/cases/targets_cells_removed.tcl,ENGINE_DB,$(ENGINE_FINAL_DB),flow/check_floorplan.py --level engine --final,utilization .* lies outside)
+	$(call bad_case,tests/cases/targets_utilization_low.tcl,ENGINE_DB,$(ENGINE_FINAL_DB),flow/check_floorplan.py --level engine --final,utilization .* lies outside 53 to 55%)
 	$(call bad_case,tests/cases/targets_extra_mux.tcl,ENGINE_DB,$(ENGINE_FINAL_DB),flow/check_test_muxes.py,2 test muxes on a path to a functional flop)
 	$(call bad_case,tests/cases/targets_channel_wide.tcl,TOP_DB,$(TOP_FINAL_DB),flow/check_floorplan.py --level top,um. over 12 um)
 	$(call bad_case,tests/cases/targets_engine_unmirrored.tcl,TOP_DB,$(TOP_FINAL_DB),flow/check_floorplan.py --level top,u_engine0 is R0. not MY)
