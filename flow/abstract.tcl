@@ -23,6 +23,19 @@ foreach lib $corner_libs {
 }
 
 # --------------------------------------------------------------------------
+# Parasitics
+# --------------------------------------------------------------------------
+# The kit has one set of extraction rules, so the routed engine has one
+# SPEF for every corner.
+set spef_file [file rootname $db_file].spef
+if {[file exists $spef_file]} {
+  read_spef $spef_file
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# --------------------------------------------------------------------------
 # Constraints
 # --------------------------------------------------------------------------
 # write_timing_model counts an input's driving cell into every arc of the
@@ -56,19 +69,6 @@ if {$stage >= 4} {
   set_ideal_network [get_ports clk]
 }
 set_clock_latency -source 0 [all_clocks]
-
-# --------------------------------------------------------------------------
-# Parasitics
-# --------------------------------------------------------------------------
-# The kit has one set of extraction rules, so the routed engine has one
-# SPEF for every corner.
-set spef_file [file rootname $db_file].spef
-if {[file exists $spef_file]} {
-  read_spef $spef_file
-} else {
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-}
 
 # --------------------------------------------------------------------------
 # Views

@@ -40,11 +40,11 @@ detailed_placement
 # Port budgets from the built tree
 # --------------------------------------------------------------------------
 # The port delays count from the mean clock arrival at the registers, which
-# the constraints can only give once the tree exists.
+# the constraints can only give once the tree and its wires exist.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 set report $out_dir/reports/4_cts_tree.rpt
 report_clock_skew -setup -scenes slow > $report

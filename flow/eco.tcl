@@ -28,9 +28,6 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 source flow/checks.tcl
-set ::clock_tree_built 1
-read_sdc_strict $::env(SDC)
-set_propagated_clock [all_clocks]
 
 # The parasitics come from eco_extract.tcl, run in a session of its own:
 # extract_parasitics drops the router's patches from the database, which
@@ -38,6 +35,12 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/5_2_route.spef
 }
+
+# The port references are the mean clock arrivals with the wires loaded,
+# as sign-off takes them, so the constraints follow the parasitics.
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # require_annotated: stop unless every driver carries parasitics.
 proc require_annotated {} {

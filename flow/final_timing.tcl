@@ -13,9 +13,6 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 source flow/checks.tcl
-set ::clock_tree_built 1
-read_sdc_strict $::env(SDC)
-set_propagated_clock [all_clocks]
 
 set physical_only [list]
 foreach master [[ord::get_db] getLibs] {
@@ -39,6 +36,9 @@ write_spef $out_dir/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # --------------------------------------------------------------------------
 # Reports

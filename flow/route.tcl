@@ -13,9 +13,6 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 source flow/checks.tcl
-set ::clock_tree_built 1
-read_sdc_strict $::env(SDC)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $repair_dont_use
@@ -28,6 +25,9 @@ pin_access
 global_route -congestion_iterations 100 \
   -congestion_report_file $out_dir/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
+set_propagated_clock [all_clocks]
 
 set report $out_dir/reports/5_1_grt_before.rpt
 report_worst_slack -max > $report
