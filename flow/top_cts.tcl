@@ -193,9 +193,9 @@ proc row_stops {pins_per_row taps_per_row} {
 # --------------------------------------------------------------------------
 # Static test nets
 # --------------------------------------------------------------------------
-# test_mode and scan_en are static in every mode, but the flow's SDC
-# times them at the functional period. Placement repair strung them as
-# chains of up to 28 buffers (3.2 ns to the far engines), so each is
+# test_mode and scan_en are static within every mode. Placement repair
+# strings each as chains of buffers (up to 28 and 3.2 ns to the far
+# engines when they were timed at the functional period), so each is
 # rebuilt from its port buffer: a trunk up the spine to the engines'
 # pins, and a bisection tree over the spine's scan enables.
 set static_report {}
@@ -429,11 +429,10 @@ estimate_parasitics -placement
 # Port budgets from the built tree
 # --------------------------------------------------------------------------
 # The port delays count from the mean clock arrival at the registers,
-# which the constraints can give only once the tree exists.
+# which the constraints can give only once the tree and its wires exist.
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 set tree_report $out_dir/reports/4_cts_tree.rpt
 report_clock_skew -setup -scenes slow > $tree_report

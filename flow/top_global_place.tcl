@@ -26,10 +26,6 @@ buffer_ports
 # The spine is sized by its wires, so its cells cover a few percent of
 # the rows. A target density of 0.6 keeps each unit beside the pins and
 # engine edges that it serves instead of spreading it along the spine.
-#
-# Placement is not timing-driven. Its trial repair stops with RSZ-2008
-# on the scan_en net, which climbs the whole spine to 2,769 pins, and
-# the spine's paths are one register stage per row in any case.
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
 
 write_db $out_dir/3_1_place_gp.odb
