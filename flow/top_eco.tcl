@@ -45,13 +45,19 @@ foreach lib $fast_libs {
 read_liberty -corner slow $engine_dir/psp_engine_slow.lib
 read_liberty -corner fast $engine_dir/psp_engine_fast.lib
 source flow/checks.tcl
-set ::clock_tree_built 1
-read_sdc_strict $::env(SDC)
-set_propagated_clock [all_clocks]
 
+# The port references follow the extracted wires, as at sign-off, and the
+# wires are read once more after the constraints, since a load set after
+# the parasitics is timed wrongly until they are read again.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/5_route.spef
+}
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/5_route.spef
 }

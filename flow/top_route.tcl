@@ -27,9 +27,6 @@ if {$route_step eq "global"} {
   read_liberty -corner slow $engine_dir/psp_engine_slow.lib
   read_liberty -corner fast $engine_dir/psp_engine_fast.lib
   source flow/checks.tcl
-  set ::clock_tree_built 1
-  read_sdc_strict $::env(SDC)
-  set_propagated_clock [all_clocks]
   source $platform_dir/setRC.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
 
@@ -50,8 +47,12 @@ if {$route_step eq "global"} {
   # Repair on routed parasitics
   # --------------------------------------------------------------------------
   # The resizer reroutes the nets that it changes. Legalizing moves other
-  # cells, so those nets are rerouted incrementally around it.
+  # cells, so those nets are rerouted incrementally around it. The port
+  # references follow the routed wires, as at sign-off.
   estimate_parasitics -global_routing
+  set ::clock_tree_built 1
+  read_sdc_strict $::env(SDC)
+  set_propagated_clock [all_clocks]
   repair_design -max_wire_length 200
   repair_timing -setup -repair_tns 100 -verbose
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}]
