@@ -20,9 +20,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # --------------------------------------------------------------------------
 # The rails and the M5 and M6 straps are the engine's own pattern. M7
 # straps carry the mesh down to the spine's M6 and to every engine's M6
-# supply pins. M8 and M9 carry nothing but power. Each rail has an M9
-# strap every 8 um, so every 16 um bump pad (top_bumps.py) lies over two
-# straps of its own net.
+# supply pins. M8 and M9 carry nothing but power, in straps of the deck's
+# largest width (2 um). Each rail has an M9 strap every 6 um, so every
+# 16 um bump pad (top_bumps.py) lies over two or three straps of its own
+# net. With 1.6 um straps every 8 um the top read 2.42% of drop against
+# its 2.5% share, on an outline 3% larger than the present one.
 define_pdn_grid -name top -voltage_domains CORE
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -30,8 +32,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.000
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch 10.8 -offset 2.000
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 2.400 -pitch 8.0  -offset 2.000
+add_pdn_stripe -grid top -layer M8 -width 2.000 -spacing 1.000 -pitch 10.8 -offset 2.000
+add_pdn_stripe -grid top -layer M9 -width 2.000 -spacing 1.000 -pitch 6.0  -offset 2.000
 
 # The router keeps every supply cut of the die in memory, and full
 # arrays (6.9 million V1 cuts along the rails, 2.8 million from V6 to V8)
