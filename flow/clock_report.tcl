@@ -13,10 +13,11 @@ set level [expr {[llength $engines] ? "top" : "engine"}]
 # --------------------------------------------------------------------------
 # Registers and their arrivals
 # --------------------------------------------------------------------------
-# data_pins: pins, exempt names. Clocks, the static test inputs and the
-# chain ends have no port register, and the top's resets enter their
-# synchronizers asynchronously.
-set exempt     {clk pclk test_mode scan_en scan_in* scan_out*}
+# data_pins: pins, exempt names. Clocks and the static test inputs have
+# no port register, and the top's resets enter their synchronizers
+# asynchronously. The scan ports keep budgets in func and mbist, so the
+# chain heads and ends count as port registers, as sign-off counts them.
+set exempt     {clk pclk test_mode scan_en}
 set top_exempt [concat $exempt rst_n presetn]
 
 proc data_pins {pins exempt} {
