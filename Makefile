@@ -82,10 +82,10 @@ $(STAMPS)/drt.sha: FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/detail_route.tcl
 
 $(STAMPS)/eco.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/eco_extract.tcl flow/eco.tcl $(ENGINE_SDC_FILES)
+	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/eco_extract.tcl flow/eco.tcl $(ENGINE_SDC_FILES)
 
 $(STAMPS)/final.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/final.tcl flow/final_timing.tcl flow/ports.tcl $(ENGINE_SDC_FILES)
+	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/final.tcl flow/final_timing.tcl flow/ports.tcl $(ENGINE_SDC_FILES)
 
 $(STAMPS)/func.sha: FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/timing_func.tcl $(ENGINE_SDC_FILES)

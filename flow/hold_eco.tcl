@@ -1,9 +1,8 @@
 # ==========================================================================
-# hold_eco.tcl : hold repair by threshold-voltage swaps, for the top's ECO
+# hold_eco.tcl : hold, slew and clock repairs on a routed database
 # ==========================================================================
-# The procedures of the engine's ECO stage (flow/eco.tcl, which keeps its
-# own copy until its stage runs again). The kit draws the Vt flavours of
-# a cell with the same pins and metal, so a swap needs no routing.
+# The kit draws the Vt flavours of a cell with the same pins and metal, so
+# a swap needs no routing.
 
 # require_annotated: stop unless every driver carries parasitics, bar the
 # drivers that match a pattern of the allowed list.
@@ -129,6 +128,40 @@ proc path_cells {endpoint} {
   return $cells
 }
 
+# replace_master: swap a cell's master and bring the worst slacks up to
+# date at once. When a pin's slack was read first after replace_cell,
+# OpenSTA's incremental worst slack went stale: the eco-6 top's second
+# round read -749.0 ps of setup and +21.7 ps of hold after its swaps,
+# where a full recomputation of the same netlist gave -254.2 ps and
+# -33.7 ps, and its setup guard turned back swaps on those figures.
+proc replace_master {name master} {
+  replace_cell $name $master
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+}
+
+# require_consistent_timing: stop when the incremental worst slacks of a
+# corner differ from those of a full recomputation by over 0.1 ps.
+proc require_consistent_timing {} {
+  set incremental {}
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      lappend incremental [sta::worst_slack_scene [sta::find_scene $corner] $side]
+    }
+  }
+  sta::arrivals_invalid
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set full [sta::worst_slack_scene [sta::find_scene $corner] $side]
+      set incremental [lassign $incremental before]
+      if {abs($full - $before) > 0.1e-12} {
+        error [format "incremental %s %s slack %.2f ps, full recomputation %.2f ps" \
+          $corner $side [expr {$before * 1e12}] [expr {$full * 1e12}]]
+      }
+    }
+  }
+}
+
 # vt_swap_hold: swaps along the short paths of every endpoint under the
 # hold margin, each kept only while every path through the cell keeps the
 # setup margin (ps) and the design's setup slack does not fall. Returns
@@ -154,20 +187,20 @@ proc vt_swap_hold {hold_margin setup_margin} {
       }
       set worst_before [sta::worst_slack_cmd max]
       set total_before [sta::total_negative_slack_cmd max]
-      replace_cell $name $slower
+      replace_master $name $slower
       set worst 1e6
       foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
         set worst [expr {min($worst, [worst_setup $pin])}]
       }
       if {$worst < $setup_margin} {
-        replace_cell $name $master
+        replace_master $name $master
         continue
       }
       # The design's worst and total setup slack must hold as well.
       set worst_after [sta::worst_slack_cmd max]
       set total_after [sta::total_negative_slack_cmd max]
       if {$worst_after < $worst_before - 1e-13 || $total_after < $total_before - 1e-13} {
-        replace_cell $name $master
+        replace_master $name $master
         lappend ::vt_swap_reverted $name
         continue
       }
@@ -245,6 +278,8 @@ proc hold_delay_rounds {margin prefix} {
       }
       insert_buffer -buffer_cell $cell -load_pins [list $name] \
         -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+      sta::worst_slack_cmd max
+      sta::worst_slack_cmd min
       incr added
       incr inserted
     }

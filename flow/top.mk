@@ -90,7 +90,7 @@ $(TOP_STAMPS)/cts.sha: $(ENGINE_VIEWS) FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/top_cts.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
 $(TOP_STAMPS)/grt.sha: $(ENGINE_VIEWS) FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/top_route.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
+	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/top_route.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
 $(TOP_STAMPS)/route.sha: FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/top_route.tcl
@@ -105,7 +105,7 @@ $(TOP_STAMPS)/eco_route.sha: FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/top_eco_route.tcl
 
 $(TOP_STAMPS)/final.sha: $(ENGINE_VIEWS) FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/top_final.tcl flow/top_final_timing.tcl flow/ports.tcl flow/names.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
+	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/top_final.tcl flow/top_final_timing.tcl flow/ports.tcl flow/names.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
 $(TOP_STAMPS)/gds.sha: FORCE
 	@flow/stamp.sh $@ flow/write_gds.py

@@ -378,6 +378,7 @@ report_checks -path_delay max -to [get_ports scan_out*] -group_path_count 10 \
   -endpoint_path_count 1 -format end >> $report
 
 lassign [vt_swap_hold $hold_margin $setup_margin] swaps left
+require_consistent_timing
 set stream [open $report a]
 puts $stream "threshold-voltage swaps: $swaps"
 puts $stream "endpoints left under the margin: [dict size $left]"
@@ -388,6 +389,7 @@ close $stream
 report_slacks $report "after the swaps"
 
 lassign [hold_delay_rounds $hold_margin top_hold] added skipped
+require_consistent_timing
 set stream [open $report a]
 puts $stream "delay cells added: $added"
 dict for {name why} $skipped {

@@ -178,6 +178,7 @@ close $stream
 # Hold
 # --------------------------------------------------------------------------
 lassign [vt_swap_hold $hold_margin $setup_margin] swaps left
+require_consistent_timing
 set stream [open $report a]
 puts $stream "threshold-voltage swaps: $swaps"
 puts $stream "endpoints left under the margin: [dict size $left]"
@@ -192,6 +193,7 @@ close $stream
 report_slacks $report "after the swaps"
 
 lassign [hold_delay_rounds $hold_margin top_hold2] added skipped
+require_consistent_timing
 set stream [open $report a]
 puts $stream "delay cells added: $added"
 dict for {name why} $skipped {
