@@ -22,18 +22,29 @@ partition ``psp_engine`` is hardened once and placed eight times. The
 top ``llanes_psp`` holds the spine logic and the instances ``u_engine0``
 to ``u_engine7``.
 
-The table below gives the planned sizes.
+The table below gives the first estimate of the sizes beside the
+measured ones. The synthesized counts come from ``make engine-synth``
+and ``make top-synth``. The README gives the final counts of the
+routed databases.
 
-=============  ================  ===================  ======
-Level          Module            Planned cells        SRAMs
-=============  ================  ===================  ======
-Partition      ``psp_engine``    26,000               6
-Top            ``llanes_psp``    14,000 of its own    0
-Whole block                      about 222,000        48
-=============  ================  ===================  ======
+=============  ================  ==================  ===============  ======
+Level          Module            First estimate      Synthesized      SRAMs
+=============  ================  ==================  ===============  ======
+Partition      ``psp_engine``    26,000              63,517           6
+Top            ``llanes_psp``    14,000 of its own   10,664 (spine)   0
+Whole block                      about 222,000       518,800          48
+=============  ================  ==================  ===============  ======
 
-Each engine contains ``P`` state processors. ``P`` is 4, and the RTL is
-written for that value (section 4.6).
+The engine is 2.4 times the first estimate, which did not size the
+arithmetic of the state processors (de-rotation products, cross
+products, squares and the nine-way compare). Each engine contains ``P``
+state processors. ``P`` is 4, and the RTL is written for that value
+(section 4.6). ``P = 3`` would remove about 11,000 cells an engine, but
+its 218.2 Msym/s per stream sits 0.1% above the required 218 Msym/s
+and it needs three-state trellis words gathered into whole SRAM words,
+while ``P = 4`` measures 300.0 Msym/s in the ``workload`` run and uses
+one trellis word per slot (``runs/engine_synthesis.rst``). Nothing was
+added or removed to meet the estimate.
 
 2. Signal Processing
 ====================

@@ -1,0 +1,152 @@
+.. ==========================================================================
+.. closure.rst : engine at 54%, flow consistency and the clean build
+.. ==========================================================================
+
+=====================================
+Closure Runs and the Clean Build
+=====================================
+
+1. Test muxes in the collars
+============================
+
+``make check-targets`` on the rebuild-2 engine found two test muxes on
+the path from a functional flop to ``u_reorder.u_macro/addr_in[4]``,
+where one is allowed::
+
+   FAIL: u_reorder.u_macro/addr_in[4] has 2 test muxes on a path to a
+   functional flop: _087937_ (INVx1_ASAP7_75t_L, A) / place13669
+   (BUFx2_ASAP7_75t_L, A) / _087936_ (NOR2x1_ASAP7_75t_L, B) test /
+   _087935_ (OA21x2_ASAP7_75t_L, B) / _087934_ (OA21x2_ASAP7_75t_L, A1)
+   test / place14781 (BUFx2_ASAP7_75t_L, A)
+
+Synthesis had folded the reorder address logic into the collar's
+address mux and split it into an OA21 taking ``bist_active`` ahead of a
+functional OA21 and a NOR2 taking the inverse after it. The same cells
+and the count of 2 are in every database of that build from global
+placement on (``3_1_place_gp``, ``3_2_place_scan``, ``3_place``,
+``4_cts``, ``5_2_route``), so the placed count of 1 recorded earlier
+came from the netlist of another commit, which no longer exists.
+
+Each collar mux bit is now one kit cell, an ``AOI22xp5`` instantiated
+in ``rtl/psp_test_mux.sv`` (bf0e626), so that synthesis cannot fold
+functional logic into it. The SRAM-side muxes take inverted inputs and
+the read mux gives an inverted output, and the logic around them
+absorbs the inversions. The synthesized engine has 35 um2 more cell
+area than before (8,390.7 against 8,355.8 um2 in Liberty area), partly
+because 28 bypass flops that synthesis had merged now stay apart, since
+their D inputs come from distinct cells. ``check_test_muxes.py`` on the
+synthesized engine (floorplan database) finds one test mux on every
+path.
+
+2. Engine outline
+=================
+
+The floorplan assumed 15% growth of cell area from the scan netlist to
+the routed engine, and rebuild-2 measured 10.2% (9,033 to 9,952 um2,
+taps included), so that engine came out at 52.7% utilization on a die
+of 33,627 um2. The core is now sized for the measured growth, its
+height is set in rows instead of 2.16 um steps, and the north SRAMs sit
+on the nearest M4 track step under the core's north edge. At 54.0% the
+die came to 164.970 x 197.910 um (32,649 um2), over the goal of 32,600
+um2, because of the 35 um2 of test-mux cells, so the core is sized for
+54.2%:
+
+====================================  ================  ================
+Figure                                rebuild-2         clean-1
+====================================  ================  ================
+Die (um)                              167.400 x 200.880 164.592 x 197.640
+Die area (um2)                        33,627            32,530
+Aspect                                1.2000            1.2008
+Core area (um2)                       32,480            31,401
+Utilization, placed                   50.7%             52.7%
+Worst setup slack, placed             +2.0 ps           +2.6 ps
+====================================  ================  ================
+
+The M5 strap phase is derived from the new SRAM positions in
+``flow/pdn.tcl``, and every macro keeps a gap of 1.584 um to the
+nearest strap pair outside its halo.
+
+3. Test ports in the flow SDC (td-1)
+====================================
+
+The top's flow SDC timed ``test_mode``, ``scan_en`` and the scan ports
+at the functional period with no outside delay. Placement repair strung
+``scan_en`` over the spine, the placer's timing-driven trial repair
+stopped with RSZ-2008, and the final flow timing of eco-6 read -243.9 ps
+on paths that no sign-off mode has. The SDC now defines ``clk_test``,
+10 ns on the ``clk`` port in a physically exclusive group with ``clk``,
+and gives every test port the tester's 2,500 ps against it, as the
+shift and capture modes do. The scan inputs keep the 100 ps idle budget
+of func and mbist against ``clk`` and ``pclk``.
+
+td-1 ran global placement (now timing-driven), stitching, placement and
+the clock tree on the eco-6 top's scan database and the rebuild-2
+engine views, in a scratch folder at 4 threads:
+
+====================================  ================  ================
+Figure                                eco-6 (3_place)   td-1
+====================================  ================  ================
+Worst setup, all paths, placed        -2,767.4 ps       +28.2 ps
+Total negative setup, placed          -909.6 ns         0
+Worst setup, functional, placed       +163.4 ps         +119.7 ps
+Worst hold, placed                    -1.7 ps           +1.1 ps
+Setup after the tree, SS              not comparable    +3.6 ps
+Hold after the tree, FF               not comparable    +9.4 ps
+====================================  ================  ================
+
+The placer ran two timing-driven passes without RSZ-2008.
+
+4. Slack inside the ECO rounds (ecohold-1 to 6)
+================================================
+
+The second ECO round of eco-6 read -749.0 ps of setup at SS and
+-458.7 ps at FF after its Vt swaps, while the written database timed
+again read -247.9 ps. The round was run again on eco-6's
+``5_3_eco.odb`` in a scratch folder, stopping after the swaps:
+
+========================================  ==========  ==========  ==========
+Reading                                   Setup SS    Hold SS     Hold FF
+========================================  ==========  ==========  ==========
+Before the swaps                          -254.24     -33.69      -15.25
+After the swaps, incremental              -749.00     +21.66      -4.77
+After ``sta::arrivals_invalid``           -254.24     -33.69      -15.25
+After reading the SPEF again              -254.24     -33.69      -15.25
+========================================  ==========  ==========  ==========
+
+``report_checks`` after the swaps showed the -254.2 ps path, not the
+-749.0 ps one, and recomputing the arrivals alone restored every
+figure, so the fault lies in OpenSTA's incremental worst slack, not in
+the parasitics or the constraints. Recomputing the arrivals before the
+swaps did not help (ecohold-3). With the worst slack read right after
+every ``replace_cell``, before any pin's slack (ecohold-4), the
+incremental figures stayed equal to the full ones, and the swaps that
+the setup guard turned back fell from 10 to 0. The swaps had left hold
+almost as it was: the total at FF went from -29.73 ps to -27.68 ps, and
+the worst endpoints were the chain heads that only delay cells mend.
+
+``flow/hold_eco.tcl`` now swaps through ``replace_master``, which reads
+the worst setup and hold slack at once, and every ECO round ends its
+swaps and its delay cells with ``require_consistent_timing``, which
+stops the stage when the incremental worst slacks differ from a full
+recomputation by over 0.1 ps. Run on the loop as it stood, with
+``replace_cell`` alone (ecohold-6), the check stopped the stage::
+
+   Error: diag6.tcl, 179 incremental slow max slack -749.00 ps, full
+   recomputation -254.24 ps
+
+With ``replace_master`` (ecohold-5) it passed after the swaps and after
+the delay cells: 52 swaps, none turned back, and 48 delay cells, which
+left hold at +43.3 ps at SS and +20.0 ps at FF. The engine's ECO stage
+(``flow/eco.tcl``) now uses the same procedures instead of its own
+copies, with the setup guard.
+
+5. Top grid
+===========
+
+The top read 2.42% of static drop on eco-6 against its 2.5% share, and
+the top that follows the 54.2% engine is about 3% smaller for the same
+power. The M8 and M9 straps are now 2 um wide (the deck's largest,
+M8.W.5 and M9.W.5) with 1 um spacing, and M9 carries a strap of each
+rail every 6 um instead of 8 um. On the eco-6 floorplan, ``top_bumps.py``
+then places 2,304 feed points under the same bumps instead of 1,633.
+The drop itself is measured only by sign-off on the final top.
