@@ -481,6 +481,46 @@ address and controls folded by XOR into the data bits. The BIST
 comparator reads the output of the bypass mux, so the bypass flops
 control it in scan.
 
+6.2.1 Bypass capture
+~~~~~~~~~~~~~~~~~~~~
+
+A collar of width ``W`` (64 or 128) has ``W`` bypass flops without reset,
+clocked through their own clock gate. Bypass flop ``j`` takes the macro's
+input pins, folded as follows:
+
+::
+
+   bypass_d[j] = mem_wdata[j] ^ mem_addr[j mod 8] ^ (j odd ? mem_we : mem_ce)
+
+A flop loads at a rising edge of ``clk`` when ``test_mode``, ``scan_en``
+or the collar's ``rst`` was 1 in the cycle that ends at that edge, and
+holds its value otherwise. The collar's ``rst`` is the engine's reset ORed
+with the MBIST-active state. The flops therefore hold through functional
+operation and take a known value in every reset and MBIST run, which
+keeps ``X`` out of the bypass mux when ``test_mode`` rises.
+
+The macro pins and ``rdata`` follow from two selects. ``bist_active``
+chooses the BIST bus or the functional side for ``mem_we``, ``mem_addr``,
+``mem_wdata`` and the chip enable, in every mode. Bit ``i`` of the BIST
+data word is ``bist_data ^ (bist_checker & ((i mod 2) ^ bist_addr[0]))``.
+``test_mode`` forces ``mem_ce`` low and chooses the bypass flops for
+``rdata``. The table below gives what a collar does in each condition.
+
+==========  =============  ===========  =======  ===============  ============  ==============  =============
+Condition   ``test_mode``  ``scan_en``  ``rst``  ``bist_active``  Bypass flops  ``mem_ce``      ``rdata``
+==========  =============  ===========  =======  ===============  ============  ==============  =============
+Functional  0              0            0        0                hold          ``func_ce``     ``mem_rdata``
+Reset       0              0            1        0                load          ``func_ce``     ``mem_rdata``
+MBIST run   0              0            1        1                load          ``bist_valid``  ``mem_rdata``
+Capture     1              0            0 or 1   0 or 1           load          0               bypass flops
+Shift       1              1            0 or 1   0 or 1           shift         0               bypass flops
+==========  =============  ===========  =======  ===============  ============  ==============  =============
+
+In shift the flops pass their scan chain's data. Before scan insertion
+the gate is open in the same cycles and the flops load ``bypass_d``, as
+in capture. ``make capture-check`` checks this section on the collar at
+both widths.
+
 6.3 Scan
 --------
 

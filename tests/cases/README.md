@@ -37,3 +37,13 @@ paths take 475 of the 576 pairs of state and predecessor index, against
 
 `floorplan_pin_moved.tcl` and `flow_checks_bad.tcl` are hand-written bad
 inputs for the floorplan check and the flow's stage checks.
+
+The `collar_*.patch` files each put one deliberate fault into a copy of
+`rtl/psp_sram_collar.sv`, and `make test-capture-check` requires the
+capture check to fail on each at both collar widths.
+
+| Patch | Fault | Expected failure |
+|---|---|---|
+| `collar_bypass_fold.patch` | even bypass bits take `mem_ce` alone | `capture: bypass_q` |
+| `collar_bypass_address.patch` | odd bypass bits fold in `mem_addr[3]` inverted | `capture: bypass_q` |
+| `collar_gate_enable.patch` | bypass clock gate open in functional operation | `functional: bypass_q` |
