@@ -76,7 +76,8 @@
       "+test=mbist_fault +fault=3.trellis2.77",
       "+test=mbist_traffic +seed=5",
       "+test=truth",
-      "+test=outer"
+      "+test=outer",
+      "+test=apb_hold"
     ]
   },
   "spec": "doc/plan.rst",

@@ -68,6 +68,14 @@ the reset ends, with more wait states. An access to
 an address that is not listed completes with ``apb_pslverr`` high, reads
 0 and writes nothing. Writes to read-only fields are ignored.
 
+The slave answers each access phase once. If the master keeps
+``apb_psel`` and ``apb_penable`` high after the cycle in which
+``apb_pready`` was high, the access is not answered again:
+``apb_pready`` and ``apb_pslverr`` stay low, ``apb_prdata`` keeps its
+value and no register is written, whatever the address, direction and
+write data on the bus. The next access begins with a setup phase
+(``apb_penable`` low), which may directly follow the held cycles.
+
 =========  ========  ======  =========================================
 Address    Name      Access  Reset
 =========  ========  ======  =========================================

@@ -38,6 +38,7 @@ module llanes_psp_tb;
   localparam int      FULL_BEATS    = 2 * SLOTS * ENGINES * BLOCK_BEATS;
   localparam int      SKID_BEATS    = 2;
   localparam int      BLOCK_CYCLES  = 1100;
+  localparam int      HELD_CYCLES   = 8;
 
   localparam logic [11:0] ADDR_ID     = 12'h000;
   localparam logic [11:0] ADDR_CTRL   = 12'h004;
@@ -341,9 +342,11 @@ module llanes_psp_tb;
     mapped = address <= ADDR_FAIL1 && address[1:0] == 2'b00;
   endfunction
 
-  // Set to start the next access in the cycle after this one completes
+  // Set to start the next access in the cycle after this one completes,
+  // or to leave apb_psel and apb_penable high after it completes
   bit apb_chained   = 1'b0;
   bit apb_continued = 1'b0;
+  bit apb_held      = 1'b0;
 
   // Signals change 1 ns after the pclk edge. An access that meets presetn
   // low is dropped, as a master in the same reset domain would drop it.
@@ -398,6 +401,9 @@ module llanes_psp_tb;
     if (apb_chained && completed) begin
       apb_chained   = 1'b0;
       apb_continued = 1'b1;
+    end
+    else if (apb_held && completed) begin
+      apb_held = 1'b0;
     end
     else begin
       #(APB_HOLD);
@@ -611,6 +617,49 @@ module llanes_psp_tb;
         pulse_presetn();
       end
     join
+  endtask
+
+  // An access after which the master keeps apb_psel and apb_penable high
+  // for HELD_CYCLES, with other addresses and data on the bus. The slave
+  // must not answer again, and the access ends with the setup phase of a
+  // chained read of CFG, which must return cfg_expected.
+  task automatic held_access(input bit          write,
+                             input logic [11:0] address,
+                             input logic [31:0] data,
+                             input logic [31:0] read_expected,
+                             input logic [31:0] cfg_expected);
+    logic [31:0] read_data;
+    bit          slave_error;
+    bit          completed;
+    logic [11:0] held_address;
+
+    apb_held = 1'b1;
+    apb_access(write, address, data, read_data, slave_error, completed);
+    if (!completed) begin
+      apb_held = 1'b0;
+      fail($sformatf("held access to %h did not complete", address));
+      return;
+    end
+    if (!write && read_data != read_expected)
+      fail($sformatf("held access to %h: read %h, expected %h", address, read_data, read_expected));
+
+    for (int held = 1; held <= HELD_CYCLES; held++) begin
+      #(APB_HOLD);
+      held_address = 4 * random_below(7);
+      apb_paddr    = write ? address : held_address;
+      apb_pwdata   = random_word();
+      @(posedge pclk);
+      if (apb_pready !== 1'b0)
+        fail($sformatf("apb_pready %b in held cycle %0d after the access to %h", apb_pready, held, address));
+      if (apb_pslverr !== 1'b0)
+        fail($sformatf("apb_pslverr %b in held cycle %0d after the access to %h", apb_pslverr, held, address));
+      if (apb_prdata !== read_data)
+        fail($sformatf("apb_prdata %h in held cycle %0d after the access to %h, which read %h",
+                       apb_prdata, held, address, read_data));
+    end
+
+    apb_continued = 1'b1;
+    apb_expect(ADDR_CFG, cfg_expected);
   endtask
 
   // ------------------------------------------------------------------------
@@ -1178,6 +1227,29 @@ module llanes_psp_tb;
     wait_output(3000 + 8 * in_beats.size());
   endtask
 
+  task automatic test_apb_hold();
+    logic [31:0] tc;
+
+    load_case("smoke", 1'b0);
+    watchdog = 4000 + 8 * in_beats.size();
+    power_on(1'b0);
+
+    // Held write of CFG, with other values of CFG on the bus
+    tc = 32'(1 + random_below(15));
+    held_access(1'b1, ADDR_CFG, tc, '0, tc);
+    apb_expect(ADDR_CFG, tc);
+
+    // Held reads, with every register address on the bus
+    held_access(1'b0, ADDR_ID, '0, ID_VALUE, tc);
+    held_access(1'b0, ADDR_CFG, '0, tc, tc);
+    apb_expect(ADDR_ID, ID_VALUE);
+
+    // Traffic after the held accesses
+    configure_tc();
+    set_traffic(in_beats.size(), 0, READY_HIGH);
+    wait_output(3000 + 8 * in_beats.size());
+  endtask
+
   // ------------------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------------------
@@ -1222,6 +1294,8 @@ module llanes_psp_tb;
       test_mbist_fault(fault);
     else if (test_name == "mbist_traffic")
       test_mbist_traffic();
+    else if (test_name == "apb_hold")
+      test_apb_hold();
     else
       fail($sformatf("unknown test '%s'", test_name));
 
