@@ -76,8 +76,7 @@
       "+test=mbist_fault +fault=3.trellis2.77",
       "+test=mbist_traffic +seed=5",
       "+test=truth",
-      "+test=outer",
-      "+test=apb_hold"
+      "+test=outer"
     ]
   },
   "spec": "doc/plan.rst",

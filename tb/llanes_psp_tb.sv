@@ -1004,9 +1004,17 @@ module llanes_psp_tb;
   endtask
 
   task automatic test_reset_apb();
+    logic [31:0] tc;
+
     load_case("smoke", 1'b0);
     watchdog = 8000 + 8 * in_beats.size();
     power_on(1'b0);
+
+    // Accesses held after they complete
+    tc = 32'(1 + random_below(15));
+    held_access(1'b1, ADDR_CFG, tc, '0, tc);
+    held_access(1'b0, ADDR_ID, '0, ID_VALUE, tc);
+    held_access(1'b0, ADDR_CFG, '0, tc, tc);
 
     // presetn with the block empty, after a CFG write
     apb_write(ADDR_CFG, 32'h2);
@@ -1227,29 +1235,6 @@ module llanes_psp_tb;
     wait_output(3000 + 8 * in_beats.size());
   endtask
 
-  task automatic test_apb_hold();
-    logic [31:0] tc;
-
-    load_case("smoke", 1'b0);
-    watchdog = 4000 + 8 * in_beats.size();
-    power_on(1'b0);
-
-    // Held write of CFG, with other values of CFG on the bus
-    tc = 32'(1 + random_below(15));
-    held_access(1'b1, ADDR_CFG, tc, '0, tc);
-    apb_expect(ADDR_CFG, tc);
-
-    // Held reads, with every register address on the bus
-    held_access(1'b0, ADDR_ID, '0, ID_VALUE, tc);
-    held_access(1'b0, ADDR_CFG, '0, tc, tc);
-    apb_expect(ADDR_ID, ID_VALUE);
-
-    // Traffic after the held accesses
-    configure_tc();
-    set_traffic(in_beats.size(), 0, READY_HIGH);
-    wait_output(3000 + 8 * in_beats.size());
-  endtask
-
   // ------------------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------------------
@@ -1294,8 +1279,6 @@ module llanes_psp_tb;
       test_mbist_fault(fault);
     else if (test_name == "mbist_traffic")
       test_mbist_traffic();
-    else if (test_name == "apb_hold")
-      test_apb_hold();
     else
       fail($sformatf("unknown test '%s'", test_name));
 
