@@ -47,3 +47,22 @@ capture check to fail on each at both collar widths.
 | `collar_bypass_fold.patch` | even bypass bits take `mem_ce` alone | `capture: bypass_q` |
 | `collar_bypass_address.patch` | odd bypass bits fold in `mem_addr[3]` inverted | `capture: bypass_q` |
 | `collar_gate_enable.patch` | bypass clock gate open in functional operation | `functional: bypass_q` |
+
+The `mutant_*.patch` files are mutants of the RTL for
+`verify/mutant_equiv.py`. Four are the survivors of sign-off's mutant
+draws, which `make mutant-equiv` shows to be equivalent (the APB one only
+under the APB protocol's rule for `apb_penable`). The others are not
+equivalent, and `make test-mutant-equiv` requires the script to reject
+each with a counterexample.
+
+| Patch | Mutant | Expected verdict |
+|---|---|---|
+| `mutant_slicer_bound.patch` | `value[0]` inverted in the slicer's upper error bound | equivalent |
+| `mutant_slicer_bound_bit6.patch` | `value[6]` inverted there | not equivalent |
+| `mutant_apb_served.patch` | next value of `served_q` inverted | equivalent under the APB rule, not with held accesses |
+| `mutant_apb_served_never.patch` | `served_q` never set | not equivalent |
+| `mutant_acs_final_step.patch` | `final_step` stuck at 1 in the best-state enable | equivalent |
+| `mutant_acs_final_step_slot.patch` | the same, and the slot 0 load removed | not equivalent |
+| `mutant_metric_reset.patch` | reset load removed from group 13 of bank 0 | equivalent |
+| `mutant_metric_group_off.patch` | group 13 of bank 0 never loaded | not equivalent |
+| `state_proc_fine_held.patch` | a stage 4 register of the state processor holds outside slot 0 | fails the pipeline check |
