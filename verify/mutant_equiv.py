@@ -140,7 +140,7 @@ def read_command(rtl, top):
 
 
 def apply_patch(patch, rtl, work):
-    """Copy the RTL, apply the case's patch and return the new file list."""
+    """Copy the RTL, apply the case's patch and return the copied files."""
     copy = work / "mutant"
     if copy.exists():
         shutil.rmtree(copy)
@@ -155,10 +155,9 @@ def apply_patch(patch, rtl, work):
                             capture_output=True, text=True)
     if result.returncode != 0:
         raise RuntimeError(f"{patch} does not apply: {result.stdout}{result.stderr}")
-    changed = [name for name in rtl if (copy / name).read_bytes() != (ROOT / name).read_bytes()]
-    if not changed:
+    if all((copy / name).read_bytes() == (ROOT / name).read_bytes() for name in rtl):
         raise RuntimeError(f"{patch} changes nothing")
-    return [str(copy / name) for name in rtl], changed
+    return [str(copy / name) for name in rtl]
 
 
 def build_side(files, top, name, work, ports=()):
@@ -197,7 +196,7 @@ def escape(wire):
 # Methods
 # --------------------------------------------------------------------------
 def miter(case, work):
-    gate_files, changed = apply_patch(case["patch"], case["rtl"], work)
+    gate_files = apply_patch(case["patch"], case["rtl"], work)
     gold_files = [str(ROOT / name) for name in case["rtl"]]
     build_side(gold_files, case["top"], "gold", work)
     build_side(gate_files, case["top"], "gate", work)
@@ -232,7 +231,7 @@ def counterexample_inputs(log):
 
 
 def prove(case, work):
-    gate_files, changed = apply_patch(case["patch"], case["rtl"], work)
+    gate_files = apply_patch(case["patch"], case["rtl"], work)
     harness = EQUIV / case["harness"]
     top = harness.stem
     ports = case.get("ports", ())
@@ -274,7 +273,7 @@ def pipeline(case, work):
     """Register counts from each data input to the outputs, and loops."""
     files = [str(ROOT / name) for name in case["rtl"]]
     if "patch" in case:
-        files, changed = apply_patch(case["patch"], case["rtl"], work)
+        files = apply_patch(case["patch"], case["rtl"], work)
     script = [
         read_command(files, case["top"]),
         f"hierarchy -top {case['top']}",
