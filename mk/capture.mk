@@ -70,4 +70,6 @@ test-capture-check:
 	$(call capture_fault,collar_bypass_address,capture: bypass_q is,128)
 	$(call capture_fault,collar_gate_enable,functional: bypass_q is,64)
 	$(call capture_fault,collar_gate_enable,functional: bypass_q is,128)
+	$(call capture_fault,collar_rdata_bypass,capture: rdata is,64)
+	$(call capture_fault,collar_rdata_bypass,capture: rdata is,128)
 	@echo "capture check: every fault failed"

@@ -47,6 +47,7 @@ capture check to fail on each at both collar widths.
 | `collar_bypass_fold.patch` | even bypass bits take `mem_ce` alone | `capture: bypass_q` |
 | `collar_bypass_address.patch` | odd bypass bits fold in `mem_addr[3]` inverted | `capture: bypass_q` |
 | `collar_gate_enable.patch` | bypass clock gate open in functional operation | `functional: bypass_q` |
+| `collar_rdata_bypass.patch` | bypass bit 50 reaches the rdata mux inverted | `capture: rdata` |
 
 The `mutant_*.patch` files are mutants of the RTL for
 `verify/mutant_equiv.py`. Four are the survivors of sign-off's mutant
