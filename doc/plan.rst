@@ -314,6 +314,7 @@ Mode       ``test_mode``  ``scan_en``  MBIST active    Clocks
 func       0              0            0               clk 1.25 ns, pclk 10 ns
 mbist      0              0            1               clk 1.25 ns, pclk 10 ns
 shift      1              1            don't care      clk 10 ns, pclk 10 ns
+capture    1              0            don't care      clk 10 ns, pclk 10 ns
 =========  =============  ===========  ==============  ==============================
 
 The MBIST-active state is a ``clk``-domain flop of the MBIST controller
