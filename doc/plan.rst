@@ -659,6 +659,8 @@ Target                 Check
 ``clock-report``       insertion and skew at the port registers, each level and corner
 ``check-targets``      utilization, outline, channels, pin sides and order, SLVT share,
                        chain lengths and clocks, test muxes per SRAM pin
+``sram-map-check``     one ``mbist_fault`` run per SRAM, which must set its own bit of
+                       ``doc/sram_bist_map.rst`` and no other
 =====================  ===================================================================
 
 The flat shift run sets ``scan_en`` by case analysis only at the flops'

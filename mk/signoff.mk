@@ -21,4 +21,4 @@ signoff-engine: $(ENGINE)/6_final.odb $(ENGINE)/6_final.gds $(ENGINE)/1_synth_bu
 signoff-top: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/1_synth_bus.v
 	signoff run signoff/llanes_psp.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/llanes_psp
 
-signoff-scripts: xcheck capture-check mutant-equiv scan-sim-engine scan-sim-top flat-timing clock-report check-targets
+signoff-scripts: xcheck capture-check mutant-equiv sram-map-check scan-sim-engine scan-sim-top flat-timing clock-report check-targets

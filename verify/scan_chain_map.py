@@ -58,6 +58,12 @@ def chain_table(rows):
                                 f"``{row['scan_in']}``", f"``{row['scan_out']}``") for row in rows])
 
 
+def rst_banner(name, description, title):
+    rule = ".. " + "=" * 74
+    return [rule, f".. {name} : {description}", rule, "",
+            "=" * len(title) + f"\n{title}\n" + "=" * len(title)]
+
+
 # Spaces inside a literal are held while the paragraph is filled, so that
 # no literal is broken across lines.
 def paragraph(text):
@@ -103,12 +109,8 @@ def main():
         ("Whole block", str(total), f"{min(engine_lengths + spine_lengths)} to {max(engine_lengths + spine_lengths)}",
          f"{engines * sum(engine_lengths) + sum(spine_lengths):,}")])
 
-    blocks = [
-        ".. " + "=" * 74,
-        ".. scan_chains.rst : scan chain map, written by verify/scan_chain_map.py",
-        ".. " + "=" * 74,
-        "",
-        "=" * 22 + "\nLlanes-PSP Scan Chains\n" + "=" * 22,
+    blocks = rst_banner("scan_chains.rst", "scan chain map, written by verify/scan_chain_map.py",
+                        "Llanes-PSP Scan Chains") + [
         "",
         "1. Chains\n=========",
         "",

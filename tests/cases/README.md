@@ -67,3 +67,8 @@ each with a counterexample.
 | `mutant_metric_reset.patch` | reset load removed from group 13 of bank 0 | equivalent |
 | `mutant_metric_group_off.patch` | group 13 of bank 0 never loaded | not equivalent |
 | `state_proc_fine_held.patch` | a stage 4 register of the state processor holds outside slot 0 | fails the pipeline check |
+
+`sram_map_swapped.sed` swaps the FAIL0 bits of `u_trellis0` and
+`u_trellis1` in engine 2 in a copy of `doc/sram_bist_map.rst`. Every bit
+stays unique, so only the fault runs of `make sram-map-check` can find
+it, and `make test-sram-map-check` requires both rows to fail.
