@@ -1,11 +1,11 @@
 # ==========================================================================
-# abstract.tcl : engine LEF and timing view, one corner
+# abstract.tcl : LEF and timing view of a level, one corner
 # ==========================================================================
 
 source flow/platform.tcl
 
 set corner  $::env(CORNER)
-set db_file $::env(ENGINE_DB)
+set db_file $::env(VIEW_DB)
 
 # --------------------------------------------------------------------------
 # Timing views of the corner
@@ -20,6 +20,12 @@ set corner_libs [corner_libs $tag]
 read_db $db_file
 foreach lib $corner_libs {
   read_liberty $lib
+}
+
+# The top's view times each engine by the engine's view of the same
+# corner, given as a path with % for the corner.
+if {[info exists ::env(BLOCK_LIB)]} {
+  read_liberty [string map [list % $corner] $::env(BLOCK_LIB)]
 }
 
 # --------------------------------------------------------------------------

@@ -39,7 +39,7 @@ ENGINE_VIEW_DB ?= $(ENGINE)/6_final.odb
 ENGINE_VIEWS   := $(ENGINE)/psp_engine.lef $(ENGINE)/psp_engine_slow.lib $(ENGINE)/psp_engine_typical.lib \
                   $(ENGINE)/psp_engine_fast.lib
 
-VIEW_ENV := DESIGN=psp_engine OUT_DIR=$(ENGINE) SDC=$(ENGINE_SDC) ENGINE_DB=$(ENGINE_VIEW_DB)
+VIEW_ENV := DESIGN=psp_engine OUT_DIR=$(ENGINE) SDC=$(ENGINE_SDC) VIEW_DB=$(ENGINE_VIEW_DB)
 
 $(TOP_STAMPS)/views.sha: FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/abstract.tcl flow/abstract_buses.py $(ENGINE_SDC_FILES)

@@ -7,12 +7,14 @@
 SIGNOFF_OUT := build/signoff
 
 # Every part runs even when an earlier one fails, so that one run lists
-# every miss. The target fails if any part failed.
+# every miss. The target fails if any part failed. The hand-off views
+# come last, from the same databases.
 signoff:
 	@status=0; \
 	$(MAKE) signoff-engine || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k signoff-scripts || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 signoff-engine: $(ENGINE)/6_final.odb $(ENGINE)/6_final.gds $(ENGINE)/1_synth_bus.v
