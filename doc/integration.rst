@@ -9,11 +9,31 @@ Llanes-PSP Integration Notes
 1. Block
 ========
 
-``llanes_psp`` is a hard block of 411.804 x 828.900 um (run
-``top_placement.rst``). It holds eight instances of the hardened engine
-``psp_engine`` (167.400 x 200.880 um) in four rows of mirrored pairs
-about a vertical spine. Signals use M1 to M7. M8 and M9 carry only
-power, and the block's supplies are VDD and VSS.
+``llanes_psp`` is a hard block that tracks the joint phase noise of a
+2x2 line-of-sight MIMO link at 800 MHz. It holds eight instances of the
+hardened engine ``psp_engine`` (``u_engine0`` to ``u_engine7``) in four
+rows of mirrored pairs about a vertical spine. Engine ``k`` sits in row
+``k >> 1`` from the south, mirrored (MY) on the west for even ``k`` and
+R0 on the east for odd ``k``.
+
+The engine's outline is 164.592 x 197.640 um (``flow/floorplan.tcl``),
+1.2008 times as tall as wide. The top's outline follows from it. The top
+is two engines and the spine wide, and a 17.28 um south strip, four
+engine rows and three channels of at least 2.16 um tall, with the row
+pitch rounded to the 0.192 um track grid (``flow/top_floorplan.tcl``).
+
+.. outlines begin, written by verify/integration_tables.py (make integration-tables)
+
+These figures come from the clean run's LEF views (make views). This
+generator writes them here once they exist, and until then no figure is
+given.
+
+.. outlines end
+
+The block's supplies are VDD and VSS. Signals use M1 to M7 at the top and
+M1 to M6 inside an engine, and M8 and M9 carry only power. Every figure
+in these notes that includes an SRAM rests on the SRAMs' typical-only
+timing model with a 10% derate, and is an estimate.
 
 2. Pins
 =======
@@ -37,37 +57,266 @@ Order  Group
 7      ``scan_out[217:0]``
 =====  ==============================================================
 
-3. Timing Budgets
-=================
+The ports and registers are specified in ``doc/interface.rst``.
 
-The top's port budgets are the specification's: 550 ps for the front
-end's ports, 625 ps for the FEC decoder's, 5 ns for APB and 2.5 ns for
-the scan ports in shift, each counted from the mean clock arrival at
-the port registers, with 40 ps of setup and 10 ps of hold uncertainty.
-Each engine port gives the outside 60% of the period (750 ps at 800 MHz,
-6 ns in shift) and the inside 40%, counted from the engine's own mean
-port-register arrival, so the engine's clock insertion is a term of the
-budget. ``rst_n`` and ``presetn`` are asynchronous and bounded by a
-``set_max_delay`` of 1.25 ns.
-
-4. Memories and Test
+3. Clocks and Resets
 ====================
 
-The 48 SRAMs map to the FAIL registers as follows: SRAM ``i`` is macro
-``i mod 6`` of engine ``i div 6``, with ``u_queue`` as 0,
-``u_trellis0`` to ``u_trellis3`` as 1 to 4 and ``u_reorder`` as 5
-(``doc/interface.rst``). Engine ``k`` owns ``scan_in`` and ``scan_out``
-bits ``26k`` to ``26k+25``, one chain each. Bits 208 to 216 are the
-spine's ``clk`` chains and bit 217 its ``pclk`` chain. Every chain
-holds flops of one clock and inverts between flops, since the kit's
-scan flop has only an inverted output. ``test_mode`` and ``scan_en``
-are static nets and are never registered inside the block. Every
-``scan_out`` bit reads 0 while ``test_mode`` is 0.
+3.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other. Their
+periods in each mode are given below.
+
+=========  =====================  ====================  ===================================
+Clock      ``func``, ``mbist``    ``shift``, capture    Domain
+=========  =====================  ====================  ===================================
+``clk``    1.25 ns                10 ns                 everything but the APB slave
+``pclk``   10 ns                  10 ns                 APB slave and control registers
+=========  =====================  ====================  ===================================
+
+``clk`` enters at the foot of the spine and climbs it as a trunk, with a
+tap at each row that feeds the two engines' ``clk`` pins at the same
+height. Each row's spine stage is clocked at the mean arrival at its
+engines' port registers, so the engine's own insertion is a term of
+every engine port budget (section 4). Every crossing between the clocks
+passes a two-flop synchronizer or a register qualified by a synchronized
+flag, and is bounded to one ``clk`` period.
+
+.. clock insertion begin, written by verify/integration_tables.py (make integration-tables)
+
+These figures come from the clean run's clock report (make
+clock-report). This generator writes them here once they exist, and
+until then no figure is given.
+
+.. clock insertion end
+
+3.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Both are active low, asserted asynchronously at the port and released
+through a two-flop synchronizer in the spine, so they need no timing
+relation to their clock at the pin. The flops behind the synchronizers
+reset synchronously, so each clock must run while its reset is asserted.
+The minimum lengths below are derived in the specification (section
+3.2).
+
+=============  ===========  =====================  =======
+Reset          Clock        Minimum length         In ns
+=============  ===========  =====================  =======
+``rst_n``      ``clk``      16 cycles              20
+``presetn``    ``pclk``     4 cycles               40
+=============  ===========  =====================  =======
+
+The two resets may be asserted and released in any order, alone or
+together. A reset of ``clk`` alone empties the block and keeps the
+control registers, and a reset of ``pclk`` alone returns the control
+registers to their reset values while traffic on ``clk`` continues. No
+port accepts a transfer while the logic behind it is in reset, and the
+first transfer can take place on the first rising edge after the reset
+at which the port's ready, or for APB the access phase, is high.
+Software writes CFG only while the block is empty.
+
+4. Timing Budgets
+=================
+
+4.1 Top ports
+-------------
+
+The top's port budgets are those of the specification, counted from the
+mean clock arrival at the spine's port registers, with 40 ps of setup and
+10 ps of hold uncertainty and 5% OCV. They are given below.
+
+==================================  ===============  ============  =====================
+Ports                               Interface        Clock         Outside the block
+==================================  ===============  ============  =====================
+``in_valid``, ``in_data``,          front end        ``clk``       550 ps
+``in_ready``
+``out_ready``, ``out_valid``,       FEC decoder      ``clk``       625 ps
+``out_data``
+``apb_*``                           APB slave        ``pclk``      5 ns
+``scan_in``, ``scan_out``           tester, shift    ``clk``       2.5 ns
+``scan_in``, ``scan_out``           idle chains      ``clk``       100 ps
+                                    (``func``,       (``pclk``
+                                    ``mbist``)       for bit 217)
+==================================  ===============  ============  =====================
+
+``rst_n`` and ``presetn`` reach only their synchronizers and are bounded
+by a ``set_max_delay`` of 1.25 ns. ``test_mode`` and ``scan_en`` are
+static nets, held by case analysis in each mode, and change only between
+test cycles. The data ports keep their functional budgets in ``shift``.
+
+4.2 Engine ports
+----------------
+
+Each engine port gives the outside 60% of the period and the inside
+40%, counted from the engine's own mean port-register arrival. The
+outside share holds the spine's row stage, the wire across the channel
+and the offset of the row's clock tap, and a minimum of 0 asks the
+engine to hold its port registers against a source that changes at that
+arrival. ``clk``, ``test_mode`` and ``scan_en`` have no share.
+
+.. port budgets begin, written by verify/integration_tables.py (make integration-tables)
+
+Every engine instance has the budgets below, in ps, since the engine is
+hardened once. ``func`` and ``mbist`` share theirs.
+
+==========  =========  ===================  ==================  =============  ============
+Group       Direction  func, mbist outside  func, mbist inside  shift outside  shift inside
+==========  =========  ===================  ==================  =============  ============
+``in_*``    input      750                  500                 6,000          4,000
+``in_*``    output     750                  500                 6,000          4,000
+``out_*``   input      750                  500                 6,000          4,000
+``out_*``   output     750                  500                 6,000          4,000
+``cfg_*``   input      750                  500                 6,000          4,000
+``bist_*``  input      750                  500                 6,000          4,000
+``bist_*``  output     750                  500                 6,000          4,000
+``scan_*``  input      750                  500                 6,000          4,000
+``scan_*``  output     750                  500                 6,000          4,000
+``rst_n``   input      750                  500                 6,000          4,000
+==========  =========  ===================  ==================  =============  ============
+
+The slack at each instance's boundary comes from the clean run's flat
+timing. This generator writes it here once that run's reports exist, and
+until then no figure is given.
+
+.. port budgets end
 
 5. Power
 ========
 
-The IR analysis feeds each rail at the chip's bumps, on a 50 um pitch
-per rail, each bump as points on the M9 straps under a 16 um pad
-(``flow/top_bumps.py``). The 3% static drop per rail is shared as 0.5%
-inside an engine and 2.5% from the bumps to the engine pins.
+The supply connections of each level are given below.
+
+==============  ===================================================  ============================
+Level           Supply connection                                    Grid
+==============  ===================================================  ============================
+``psp_engine``  VDD and VSS pins on its M6 straps, 0.288 um wide,    M1 and M2 rails, M5 and M6
+                5.4 um pitch                                         straps, M5 over each SRAM
+``llanes_psp``  VDD and VSS at the bumps, on M9 straps 2 um wide,    M1 to M7 in the spine, M8
+                one strap of each rail every 6 um                    and M9 mesh over the die
+==============  ===================================================  ============================
+
+The top's M7 straps carry the mesh down to every engine's M6 pins. The
+static IR-drop limit of 3% per rail is shared between the levels,
+because their drops add: 0.5% inside an engine, from its M6 pins to its
+cells, and 2.5% in the top, from the bumps to the engine pins. The SRAMs
+are counted at 3.0 mW per 256x128 and 1.8 mW per 256x64 macro, 15.6 mW
+an engine, on top of the logic's power.
+
+The top's figure assumes the bump plan below (``flow/top_bumps.py``),
+whose supply points stand in ``signoff/llanes_psp.toml``. The chip's
+bump map must give the block at least this much.
+
+===============================  ===========================================
+Item                             Value
+===============================  ===========================================
+Bump pitch, each rail            50 um in both directions
+VSS against VDD                  offset by half a pitch, a checkerboard
+Pad                              16 um square
+Feed                             every M9 strap of the pad's net under its
+                                 footprint, at three points 6 um apart
+                                 along the strap, never the whole strap
+===============================  ===========================================
+
+6. Test
+=======
+
+6.1 Modes
+---------
+
+The block has the four modes below. ``test_mode`` and ``scan_en`` are
+static inputs, buffered inside the block and never registered, and the
+tester changes them only between test cycles.
+
+=========  =============  ===========  ===============================================
+Mode       ``test_mode``  ``scan_en``  Operation
+=========  =============  ===========  ===============================================
+func       0              0            normal traffic
+mbist      0              0            MBIST run started over APB (section 6.3)
+shift      1              1            chains shift, both clocks at 100 MHz in phase
+capture    1              0            chains capture, 10 ns clocks
+=========  =============  ===========  ===============================================
+
+While ``test_mode`` is 1 every SRAM is disabled and its outputs are
+replaced by its collar's bypass flops, which capture the macro's inputs.
+A capture pattern must never pulse ``clk`` and ``pclk`` in the same
+cycle, because the crossings between them have no hold check in
+capture.
+
+6.2 Scan chains
+---------------
+
+The block has 218 chains, each from one bit of ``scan_in`` to the same
+bit of ``scan_out``. Their allocation is given below, and every chain's
+length and end flops are in ``doc/scan_chains.rst``.
+
+===============  ==============  ======  ======
+Bits             Owner           Clock   Chains
+===============  ==============  ======  ======
+``26k`` to       ``u_engineK``   clk     26
+``26k+25``
+208 to 216       spine           clk     9
+217              spine           pclk    1
+===============  ==============  ======  ======
+
+Every chain holds at most 300 flops of one clock, so no lockup latch is
+needed. The kit's scan flop has only an inverted output, so every flop
+inverts and a chain of odd length returns its input inverted. Every
+``scan_out`` bit reads 0 while ``test_mode`` is 0.
+
+6.3 MBIST
+---------
+
+An MBIST run tests all 48 SRAMs in parallel with March C-, once with a
+solid and once with a checkerboard background, at 800 MHz. Software
+runs it as follows.
+
+1. Write CTRL (0x004) with MBIST_RUN at 0, then at 1. The rising edge
+   starts the run once it has crossed to ``clk``.
+2. Poll STATUS (0x00C) until MBIST_DONE (bit 1) reads 1. MBIST_BUSY (bit
+   0) reads 1 while the run is on. The run takes 5,120 ``clk`` cycles
+   plus the drain of the BIST bus.
+3. Read MBIST_FAIL (STATUS bit 2), then FAIL0 (0x010) and FAIL1 (0x014)
+   for the flag of each SRAM.
+
+While the run is on, ``in_ready`` and ``out_valid`` are low, beats in
+flight are discarded, and the next input pair after the run is numbered
+0 as after a reset. An ``rst_n`` during the run ends it. The flag of
+each SRAM, with its engine, instance, macro and BIST port, is listed in
+``doc/sram_bist_map.rst``, which ``make sram-map`` writes from the RTL
+and ``make sram-map-check`` checks against one fault run per SRAM.
+
+7. Hand-off Views
+=================
+
+``make views`` writes the views of both levels from their final
+databases into ``build/views/psp_engine/`` and ``build/views/llanes_psp/``,
+and ``make signoff`` writes them too. The files of each level are given
+below.
+
+=============================  ========================================================
+File                           Contents
+=============================  ========================================================
+``LEVEL.gds``                  layout, the fakeram macros left as empty cells
+``LEVEL.lef``                  abstract, pins and obstructions
+``LEVEL_CORNER.lib``           timing model at ``slow``, ``typical`` and ``fast``
+``LEVEL.v``                    final netlist, without taps and fillers
+``LEVEL_CORNER.spef``          parasitics at each corner
+``LEVEL_MODE.sdc``             constraints of ``func``, ``mbist``, ``shift``, and for
+                               ``llanes_psp`` also ``capture``
+=============================  ========================================================
+
+``build/views/manifest.tsv`` lists every view with its level, corner or
+mode, the commit that it was written from (marked ``-dirty`` when the
+checkout had local changes) and its SHA-256.
+
+Each timing model is written in a session of its own, from an SDC read
+without ``set_driving_cell``, so that the instantiating level drives
+each pin itself. The engine's model takes the engine's flow SDC, and
+the top's its ``func`` SDC, since the top's flow SDC puts a second,
+10 ns clock on ``clk``. The kit has one set of extraction rules, so the
+three corners' SPEF files hold the same extraction. Each mode's SDC is
+written by the timer after reading the project's SDC of that mode on the
+final database, so the port delays name the register at the mean clock
+arrival as their reference pin.

@@ -403,6 +403,60 @@ if {$hold_wns < 0} {
 elapsed "timing updated"
 
 # --------------------------------------------------------------------------
+# Slack at each engine's ports
+# --------------------------------------------------------------------------
+# Every path across an engine pin passes the cell inputs that its net
+# reaches on the far side, inside the engine for an input and in the
+# spine for an output, and no other path does. Their worst slack is the
+# pin's. A group whose pins reach no timed input shows a dash.
+set port_groups {
+  in_   {in_*}
+  out_  {out_*}
+  cfg_  {cfg_*}
+  bist_ {bist_*}
+  scan_ {scan_in* scan_out*}
+  rst_n {rst_n}
+}
+
+proc far_side_slack {pins side} {
+  set worst INF
+  foreach pin [get_fanout -from $pins -flat -pin_levels 1] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slack [get_property $pin slack_$side]
+    if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "INF" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "INF" ? "-" : [format %.1f $worst]}]
+}
+
+set port_rows [format "%-10s %-6s %-9s %5s %10s %10s\n" Engine Group Direction Pins Setup Hold]
+foreach engine $engines {
+  set engine_name [get_full_name $engine]
+  dict for {group patterns} $port_groups {
+    set found 0
+    foreach direction {input output} {
+      set pins [get_pins -quiet [lmap pattern $patterns { string cat $engine_name/$pattern }] \
+        -filter "direction == $direction"]
+      if {![llength $pins]} {
+        continue
+      }
+      incr found [llength $pins]
+      append port_rows [format "%-10s %-6s %-9s %5d %10s %10s\n" $engine_name $group $direction \
+        [llength $pins] [far_side_slack $pins max] [far_side_slack $pins min]]
+    }
+    if {!$found} {
+      lappend failures "$engine_name has no pin of the group $group"
+    }
+  }
+}
+if {[llength $engines]} {
+  write_file $out_dir/ports/$name.txt $port_rows
+}
+
+# --------------------------------------------------------------------------
 # Worst paths
 # --------------------------------------------------------------------------
 # section: title, worst slack that the section must show (or "" where its

@@ -71,7 +71,7 @@ flat_corner = $(lastword $(subst _, ,$(1)))
 flat_env    = MODE=$(call flat_mode,$(1)) CORNER=$(call flat_corner,$(1)) SDC=$(FLAT_SDC_$(call flat_mode,$(1)))
 
 $(FLAT_OUT)/logs/%.status: FORCE
-	$(call flat_session,flow/flat_timing.tcl,$*,$(call flat_env,$*),$(FLAT_OUT)/rows/$*.txt)
+	$(call flat_session,flow/flat_timing.tcl,$*,$(call flat_env,$*),$(FLAT_OUT)/rows/$*.txt $(FLAT_OUT)/ports/$*.txt)
 
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/logs/$(run).status)
 	@{ echo "Flat timing of llanes_psp, commit $(FLAT_SOURCE)"; \
