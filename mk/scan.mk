@@ -47,8 +47,9 @@ scan-sim-top: $(SCAN_ENGINE_NETLIST) $(SCAN_TOP_NETLIST) $(ENGINE_CHAIN_TABLE) $
 # --------------------------------------------------------------------------
 # One run holds two faults: chain 5 skips its first flop in a copy of the
 # engine netlist, and a copy of the chain table lists a chain 26 that the
-# engine does not have. Each must be reported on its own line, and the
-# chain map must refuse the longer table.
+# engine does not have. Each must be reported on its own line, the chain
+# map must refuse the longer table, and the trace must find chain 5's
+# scan input feeding two flops.
 SCAN_CASES := $(SCAN_OUT)/cases
 
 test-scan-sim: $(SCAN_ENGINE_NETLIST) $(ENGINE_CHAIN_TABLE) $(TOP_CHAIN_TABLE)
@@ -65,11 +66,25 @@ test-scan-sim: $(SCAN_ENGINE_NETLIST) $(ENGINE_CHAIN_TABLE) $(TOP_CHAIN_TABLE)
 	! python3 verify/scan_chain_map.py --engine-chains $(SCAN_CASES)/scan_chains_extra.tsv \
 	  --top-chains $(TOP_CHAIN_TABLE) --out $(SCAN_CASES)/scan_chains.rst > $(SCAN_CASES)/map.txt
 	grep -q "the tables hold 27 engine and" $(SCAN_CASES)/map.txt
-	@echo "scan shift and chain map: every bad input failed"
+	! python3 verify/scan_trace.py $(SCAN_CASES)/psp_engine_broken.v --level psp_engine \
+	  --out $(SCAN_CASES)/traced_broken.tsv > $(SCAN_CASES)/trace.txt
+	grep -q "chain of scan_in\[5\] branches" $(SCAN_CASES)/trace.txt
+	@echo "scan shift, chain trace and chain map: every bad input failed"
 
 # --------------------------------------------------------------------------
 # Chain map for the hand-off
 # --------------------------------------------------------------------------
-scan-map: $(ENGINE_CHAIN_TABLE) $(TOP_CHAIN_TABLE)
-	python3 verify/scan_chain_map.py --engine-chains $(ENGINE_CHAIN_TABLE) --top-chains $(TOP_CHAIN_TABLE) \
+# The map is traced in the final netlists, not taken from the tables that
+# stitching wrote at placement, so that it shows what was taped out.
+SCAN_ENGINE_TRACED := $(SCAN_OUT)/psp_engine_traced_chains.tsv
+SCAN_TOP_TRACED    := $(SCAN_OUT)/llanes_psp_traced_chains.tsv
+
+$(SCAN_ENGINE_TRACED): $(SCAN_ENGINE_NETLIST) verify/scan_trace.py
+	python3 verify/scan_trace.py $< --level psp_engine --out $@
+
+$(SCAN_TOP_TRACED): $(SCAN_TOP_NETLIST) verify/scan_trace.py
+	python3 verify/scan_trace.py $< --level llanes_psp --out $@
+
+scan-map: $(SCAN_ENGINE_TRACED) $(SCAN_TOP_TRACED)
+	python3 verify/scan_chain_map.py --engine-chains $(SCAN_ENGINE_TRACED) --top-chains $(SCAN_TOP_TRACED) \
 	  --out doc/scan_chains.rst
