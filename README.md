@@ -91,8 +91,11 @@ driven by make, with every checkpoint in `build/`.
 | `make engine-place` | placed engine `build/psp_engine/3_place.odb`, with scan chains |
 | `make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the engine's clock tree, global and detailed routing, hold ECO, fill, netlist, DEF and SPEF |
 | `make top-final`, `top-gds`, `engine-gds` | the top's clock tree, routing and fill, and the GDS of both levels |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks |
-| `make xcheck`, `scan-sim-engine`, `scan-sim-top`, `flat-timing`, `clock-report`, `check-targets` | the project's own checks, each with a `test-` target that feeds it bad inputs |
+| `make signoff` | both levels to GDS, `signoff run` on each, the project's own checks, then the hand-off views |
+| `make xcheck`, `scan-sim-engine`, `scan-sim-top`, `flat-timing`, `clock-report`, `check-targets`, `sram-map-check` | the project's own checks, each with a `test-` target that feeds it bad inputs |
+| `make views` | GDS, LEF, Liberty and SPEF at three corners, netlist and mode SDCs of both levels in `build/views/`, with `manifest.tsv` |
+| `make sram-map`, `scan-map`, `integration-tables` | the generated `doc/sram_bist_map.rst`, `doc/scan_chains.rst` and the measured tables of `doc/integration.rst` |
+| `make sram-paths` | slack at each SRAM pin group of the engine and the traceback loop, as a table for `runs/` |
 | `make top-synth` | spine netlist `build/llanes_psp/1_synth.v` |
 | `make bench` | the testbench on the RTL through the sign-off command, both levels |
 | `make model-test` | the reference model's own tests |
@@ -113,8 +116,8 @@ command, which is the project's sign-off.
 | `tests/cases/` | vectors and check inputs written by the project |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO and check scripts |
-| `verify/` | the scan shift simulation and the chain map generator |
+| `verify/` | the scan shift simulation, the generators of the hand-off maps and tables, and their checks |
 | `mk/` | make targets for verification, own checks and sign-off |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `doc/` | specification, interfaces, review |
+| `doc/` | specification, interfaces, review, integration notes, SRAM and scan chain maps |
 | `runs/` | run table, run records and layout pictures |
