@@ -123,8 +123,9 @@ clock-report: $(foreach run,$(CLOCK_RUNS),$(FLAT_OUT)/logs/clocks_$(run).status)
 # ==========================================================================
 # Each case must fail with its own message:
 #   a SPEF path that names no file (tests/cases/flat_missing.spef is never
-#   created), a capture SDC whose margin leaves no path its time, and a
-#   shift SDC whose clock gates are held closed.
+#   created), a capture SDC whose margin leaves no path its time, a
+#   shift SDC whose clock gates are held closed, and netlists whose engine
+#   calls its reset rst_x, which leaves the port report without rst_n.
 FLAT_CASES := $(FLAT_OUT)/cases
 
 test-flat-timing:
@@ -141,4 +142,10 @@ test-flat-timing:
 	  FLAT_OUT=$(FLAT_CASES) FLAT_SDC_shift=tests/cases/flat_shift_gates_closed.sdc
 	@! grep -q '^0$$' $(FLAT_CASES)/logs/shift_fast.status
 	@grep -q "shift_fast: [0-9]* register clock pins have no clock" $(FLAT_CASES)/logs/shift_fast.log
+	@sed -f tests/cases/flat_top_no_rst.sed $(FLAT_TOP_NETLIST) > $(FLAT_CASES)/top_no_rst.v
+	@sed -f tests/cases/flat_engine_no_rst.sed $(FLAT_ENGINE_NETLIST) > $(FLAT_CASES)/engine_no_rst.v
+	$(MAKE) --no-print-directory $(FLAT_CASES)/logs/mbist_fast.status FLAT_OUT=$(FLAT_CASES) \
+	  FLAT_TOP_NETLIST=$(FLAT_CASES)/top_no_rst.v FLAT_ENGINE_NETLIST=$(FLAT_CASES)/engine_no_rst.v
+	@! grep -q '^0$$' $(FLAT_CASES)/logs/mbist_fast.status
+	@grep -q "mbist_fast: u_engine0 has no pin of the group rst_n" $(FLAT_CASES)/logs/mbist_fast.log
 	@echo "flat timing: every bad input failed"

@@ -1,0 +1,1 @@
+s/\brst_n\b/rst_x/g

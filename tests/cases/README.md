@@ -72,3 +72,8 @@ each with a counterexample.
 `u_trellis1` in engine 2 in a copy of `doc/sram_bist_map.rst`. Every bit
 stays unique, so only the fault runs of `make sram-map-check` can find
 it, and `make test-sram-map-check` requires both rows to fail.
+
+`flat_top_no_rst.sed` and `flat_engine_no_rst.sed` rename the engine's
+`rst_n` port to `rst_x` in copies of the top and engine netlists, and
+`make test-flat-timing` requires the flat session to fail because its
+report of slack at the engine ports finds no `rst_n` group.
