@@ -17,10 +17,11 @@ rows of mirrored pairs about a vertical spine. Engine ``k`` sits in row
 R0 on the east for odd ``k``.
 
 The engine's outline is 164.592 x 197.640 um (``flow/floorplan.tcl``),
-1.2008 times as tall as wide. The top's outline follows from it. The top
-is two engines and the spine wide, and a 17.28 um south strip, four
-engine rows and three channels of at least 2.16 um tall, with the row
-pitch rounded to the 0.192 um track grid (``flow/top_floorplan.tcl``).
+1.2008 times as tall as wide. The top's outline follows from it
+(``flow/top_floorplan.tcl``). The top is two engines and the spine wide.
+Its height holds a 17.28 um south strip and four engine rows, whose
+pitch is the engine's height plus at least 2.16 um, rounded up to the
+0.192 um track grid.
 
 .. outlines begin, written by verify/integration_tables.py (make integration-tables)
 
@@ -128,19 +129,16 @@ The top's port budgets are those of the specification, counted from the
 mean clock arrival at the spine's port registers, with 40 ps of setup and
 10 ps of hold uncertainty and 5% OCV. They are given below.
 
-==================================  ===============  ============  =====================
-Ports                               Interface        Clock         Outside the block
-==================================  ===============  ============  =====================
-``in_valid``, ``in_data``,          front end        ``clk``       550 ps
-``in_ready``
-``out_ready``, ``out_valid``,       FEC decoder      ``clk``       625 ps
-``out_data``
-``apb_*``                           APB slave        ``pclk``      5 ns
-``scan_in``, ``scan_out``           tester, shift    ``clk``       2.5 ns
-``scan_in``, ``scan_out``           idle chains      ``clk``       100 ps
-                                    (``func``,       (``pclk``
-                                    ``mbist``)       for bit 217)
-==================================  ===============  ============  =====================
+==========  =============================  ========================  ===================
+Ports       Interface                      Clock                     Outside the block
+==========  =============================  ========================  ===================
+``in_*``    front end                      ``clk``                   550 ps
+``out_*``   FEC decoder                    ``clk``                   625 ps
+``apb_*``   APB slave                      ``pclk``                  5 ns
+``scan_*``  tester, in ``shift``           ``clk``                   2.5 ns
+``scan_*``  idle, in ``func`` and          ``clk``, and ``pclk``     100 ps
+            ``mbist``                      for bit 217
+==========  =============================  ========================  ===================
 
 ``rst_n`` and ``presetn`` reach only their synchronizers and are bounded
 by a ``set_max_delay`` of 1.25 ns. ``test_mode`` and ``scan_en`` are
@@ -199,8 +197,8 @@ Level           Supply connection                                    Grid
 
 The top's M7 straps carry the mesh down to every engine's M6 pins. The
 static IR-drop limit of 3% per rail is shared between the levels,
-because their drops add: 0.5% inside an engine, from its M6 pins to its
-cells, and 2.5% in the top, from the bumps to the engine pins. The SRAMs
+because their drops add. An engine may drop 0.5% from its M6 pins to its
+cells, and the top 2.5% from the bumps to the engine pins. The SRAMs
 are counted at 3.0 mW per 256x128 and 1.8 mW per 256x64 macro, 15.6 mW
 an engine, on top of the logic's power.
 
@@ -251,14 +249,13 @@ The block has 218 chains, each from one bit of ``scan_in`` to the same
 bit of ``scan_out``. Their allocation is given below, and every chain's
 length and end flops are in ``doc/scan_chains.rst``.
 
-===============  ==============  ======  ======
-Bits             Owner           Clock   Chains
-===============  ==============  ======  ======
-``26k`` to       ``u_engineK``   clk     26
-``26k+25``
-208 to 216       spine           clk     9
-217              spine           pclk    1
-===============  ==============  ======  ======
+=======================  ===============  ======  ======
+Bits                     Owner            Clock   Chains
+=======================  ===============  ======  ======
+``26k`` to ``26k+25``    ``u_engine{k}``  clk     26
+208 to 216               spine            clk     9
+217                      spine            pclk    1
+=======================  ===============  ======  ======
 
 Every chain holds at most 300 flops of one clock, so no lockup latch is
 needed. The kit's scan flop has only an inverted output, so every flop
