@@ -17,6 +17,7 @@ FUNCTION_STEPS = [
     ("bench psp_engine",        "make bench-engine"),
     ("bench and mutants",       "make bench-top"),
     ("GDS writer and bus ports, cases", "make test-write-gds test-bus-ports"),
+    ("SRAM map and its cases",  "make sram-map-check test-sram-map-check"),
 ]
 
 FLOW_STEPS = [

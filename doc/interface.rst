@@ -103,7 +103,8 @@ FAIL1      15:0     FLAG[47:32]   fail flag of SRAM ``i``
 
 SRAM ``i`` is macro ``i mod 6`` of engine ``i div 6``, with the macros
 numbered ``u_queue`` 0, ``u_trellis0`` to ``u_trellis3`` 1 to 4 and
-``u_reorder`` 5. STATUS and the FAIL registers read the ``clk`` domain
+``u_reorder`` 5. ``doc/sram_bist_map.rst`` lists every SRAM with its
+register bit. STATUS and the FAIL registers read the ``clk`` domain
 through synchronizers. The FAIL registers read 0 while MBIST_DONE reads
 0.
 
