@@ -28,7 +28,9 @@ if {![regexp {^(\d+)_} [file tail $db_file] -> stage]} {
 # only to try the views out.
 set spef_file [file rootname $db_file].spef
 if {[file exists $spef_file]} {
-  read_spef $spef_file
+  if {$step eq "sdc"} {
+    read_spef $spef_file
+  }
   set parasitics "extracted, $spef_file"
 } else {
   source $platform_dir/setRC.tcl
