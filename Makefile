@@ -176,6 +176,10 @@ define check_bad_inputs
 	  $(OPENROAD) tests/cases/floorplan_pin_moved.tcl > $(CHECK_CASES)/pin_moved.log 2>&1
 	@! python3 flow/check_floorplan.py $(CHECK_CASES)/pin_moved.odb > $(CHECK_CASES)/pin_moved.txt
 	@grep -q "pin order breaks" $(CHECK_CASES)/pin_moved.txt
+	@ENGINE_DB=$(1) BAD_DB=$(CHECK_CASES)/macro_off_edge.odb \
+	  $(OPENROAD) tests/cases/floorplan_macro_off_edge.tcl > $(CHECK_CASES)/macro_off_edge.log 2>&1
+	@! python3 flow/check_floorplan.py $(CHECK_CASES)/macro_off_edge.odb > $(CHECK_CASES)/macro_off_edge.txt
+	@grep -q "u_trellis1.u_macro is flush with no core edge" $(CHECK_CASES)/macro_off_edge.txt
 	@sed 's/^set signal_layers .*/set signal_layers M2-M7/' flow/platform.tcl > $(CHECK_CASES)/platform_m7.tcl
 	@! python3 flow/check_floorplan.py --settings $(CHECK_CASES)/platform_m7.tcl $(1) > $(CHECK_CASES)/layers_m7.txt
 	@grep -q "signal_layers M2-M7 is outside" $(CHECK_CASES)/layers_m7.txt

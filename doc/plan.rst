@@ -581,8 +581,11 @@ the corner), with 14.6 um of rows between neighbours for the traceback
 and write registers in front of their pins. ``u_queue`` sits in the
 south-east corner with ``u_reorder`` west of it. Every macro is flush
 with the core's edge and has a 1.0 um halo, so no standard-cell region
-is enclosed and no row beside a macro is narrower than 14 um. Taps stand
-every 25 um.
+is enclosed and no row beside a macro is narrower than 14 um. The core's
+height is a whole number of rows, so its north edge lies off the M4 track
+grid, and the north macros stand on the nearest track below it. A macro
+counts as flush when it lies less than one M4 track (0.048 um) from the
+edge, since no row fits in such a gap. Taps stand every 25 um.
 
 7.2 Top
 -------

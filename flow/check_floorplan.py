@@ -20,6 +20,7 @@ MAX_CHANNEL = 12.0
 ENGINE_TOP_LAYER = 6
 TOP_TOP_LAYER = 7
 POWER_ONLY_LAYERS = ("M8", "M9")
+FLUSH_TOLERANCE = 0.048
 DUMP_MARK = "FLOORPLAN-DUMP "
 
 # Utilization counts taps, as the sign-off placement figure does, and
@@ -387,7 +388,10 @@ def check_engine(design, args, table):
             faults.append(f"macro {name} is {macro['orient']}, not R0")
         if x0 % grid or y0 % grid:
             faults.append(f"macro {name} is off the manufacturing grid")
-        if not (x0 == core[0] or x1 == core[2] or y0 == core[1] or y1 == core[3]):
+        # The north row sits on the M4 track grid, up to one track below
+        # the core's edge, which is set in rows. No row fits in that gap.
+        gaps = (x0 - core[0], core[2] - x1, y0 - core[1], core[3] - y1)
+        if min(abs(microns(design, gap)) for gap in gaps) >= FLUSH_TOLERANCE:
             faults.append(f"macro {name} is flush with no core edge")
         halo = macro["halo"]
         if halo is None or min(halo) <= 0:
