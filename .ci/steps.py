@@ -3,73 +3,151 @@
 # steps.py : continuous-integration steps and their tally
 # ==========================================================================
 
+import os
 import subprocess
 import sys
 import threading
 import time
 
-# Two chains run side by side: the sign-off command's function groups,
-# and the flow with its checks. Each chain stops at its first failure,
-# since its later steps read what the earlier ones built.
-FUNCTION_STEPS = [
-    ("lock",                    "signoff lock"),
-    ("model",                   "make model-test"),
-    ("bench psp_engine",        "make bench-engine"),
-    ("bench and mutants",       "make bench-top"),
-    ("GDS writer and bus ports, cases", "make test-write-gds test-bus-ports"),
-]
-
-FLOW_STEPS = [
-    ("engine placement",        "make engine-place"),
-    ("floorplan check",         "make check-floorplan"),
-    ("floorplan check, bad",    "make test-check-floorplan"),
-    ("top synthesis",           "make top-synth"),
-    ("early psp_engine",        "make early-engine"),
+# --------------------------------------------------------------------------
+# Chains
+# --------------------------------------------------------------------------
+# The chains run side by side, the long flow chain first. Each stops at
+# its first failure, since its later steps read what the earlier ones
+# built. A step with a third field waits until that step of another
+# chain has passed.
+CHAINS = {
+    "flow": [
+        ("engine placement",        "make engine-place"),
+        ("early psp_engine",        "make early-engine"),
+    ],
+    "mutants": [
+        ("mutants llanes_psp",      "make mutants-top"),
+    ],
+    "checks": [
+        ("lock",                    "signoff lock"),
+        ("model",                   "make model-test"),
+        ("bench psp_engine",        "make bench-engine"),
+        ("bench llanes_psp",        "make bench-top"),
+        ("GDS writer and bus ports, cases", "make test-write-gds test-bus-ports"),
+        ("floorplan check",         "make check-floorplan", "engine placement"),
+        ("floorplan check, bad",    "make test-check-floorplan"),
+    ],
     # CI builds the engine through placement only, so the top's early run
-    # reads views of the placed engine.
-    ("early llanes_psp",        "make early-top ENGINE_VIEW_DB=build/psp_engine/3_place.odb"),
-]
+    # reads views of the placed engine. The three views are one-thread
+    # sessions, as many at once as the chain has threads.
+    "top": [
+        ("top synthesis",           "make top-synth"),
+        ("engine views",            "make -j{threads} engine-views THREADS=1 ENGINE_VIEW_DB=build/psp_engine/3_place.odb",
+                                    "engine placement"),
+        ("early llanes_psp",        "make early-top ENGINE_VIEW_DB=build/psp_engine/3_place.odb"),
+    ],
+}
 
-results = []
+# --------------------------------------------------------------------------
+# Threads per chain
+# --------------------------------------------------------------------------
+# A chain's count goes to its tools as THREADS (OpenROAD) and SIGNOFF_JOBS
+# (the sign-off command's -j), and the counts add up to the budget. The
+# budget is the largest row that CI_CORES allows, by default the machine's
+# cores. Global placement kept fewer than two cores busy at four threads,
+# while the mutants scale with their jobs, so the mutants get the larger
+# share.
+BUDGETS = {
+    15: {"flow": 4, "mutants": 8, "checks": 1, "top": 2},
+    8:  {"flow": 3, "mutants": 3, "checks": 1, "top": 1},
+}
+
+
+# --------------------------------------------------------------------------
+# Runner
+# --------------------------------------------------------------------------
+results = {}
+outcomes = {}
 lock = threading.Lock()
 
 
-def run_chain(steps, log_name):
-    with open(f"build/ci/{log_name}.log", "w") as log:
-        for name, command in steps:
-            start = time.time()
-            result = subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT)
-            seconds = time.time() - start
-            with lock:
-                results.append((name, result.returncode, seconds))
-                verdict = "pass" if result.returncode == 0 else f"FAIL (exit {result.returncode})"
-                print(f"{name}: {verdict}, {seconds:.0f} s", flush=True)
-            if result.returncode != 0:
-                break
-    ran = {name for name, _, _ in results}
-    for name, _ in steps:
-        if name not in ran:
-            with lock:
-                results.append((name, None, 0.0))
-                print(f"{name}: not run", flush=True)
+def record(name, code, seconds):
+    with lock:
+        results[name] = (code, seconds)
+        if code is None:
+            print(f"{name}: not run", flush=True)
+        else:
+            verdict = "pass" if code == 0 else f"FAIL (exit {code})"
+            print(f"{name}: {verdict}, {seconds:.0f} s", flush=True)
+
+
+def run_chain(chain, steps, threads):
+    environment = os.environ | {"THREADS": str(threads), "SIGNOFF_JOBS": str(threads),
+                                "OMP_NUM_THREADS": str(threads)}
+    try:
+        with open(f"build/ci/{chain}.log", "w") as log:
+            for name, command, *after in steps:
+                if after and not outcomes[after[0]].wait_passed():
+                    log.write(f"{name}: {after[0]} did not pass\n")
+                    break
+                start = time.time()
+                code = subprocess.run(command.format(threads=threads), shell=True, env=environment,
+                                      stdout=log, stderr=subprocess.STDOUT).returncode
+                record(name, code, time.time() - start)
+                outcomes[name].set(code == 0)
+                if code != 0:
+                    break
+    finally:
+        # Steps of other chains may wait on these, so every step gets a verdict.
+        for name, *_ in steps:
+            if name not in results:
+                record(name, None, 0.0)
+            outcomes[name].set(False)
+
+
+class Outcome:
+    """A step's verdict, for the steps of other chains that wait on it."""
+
+    def __init__(self):
+        self.done = threading.Event()
+        self.passed = False
+
+    def set(self, passed):
+        if not self.done.is_set():
+            self.passed = passed
+            self.done.set()
+
+    def wait_passed(self):
+        self.done.wait()
+        return self.passed
+
+
+def budget_threads():
+    cores = int(os.environ.get("CI_CORES", len(os.sched_getaffinity(0))))
+    fitting = [budget for budget in BUDGETS if budget <= cores]
+    return BUDGETS[max(fitting) if fitting else min(BUDGETS)]
 
 
 def main():
-    subprocess.run("mkdir -p build/ci", shell=True, check=True)
-    chains = [threading.Thread(target=run_chain, args=(FUNCTION_STEPS, "function")),
-              threading.Thread(target=run_chain, args=(FLOW_STEPS, "flow"))]
+    os.makedirs("build/ci", exist_ok=True)
+    threads = budget_threads()
+    for steps in CHAINS.values():
+        for name, *_ in steps:
+            outcomes[name] = Outcome()
+    print("threads: " + ", ".join(f"{chain} {count}" for chain, count in threads.items()), flush=True)
+
+    chains = [threading.Thread(target=run_chain, args=(chain, steps, threads[chain]))
+              for chain, steps in CHAINS.items()]
     for chain in chains:
         chain.start()
     for chain in chains:
         chain.join()
 
-    for log_name in ("function", "flow"):
-        print(f"---- build/ci/{log_name}.log (last lines)")
-        with open(f"build/ci/{log_name}.log") as log:
+    for chain in CHAINS:
+        print(f"---- build/ci/{chain}.log (last lines)")
+        with open(f"build/ci/{chain}.log") as log:
             print("".join(log.readlines()[-25:]), end="")
 
-    passed = sum(1 for _, code, _ in results if code == 0)
-    failed = len(results) - passed
+    # A step that left no verdict counts as failed.
+    names = [name for steps in CHAINS.values() for name, *_ in steps]
+    passed = sum(1 for name in names if results.get(name, (None,))[0] == 0)
+    failed = len(names) - passed
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 

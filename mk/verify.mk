@@ -5,7 +5,7 @@
 SIGNOFF_JOBS ?= 6
 CI_OUT       := build/ci
 
-.PHONY: model-test cases bench bench-engine bench-top early-engine early-top ci
+.PHONY: model-test cases bench bench-engine bench-top mutants-top early-engine early-top ci
 
 # --------------------------------------------------------------------------
 # Model and vectors
@@ -19,13 +19,18 @@ cases:
 # --------------------------------------------------------------------------
 # Bench, and mutants over every module, through the sign-off command
 # --------------------------------------------------------------------------
-bench: bench-engine bench-top
+bench: bench-engine bench-top mutants-top
 
 bench-engine:
 	signoff run signoff/psp_engine.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/psp_engine_bench
 
 bench-top:
-	signoff run signoff/llanes_psp.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/llanes_psp_bench
+	signoff run signoff/llanes_psp.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/llanes_psp_bench
+
+# The mutants take the longest, so they have a run and a folder of their
+# own, and CI starts them beside the bench.
+mutants-top:
+	signoff run signoff/llanes_psp.toml --only mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/llanes_psp_mutants
 
 # --------------------------------------------------------------------------
 # Constraints and taps before routing
