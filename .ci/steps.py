@@ -47,8 +47,9 @@ CHAINS = {
 # --------------------------------------------------------------------------
 # Threads per chain
 # --------------------------------------------------------------------------
-# A chain's count goes to its tools as THREADS (OpenROAD) and SIGNOFF_JOBS
-# (the sign-off command's -j), and the counts add up to the budget. The
+# A chain's count goes to its tools as THREADS (OpenROAD), SIGNOFF_JOBS
+# (the sign-off command's -j) and YOSYS_MAX_THREADS, and the counts add up
+# to the budget. The
 # budget is the largest row that CI_CORES allows, by default the machine's
 # cores. Global placement kept fewer than two cores busy at four threads,
 # while the mutants scale with their jobs, so the mutants get the larger
@@ -78,8 +79,10 @@ def record(name, code, seconds):
 
 
 def run_chain(chain, steps, threads):
+    # Yosys sizes its thread pool from the machine, not from a setting of
+    # the flow, so its pool is capped here too.
     environment = os.environ | {"THREADS": str(threads), "SIGNOFF_JOBS": str(threads),
-                                "OMP_NUM_THREADS": str(threads)}
+                                "OMP_NUM_THREADS": str(threads), "YOSYS_MAX_THREADS": str(threads)}
     try:
         with open(f"build/ci/{chain}.log", "w") as log:
             for name, command, *after in steps:
