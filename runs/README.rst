@@ -456,3 +456,14 @@ folder gives the cause and fix of each run that decided something.
      -
      -
      - ``clock-3_report.txt``
+   * - ci-1
+     - both levels
+     - f2310e7
+     - ``.ci/run`` on a clean clone, four chains at 8 threads (``CI_CORES=8``), 966 s beside a 12-thread layout run (load average 11.9, at most 16.7), 11 steps passed, floorplan check failed and its bad-input step not run
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ci_time.rst``
