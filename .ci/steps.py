@@ -48,12 +48,12 @@ CHAINS = {
 # Threads per chain
 # --------------------------------------------------------------------------
 # A chain's count goes to its tools as THREADS (OpenROAD), SIGNOFF_JOBS
-# (the sign-off command's -j) and YOSYS_MAX_THREADS, and the counts add up
-# to the budget. The
-# budget is the largest row that CI_CORES allows, by default the machine's
-# cores. Global placement kept fewer than two cores busy at four threads,
-# while the mutants scale with their jobs, so the mutants get the larger
-# share.
+# (the sign-off command's -j), OMP_NUM_THREADS and YOSYS_MAX_THREADS, and
+# the counts add up to the budget. The budget is the largest row that
+# CI_CORES allows (the machine's cores unless set), else the smallest.
+# Yosys sizes its thread pool from the machine unless capped. Global
+# placement kept fewer than two cores busy at four threads, while the
+# mutants scale with their jobs, so the mutants get the larger share.
 BUDGETS = {
     15: {"flow": 4, "mutants": 8, "checks": 1, "top": 2},
     8:  {"flow": 3, "mutants": 3, "checks": 1, "top": 1},
@@ -79,8 +79,6 @@ def record(name, code, seconds):
 
 
 def run_chain(chain, steps, threads):
-    # Yosys sizes its thread pool from the machine, not from a setting of
-    # the flow, so its pool is capped here too.
     environment = os.environ | {"THREADS": str(threads), "SIGNOFF_JOBS": str(threads),
                                 "OMP_NUM_THREADS": str(threads), "YOSYS_MAX_THREADS": str(threads)}
     try:
@@ -144,8 +142,9 @@ def main():
 
     for chain in CHAINS:
         print(f"---- build/ci/{chain}.log (last lines)")
-        with open(f"build/ci/{chain}.log") as log:
-            print("".join(log.readlines()[-25:]), end="")
+        if os.path.exists(f"build/ci/{chain}.log"):
+            with open(f"build/ci/{chain}.log") as log:
+                print("".join(log.readlines()[-25:]), end="")
 
     # A step that left no verdict counts as failed.
     names = [name for steps in CHAINS.values() for name, *_ in steps]
