@@ -467,3 +467,14 @@ folder gives the cause and fix of each run that decided something.
      -
      -
      - ``ci_time.rst``
+   * - ci-2
+     - both levels
+     - ae1cc21
+     - ``.ci/run`` on a clean clone, four chains at 8 threads (``CI_CORES=8``), 1,154 s beside the same layout run at 10 to 12 cores (load average 15.2, at most 17.4), 11 steps passed, floorplan check failed and its bad-input step not run
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ci_time.rst``

@@ -9,12 +9,20 @@ CI Time
 1. Run
 ======
 
-``.ci/run`` ran on a fresh clone of ``f2310e7``, with an empty ``HOME``
-and ``CI_CORES=8``, so that the chains' thread counts add up to 8. A
-12-thread layout run and another flow job shared the 15 cores for the
-whole run. The one-minute load average, CI included, was 11.9 on
-average and 16.7 at most. The run took 966 s (16 min 6 s) from start to
-tally.
+``.ci/run`` ran twice, each time on a fresh clone with an empty ``HOME``
+and ``CI_CORES=8``, so that the chains' thread counts add up to 8. Run
+ci-1 was on ``f2310e7`` and ci-2 on ``ae1cc21``, which changes only
+comments and the printing of a missing log. A 12-thread layout run and
+another flow job shared the 15 cores for the whole of both runs. The
+table below gives the wall times and the one-minute load average, CI
+included.
+
+=====  ========  ==========  ==================  ==================
+Run    Commit    Wall time   Load, mean          Load, highest
+=====  ========  ==========  ==================  ==================
+ci-1   f2310e7   966 s       11.9                16.7
+ci-2   ae1cc21   1,154 s     15.2                17.4
+=====  ========  ==========  ==================  ==================
 
 2. Cause
 ========
@@ -75,37 +83,41 @@ flow chain gets few threads and the mutants get the rest.
 4. Results
 ==========
 
-The table below compares each step's time, both runs at 8 threads
+The table below compares each step's time, every run at 8 threads
 beside the same layout run. Times marked alone were taken one step at a
 time after the run, and the projected wall time is the old flow chain's
 sum with them.
 
-===================================  ===================  ==========
-Step                                 Before (s)           After (s)
-===================================  ===================  ==========
-lock                                 1                    1
-model                                12                   12
-bench psp_engine                     76                   214
-bench llanes_psp                     664 (mutants in)     217
-mutants llanes_psp                                        758
-GDS writer and bus ports, cases      2                    2
-engine placement                     777                  771
-floorplan check                      4 (FAIL)             3 (FAIL)
-floorplan check, bad                 27 (alone)           not run
-top synthesis                        10 (alone)           8
-engine views                         (in early run)       71
-early psp_engine                     162 (alone)          193
-early llanes_psp                     121 (alone)          105
-Wall time                            1,101 (projected)    966
-===================================  ===================  ==========
+===================================  ===================  ==========  ==========
+Step                                 Before (s)           ci-1 (s)    ci-2 (s)
+===================================  ===================  ==========  ==========
+lock                                 1                    1           1
+model                                12                   12          14
+bench psp_engine                     76                   214         251
+bench llanes_psp                     664 (mutants in)     217         272
+mutants llanes_psp                                        758         813
+GDS writer and bus ports, cases      2                    2           2
+engine placement                     777                  771         944
+floorplan check                      4 (FAIL)             3 (FAIL)    3 (FAIL)
+floorplan check, bad                 27 (alone)           not run     not run
+top synthesis                        10 (alone)           8           11
+engine views                         (in early run)       71          78
+early psp_engine                     162 (alone)          193         209
+early llanes_psp                     121 (alone)          105         113
+Wall time                            1,101 (projected)    966         1,154
+===================================  ===================  ==========  ==========
 
 The benches take longer at one job than at four, but they end well
 before the engine is placed. The critical path is now the engine's
-placement and its early run (771 s and 193 s). The CI's running threads
-were sampled every 2 s (481 samples). They averaged 4.4, reached 8 in 7
-samples and 9 in 3. The ninth thread came from the sign-off command's
-background mutant proofs beside its jobs, and from OpenROAD's main
-thread beside its workers.
+placement and its early run (771 s and 193 s in ci-1). In ci-2 the
+layout run beside it kept 10 to 12 cores busy, and global placement
+took 600 s against 466 s in ci-1.
+
+The CI's running threads were sampled every 2 s. They averaged 4.4 in
+ci-1 and 4.2 in ci-2. Of 1,055 samples, 21 showed 8 threads, 6 showed 9
+and one showed 10, all in the first four minutes. The excess came from the sign-off command's mutant proofs and
+elaboration beside its ``-j`` jobs, and from OpenROAD's main thread
+beside its workers.
 
 5. Failures and open items
 ==========================
@@ -114,8 +126,8 @@ The floorplan check fails on ``24ad955`` and on this branch alike. Since
 ``d63a0a5`` the north SRAMs sit on the M4 track step below the core's
 north edge (top at 195.456 um against the core's 195.480 um), and
 ``flow/check_floorplan.py`` still requires every SRAM to be flush with a
-core edge. It reports u_trellis1, u_trellis2 and u_trellis3. This run
-leaves the floorplan and the check as they are, so the bad-input step
+core edge. It reports u_trellis1, u_trellis2 and u_trellis3. Both runs
+leave the floorplan and the check as they are, so the bad-input step
 after it did not run.
 
 The 15-core row was not measured, because the layout run held the other
