@@ -27,8 +27,8 @@ bench-engine:
 bench-top:
 	signoff run signoff/llanes_psp.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/llanes_psp_bench
 
-# The mutants take the longest, so they have a run and a folder of their
-# own, and CI starts them beside the bench.
+# The mutants run for more than ten minutes, so they have a run and a
+# folder of their own, and CI starts them beside the bench.
 mutants-top:
 	signoff run signoff/llanes_psp.toml --only mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/llanes_psp_mutants
 
