@@ -19,7 +19,8 @@
 
 source flow/platform.tcl
 
-read_db $out_dir/5_2_route.odb
+set routed $::env(ECO_IN)
+read_db $out_dir/$routed.odb
 define_corners slow fast
 foreach lib $slow_libs {
   read_liberty -corner slow $lib
@@ -34,7 +35,7 @@ source flow/hold_eco.tcl
 # extract_parasitics drops the router's patches from the database, which
 # this stage writes.
 foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/5_2_route.spef
+  read_spef -corner $corner $out_dir/$routed.spef
 }
 
 # The port references are the mean clock arrivals with the wires loaded,
