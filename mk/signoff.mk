@@ -4,23 +4,24 @@
 
 .PHONY: signoff signoff-engine signoff-top signoff-scripts
 
-SIGNOFF_OUT := build/signoff
+SIGNOFF_OUT   := build/signoff
+SIGNOFF_FLAGS ?=
 
 # Every part runs even when an earlier one fails, so that one run lists
-# every miss. The target fails if any part failed. The hand-off views
-# come last, from the same databases.
+# every miss. The target fails if any part failed. The engine's sign-off
+# runs beside the top's flow, and the hand-off views come last, from the
+# same databases.
 signoff:
 	@status=0; \
-	$(MAKE) signoff-engine || status=1; \
-	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k -j2 signoff-engine signoff-top || status=1; \
 	$(MAKE) -k signoff-scripts || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
 signoff-engine: $(ENGINE)/6_final.odb $(ENGINE)/6_final.gds $(ENGINE)/1_synth_bus.v
-	signoff run signoff/psp_engine.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/psp_engine
+	signoff run signoff/psp_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/psp_engine
 
 signoff-top: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/1_synth_bus.v
-	signoff run signoff/llanes_psp.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/llanes_psp
+	signoff run signoff/llanes_psp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/llanes_psp
 
 signoff-scripts: xcheck capture-check mutant-equiv sram-map-check scan-sim-engine scan-sim-top flat-timing clock-report check-targets

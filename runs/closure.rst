@@ -150,3 +150,84 @@ M8.W.5 and M9.W.5) with 1 um spacing, and M9 carries a strap of each
 rail every 6 um instead of 8 um. On the eco-6 floorplan, ``top_bumps.py``
 then places 2,304 feed points under the same bumps instead of 1,633.
 The drop itself is measured only by sign-off on the final top.
+
+6. Clean build (clean-1)
+========================
+
+6.1 Engine
+----------
+
+``make engine-final THREADS=12`` ran on a new machine with an empty
+build folder, on the checkout of ``24ad955``. The stages from synthesis
+to the routed engine repeat the figures of the interrupted run on the
+same scripts at 8 threads, up to global route, to the last digit. The
+table below gives each stage's own report.
+
+==========================  ==========  ===================================================
+Stage                       Time (s)    Figures
+==========================  ==========  ===================================================
+Synthesis                   76          63,517 cells, 8.3% SLVT
+Floorplan, grid, scan       63          164.592 x 197.640 um, 54.2% expected after routing
+Global placement            508         timing-driven, +1.47% area
+Placement                   110         66,917 cells, 52.7% with taps, +2.6 ps
+Clock tree                  491         setup +0.04 ps, hold +8.29 ps
+Global route                1,201       setup -1.97 ps, hold +9.76 ps, no overflow, 613,512 um
+Detailed route              3,087       7 passes, 0 markers, 28.2 GB peak
+Hold ECO and final          243         38 Vt swaps, setup +19.26 ps, hold +7.78 ps (FF)
+==========================  ==========  ===================================================
+
+The final engine holds 10,203 um2 of cells with taps and comes to 54.9%
+utilization, 0.7 points over the 54.2% that the floorplan expected. The
+clock tree and the global route added 281 um2 of buffers and 395 um2 of
+``HB2`` hold cells to the placed engine's 9,524 um2, a growth of 12.5%
+from the scan netlist where rebuild-2 had 10.2%. The figure lies inside
+the check's band of one point, but not within half a point of 54%. At
+exactly 54% this cell area would need a core of 31,898 um2 and a die of
+about 33,000 um2, over the die-area goal of 32,600 um2, which was derived
+from rebuild-2's 9,952 um2. The outline was kept, so that the die stays
+inside the goal (32,530 um2).
+
+``check_test_muxes.py`` on the final engine counts one test mux between
+every SRAM pin and its flop, and two on the traceback loop, as the plan
+intends. ``make sram-paths`` on the final extraction gives the loop
++255.5 ps of setup at SS and +228.5 ps of hold at FF
+(``runs/sram_paths.txt``).
+
+6.2 Floorplan check
+-------------------
+
+``make check-floorplan`` failed in CI on this floorplan::
+
+   FAIL: macro u_trellis1.u_macro is flush with no core edge
+   FAIL: macro u_trellis2.u_macro is flush with no core edge
+   FAIL: macro u_trellis3.u_macro is flush with no core edge
+
+The core's height is a whole number of rows (193.320 um), so its north
+edge at 195.480 um lies off the M4 track grid, and the north row stands
+on the nearest track below it, with its top at 195.456 um. No row fits
+in the 0.024 um gap. The check now counts a macro within one M4 track
+(0.048 um) of an edge as flush (``aa1d4b1``), and a new bad input lowers
+``u_trellis1`` by two tracks and must fail.
+
+6.3 Slew at sign-off (slew-1)
+-----------------------------
+
+The engine's sign-off run on this layout failed electrical, with every
+other check that had finished passing::
+
+   FAIL  electrical   16 of 19 items passed, 735 s
+         fail slew/func/SS: 27 pins over; worst _103694_/A2 0.3474 ns
+         (at most 0.32), _111827_/A 0.3436 ns (at most 0.32)
+
+The flow's own timing of its extraction reads the same slews. The pins
+lie behind three of ``u_trellis2``'s read-data test muxes (``AOI22xp5``,
+24 to 36 um of wire to three loads), a ``BUFx2`` driving 59 um, and two
+``BUFx3`` driving 32 and 33 loads over about 50 um. Placement and route
+repair had seen them under the limit on estimated wires. Swapping the
+drivers to SLVT in a trial left the worst pin at 327 ps, so the fix
+needs repeaters. A new stage (``flow/eco_slew.tcl``, ``0d4c17b``) puts
+a strong buffer beside the driver of every net with a pin over 85% of
+the limit, and repeaters at most 60 um apart, legalizes, and routes the
+engine again from its guides (``flow/eco_route.tcl``). The hold swaps
+then run on the new extraction. On the clean build it added 29 buffers
+on 28 nets, and legalization moved 29 cells by 3.4 um at most.
