@@ -4,8 +4,10 @@
 
 .PHONY: signoff signoff-engine signoff-top signoff-scripts
 
-SIGNOFF_OUT   := build/signoff
-SIGNOFF_FLAGS ?=
+SIGNOFF_OUT         := build/signoff
+SIGNOFF_FLAGS       ?=
+SIGNOFF_ENGINE_JOBS ?= $(SIGNOFF_JOBS)
+SIGNOFF_TOP_JOBS    ?= $(SIGNOFF_JOBS)
 
 # Every part runs even when an earlier one fails, so that one run lists
 # every miss. The target fails if any part failed. The engine's sign-off
@@ -19,9 +21,9 @@ signoff:
 	exit $$status
 
 signoff-engine: $(ENGINE)/6_final.odb $(ENGINE)/6_final.gds $(ENGINE)/1_synth_bus.v
-	signoff run signoff/psp_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/psp_engine
+	signoff run signoff/psp_engine.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/psp_engine
 
 signoff-top: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/1_synth_bus.v
-	signoff run signoff/llanes_psp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/llanes_psp
+	signoff run signoff/llanes_psp.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/llanes_psp
 
 signoff-scripts: xcheck capture-check mutant-equiv sram-map-check scan-sim-engine scan-sim-top flat-timing clock-report check-targets
