@@ -46,21 +46,23 @@ read_liberty -corner slow $engine_dir/psp_engine_slow.lib
 read_liberty -corner fast $engine_dir/psp_engine_fast.lib
 source flow/checks.tcl
 
-# The port references follow the extracted wires, as at sign-off, and the
-# wires are read once more after the constraints, since a load set after
-# the parasitics is timed wrongly until they are read again.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/5_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/5_route.spef
 }
+
+# The tree is edited under its clocks alone. The SDC's port delays count
+# from a reference register's clock pin, and with them in place OpenSTA
+# crashed at the first edit of the tree above that register (ORD-2018 and
+# a segmentation fault in enqueueRefPinInputDelays, at 1 and 10 threads,
+# also after unset_input_delay). The constraints are read once the tree
+# edits are done.
 set ::clock_tree_built 1
-read_sdc_strict $::env(SDC)
+create_clock -name clk  -period 1250  [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/5_route.spef
-}
 # Without parasitics may stay: the APB write-data inputs that no register
 # reads (bits 4 to 31), whose nets have no wire, and the trunk's delay
 # chains, whose cells abut so that the extracted nets miss some pins.
@@ -72,15 +74,6 @@ require_annotated {apb_pwdata* clk_*_delay*/Y}
 # 10 ps of setup.
 set hold_margin  20.0
 set setup_margin 10.0
-
-set report $out_dir/reports/5_3_eco.rpt
-file delete $report
-report_slacks $report "routed, extracted"
-set stream [open $report a]
-puts $stream [format "endpoints under the %.1f ps hold margin: %d" $hold_margin \
-  [llength [hold_endpoints $hold_margin]]]
-close $stream
-report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end >> $report
 
 set block [ord::get_db_block]
 set routed_insts [dict create]
@@ -292,15 +285,6 @@ puts $clock_report [format "after: clk mean %.1f ps, port registers' mean %.1f p
   $all_after [late_mean $port_clock_pins] [tcl::mathfunc::max {*}$offsets] $clock_buffers]
 close $clock_report
 
-# The port budgets count from the mean arrival, so the constraints are
-# read again, and the wires with them, since a load set after the
-# parasitics is timed wrongly until they are read again.
-read_sdc_strict $::env(SDC)
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/5_route.spef
-}
-report_slacks $report "after clock balancing (new nets unannotated)"
 
 # --------------------------------------------------------------------------
 # Clock pins
@@ -326,6 +310,28 @@ foreach pin [get_pins -hierarchical */CLK] {
   puts [format "clock leaf %d: %s at %.1f ps" $leaves [get_full_name $pin] $slew]
   incr leaves
 }
+
+# --------------------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------------------
+# The port budgets count from the mean arrival on the balanced tree, as at
+# sign-off, and the wires are read once more after the constraints, since
+# a load set after the parasitics is timed wrongly until they are read
+# again.
+read_sdc_strict $::env(SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/5_route.spef
+}
+
+set report $out_dir/reports/5_3_eco.rpt
+file delete $report
+report_slacks $report "routed, extracted, clock tree balanced (new nets unannotated)"
+set stream [open $report a]
+puts $stream [format "endpoints under the %.1f ps hold margin: %d" $hold_margin \
+  [llength [hold_endpoints $hold_margin]]]
+close $stream
+report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end >> $report
 
 # --------------------------------------------------------------------------
 # Port buffers
