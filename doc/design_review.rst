@@ -14,7 +14,8 @@ requirements alone. Each finding below was shown on a concrete failing
 case. The table gives the case, its severity, the fix now in the
 specification (``doc/plan.rst``) and the test or run that covers it. A
 second reading of the specification added the rows C1 to C5. The status
-column says whether the covering test or run exists and what it showed.
+column gives what the covering test or run showed on the clean build
+(clean-1), whose runs are listed in ``runs/README.rst``.
 
 2. Findings
 ===========
@@ -23,13 +24,14 @@ The findings of the first review are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 30 30 27
+   :widths: 5 7 24 24 20 20
 
    * - ID
      - Severity
      - Failing case
      - Fix
      - Covered by
+     - Status
    * - R1
      - high
      - ``in_valid`` held high gives an engine 64 pairs in 32 cycles, but
@@ -39,7 +41,12 @@ The findings of the first review are listed below.
        each engine stages a beat in a two-pair register behind a step
        read of higher priority.
      - Bench runs ``burst`` (back-to-back input after reset and after a
-       long output stall) and ``workload`` (full input pressure).
+       long output stall) and ``workload`` (full input pressure), on
+       the RTL and on the synthesized and final netlists.
+     - Passed on the clean build's engine in sign-off (``bench`` 15 of
+       15 on the RTL, ``gatesim`` 24 of 24 on the synthesized and final
+       netlists, 8cd5a0d) and on the top's RTL in CI (``bench`` 16 of
+       16, 8cd5a0d). The top's netlist runs wait for its clean build.
    * - R2
      - high
      - With every port registered, ``out_ready`` reaches the collector a
@@ -47,16 +54,22 @@ The findings of the first review are listed below.
      - The output is a register loaded under the ready pin, and the
        input enters a two-entry skid buffer behind a registered ready.
      - Bench run ``backpressure`` (ready toggling every cycle and held
-       low for long stretches).
+       low for long stretches), on the RTL and the netlists.
+     - Passed on the clean build's engine in sign-off (``bench`` 15 of
+       15 on the RTL, ``gatesim`` 24 of 24 on the synthesized and final
+       netlists, 8cd5a0d) and on the top's RTL in CI (``bench`` 16 of
+       16, 8cd5a0d). The top's netlist runs wait for its clean build.
    * - R3
      - high
      - A registered ``scan_en`` or ``test_mode`` enters a chain or
        reaches the engines two cycles late, so no chain shifts intact.
      - Both are buffered static nets, exempt from the port-register
        rule, with the clocks, resets and chain ends.
-     - The scan shift simulation through every chain
-       (``make scan-sim-engine``, ``make scan-sim-top``): 26 of 26
-       engine chains on the final engine netlist at 362a966.
+     - The scan shift simulation through every chain (``make scan-sim-
+       engine``, ``make scan-sim-top``).
+     - 26 of 26 engine chains on the final engine netlist (66c558b).
+       The top's chains wait for its clean build; 218 of 218 passed on
+       the eco-6 top.
    * - R4
      - medium
      - MBIST started in mid-traffic overwrites the SRAMs under running
@@ -64,7 +77,11 @@ The findings of the first review are listed below.
      - The distributor, collector and engine logic outside the collars
        are held in synchronous reset while MBIST runs and leave it
        empty. Data in flight is discarded.
-     - Bench run ``mbist_traffic``.
+     - Bench run ``mbist_traffic``, on the RTL and the netlists.
+     - Passed on the clean build's engine in sign-off (``bench`` 15 of
+       15 on the RTL, ``gatesim`` 24 of 24 on the synthesized and final
+       netlists, 8cd5a0d) and on the top's RTL in CI (``bench`` 16 of
+       16, 8cd5a0d). The top's netlist runs wait for its clean build.
    * - R5
      - medium
      - A clock gate closed through reset keeps random state behind it,
@@ -73,18 +90,22 @@ The findings of the first review are listed below.
      - Every clock gate passes the clock while its domain's reset is
        asserted, and each MBIST start clears the fail flags.
      - Gate-level bench runs from random starts and the MBIST runs on
-       the netlist (sign-off ``gatesim``, 24 items, passed in the engine's
-       run 3 on 3d84b85), and the four-state run after reset (``make
-       xcheck``, passed at d3f7739).
+       the netlists (sign-off ``gatesim``), and the four-state run
+       after reset (``make xcheck``).
+     - Engine ``gatesim`` 24 of 24 (8cd5a0d), and ``make xcheck``
+       passed (40dea41). The top's netlist runs wait for its clean
+       build.
    * - R6
      - medium
      - A shift SDC that holds ``scan_en`` at 1 passes no edge through a
        clock gate, so gated registers go untimed in shift.
      - The flow's SDC leaves ``test_mode`` and ``scan_en`` free. Only
        the sign-off SDCs hold them.
-     - Sign-off timing in ``shift`` at both levels (engine slack passes
-       in all three modes, sign-off run 3 on 3d84b85), and the flat
+     - Sign-off timing in ``shift`` at both levels, and the flat
        timing's endpoint count (``make flat-timing``).
+     - The engine's sign-off slack passes in all three modes (shift
+       setup +3,644 ps at SS, 8cd5a0d). The top and flat timing wait
+       for the top's clean build.
    * - R7
      - medium
      - Port budgets that leave out the engine's clock insertion miss
@@ -92,31 +113,29 @@ The findings of the first review are listed below.
      - The engine's insertion is a term of its port budgets, and the
        top clocks each row's spine stage at the engine's mean
        port-register arrival.
-     - Flat timing with extracted parasitics at the fast corner
-       (``make flat-timing``): hold -4.2 ps on engine outputs into row
-       0's stage on the fd71c4f layouts, a miss; +8.1 ps at the fast
-       corner and +23.1 ps at the slow corner in func and mbist on the
-       rebuild-2 engine and the eco-6 top (0651a5f, flat-3). The clock
-       report of that top (``runs/clock-3_report.txt``) has every row's
-       stage within 62.5 ps of its engines' mean port-register arrival
-       at SS (largest offset 45.6 ps, row 2), after the top's ECO
-       (``flow/top_eco.tcl``) delayed the row 2 and row 3 stage taps on
-       the extracted route. On the a478487 top row 3's stage had been
-       91.6 ps early.
+     - Flat timing with extracted parasitics at the fast corner (``make
+       flat-timing``) and the clock report (``make clock-report``).
+     - The engine's port registers lie within 54.1 ps of its mean
+       arrival at SS (``make clock-report``, 8cd5a0d). The top's first
+       ECO round balanced the row stages on the clean build's
+       extraction, and flat timing waits for the top's sign-off.
    * - R8
      - low
      - At ``P = 5`` or 6 a step's 16 words do not fit one single-port
        SRAM, and at ``P = 3`` a slot fills only part of a word.
      - Words are gathered or split over two SRAMs at those values.
-     - ``P = 4`` was kept (specification section 4.6), so the case does
-       not arise.
+     - None needed while ``P = 4``.
+     - Closed. ``P = 4`` was kept (specification section 4.6), so the
+       case does not arise.
    * - R9
      - low
      - The traceback budget counted 100 um of loop wire, where the
        macro's ``rd_out`` and ``addr_in`` pins lie 40 to 80 um apart.
      - The budget is 695 ps of the 1,250 ps period.
-     - Placed timing of the traceback loop at the slow corner with both
-       test muxes in.
+     - Timing of the traceback loop with both test muxes in (``make
+       sram-paths``).
+     - +257.2 ps of setup at SS and +227.2 ps of hold at FF on the
+       final engine's extraction (``runs/sram_paths.txt``).
    * - R10
      - high
      - ``rst_n`` falls while ``in_valid`` and ``in_ready`` are high, and
@@ -125,20 +144,26 @@ The findings of the first review are listed below.
      - ``in_ready``, ``out_valid`` and ``apb_pready`` are gated after
        their flop by the synchronized reset, which asserts
        asynchronously.
-     - Bench runs ``reset_clk`` and ``reset_apb`` (reset falling at a
-       random point in a cycle with the handshake high).
+     - Bench runs ``reset_clk``, ``reset_apb`` and ``reset_both``
+       (reset falling at a random point in a cycle with the handshake
+       high, and an access in the first cycle after it), on the RTL and
+       the synthesized and final netlists.
+     - Passed on the engine in sign-off, on the RTL (``bench``) and on
+       the synthesized and final netlists (``gatesim``), with
+       ``reset_clk``, ``reset_apb`` and ``reset_both`` (8cd5a0d), and
+       on the top's RTL in CI. The top's netlist runs wait for its
+       clean build.
    * - R11
      - high (estimate)
      - One source point per bump gives about 3.3% of static drop at the
        top alone, over the 3% in all.
      - Each bump is modelled as points under its pad, and the limit is
        shared as 0.5% in the engine and 2.5% at the top.
-     - Sign-off ``ir`` at both levels: the top passed on the fd71c4f
-       layout (not judged on a478487: that run was stopped in ir by the
-       machine's memory limit); the engine passes with its M5 straps
-       phased to the SRAMs (9991860): 0.232% (VDD) and 0.265% (VSS)
-       against its 0.5% share in sign-off run 5, after 0.509% and
-       0.557% on 3d84b85.
+     - Sign-off ``ir`` at both levels, with the top fed at the bump
+       points.
+     - Engine 0.318% (VDD) and 0.287% (VSS) against its 0.5% share
+       (8cd5a0d). The top's drop waits for its clean build, fed at the
+       2,160 bump points of 40dea41.
 
 3. Second Reading
 =================
@@ -147,13 +172,14 @@ The cases below came from a second reading of the specification.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 30 30 27
+   :widths: 5 7 24 24 20 20
 
    * - ID
      - Severity
      - Failing case
      - Fix
      - Covered by
+     - Status
    * - C1
      - high
      - The fine-estimate update applied the phase error of ``s``,
@@ -166,6 +192,10 @@ The cases below came from a second reading of the specification.
        that ``s`` measured (specification section 2.4).
      - Bench runs ``truth`` and ``workload``, which compare decisions
        with the transmitted symbols as well as with the model.
+     - Passed on the clean build's engine in sign-off (``bench`` 15 of
+       15 on the RTL, ``gatesim`` 24 of 24 on the synthesized and final
+       netlists, 8cd5a0d) and on the top's RTL in CI (``bench`` 16 of
+       16, 8cd5a0d). The top's netlist runs wait for its clean build.
    * - C2
      - high
      - With the BIST select held in an APB register, the engines leave
@@ -176,6 +206,10 @@ The cases below came from a second reading of the specification.
        cycle, also after ``rst_n`` alone.
      - Bench runs ``mbist`` and ``mbist_traffic`` (a beat in the first
        cycle after done).
+     - Passed on the clean build's engine in sign-off (``bench`` 15 of
+       15 on the RTL, ``gatesim`` 24 of 24 on the synthesized and final
+       netlists, 8cd5a0d) and on the top's RTL in CI (``bench`` 16 of
+       16, 8cd5a0d). The top's netlist runs wait for its clean build.
    * - C3
      - medium
      - Sign-off's shift SDC holds ``scan_en`` at 1, which is also every
@@ -184,24 +218,30 @@ The cases below came from a second reading of the specification.
      - The project's flat shift timing sets ``scan_en`` by case analysis
        only at the flops' scan-enable pins and fails on any unclocked
        flop.
-     - Flat shift timing at both corners (``make flat-timing`` on the
-       fd71c4f layouts: setup +588 ps at the slow corner).
+     - Flat shift timing at both corners (``make flat-timing``).
+     - Waits for flat timing of the clean build. On the eco-6 top
+       (flat-3) shift setup was +612.6 ps at SS.
    * - C4
      - medium
      - The BIST comparator read the macro's pins, which scan cannot
        control, so a stuck comparator bit passes a bad SRAM.
      - The comparator reads the output of the bypass mux, which the
        bypass flops control in scan.
-     - Collar RTL and the scan shift simulation. No capture simulation
-       exists, so the comparator's scan control is not shown by a run.
+     - The capture check (``make capture-check``), which loads the
+       bypass flops through the chains, captures once and unloads, at
+       both SRAM widths.
+     - ``make capture-check`` passed at both widths (2,639 cycles each,
+       40dea41), and it catches the collar survivors of both levels'
+       mutant runs.
    * - C5
      - medium
      - No sign-off mode times the capture paths from the bypass flops,
        which exist only with ``test_mode`` 1 and ``scan_en`` 0.
      - The project's flat timing adds a capture run with ``test_mode``
        1, ``scan_en`` 0 and 10 ns clocks at both corners.
-     - Flat capture timing at both corners (``make flat-timing`` on the
-       fd71c4f layouts: setup +835 ps at the slow corner).
+     - Flat capture timing at both corners (``make flat-timing``).
+     - Waits for flat timing of the clean build. On the eco-6 top
+       (flat-3) capture setup was +857.8 ps at FF.
 
 4. Findings of the Specification Work
 =====================================
@@ -211,13 +251,14 @@ cases below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 30 30 27
+   :widths: 5 7 24 24 20 20
 
    * - ID
      - Severity
      - Failing case
      - Fix
      - Covered by
+     - Status
    * - S1
      - high
      - With 45-degree offsets applied as ``a + b`` to stream A and
@@ -230,6 +271,10 @@ cases below.
        quarter-turn symmetry and no two states share a hypothesis.
      - Model test of a rotation by each hypothesis, and the bench's
        ``truth`` run.
+     - Passed on the clean build's engine in sign-off (``bench`` 15 of
+       15 on the RTL, ``gatesim`` 24 of 24 on the synthesized and final
+       netlists, 8cd5a0d) and on the top's RTL in CI (``bench`` 16 of
+       16, 8cd5a0d). The top's netlist runs wait for its clean build.
    * - S2
      - high
      - The phase error normalized by ``|d|^2`` gave the innermost points
@@ -241,6 +286,10 @@ cases below.
        update are rounded to nearest.
      - The bench's ``truth`` run (decisions against the transmitted
        symbols).
+     - Passed on the clean build's engine in sign-off (``bench`` 15 of
+       15 on the RTL, ``gatesim`` 24 of 24 on the synthesized and final
+       netlists, 8cd5a0d) and on the top's RTL in CI (``bench`` 16 of
+       16, 8cd5a0d). The top's netlist runs wait for its clean build.
    * - S3
      - medium
      - A block whose stream starts more than about 2 degrees from a
@@ -251,5 +300,7 @@ cases below.
        to 8 have none).
      - None in this version of the design. The tracking range is stated in
        the specification (section 2.6).
-     - Still open. The ``workload`` run reports the decision error rate
-       as a figure, and the ``truth`` run checks blocks inside the range.
+     - The ``workload`` run reports the decision errors as a figure,
+       and the ``truth`` run checks blocks inside the range.
+     - Open. The ``workload`` run reads 149 (A) and 69 (B) decision
+       errors against the transmitted symbols (8cd5a0d).

@@ -478,3 +478,47 @@ folder gives the cause and fix of each run that decided something.
      -
      -
      - ``ci_time.rst``
+   * - ci-3
+     - both levels
+     - 6f26c15
+     - ``.ci/run`` on a clean clone with an empty ``HOME``, four chains at 8 threads (``CI_CORES=8``), 936 s beside a 12-thread detailed route of the engine, 14 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closure.rst`` §6.2
+   * - clean-1 engine
+     - psp_engine
+     - 24ad955 (stages to 6_final)
+     - ``make engine-final THREADS=12`` from an empty build folder: placed +2.6 ps, global route -1.97 ps, detailed route 3,087 s with 0 markers, 38 Vt swaps; sign-off ``electrical`` failed (27 pins over 320 ps at SS)
+     - +19.26
+     - 0.000
+     - +7.78 (fast)
+     - 0
+     - 0 (router)
+     - 10,203 (54.9%)
+     - ``closure.rst`` §6.1
+   * - slew-1
+     - psp_engine
+     - 0d4c17b
+     - ``make engine-final THREADS=12`` on clean-1's route: 29 buffers on 28 nets over 85% of the slew limit, legalized, engine routed again from its guides
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closure.rst`` §6.3
+   * - signoff-clean-engine
+     - psp_engine
+     - 8cd5a0d (slew-1 layout)
+     - ``make signoff`` (``SIGNOFF_FLAGS=--record``, 4 cores beside the top's flow): **SIGNOFF PASS**, 28 passed (2,102 s); ir 0.318% / 0.287%, mutants 28 of 30 and 18 of 20
+     - +24.7
+     - 0.000
+     - +4.4 (fast)
+     - 0
+     - 0 (drc and router)
+     - 10,069 (54.9%)
+     - ``closure.rst`` §6.3

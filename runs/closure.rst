@@ -190,7 +190,7 @@ inside the goal (32,530 um2).
 ``check_test_muxes.py`` on the final engine counts one test mux between
 every SRAM pin and its flop, and two on the traceback loop, as the plan
 intends. ``make sram-paths`` on the final extraction gives the loop
-+255.5 ps of setup at SS and +228.5 ps of hold at FF
++255.5 ps of setup at SS and +228.5 ps of hold at FF (on slew-1, +257.2 ps and +227.2 ps)
 (``runs/sram_paths.txt``).
 
 6.2 Floorplan check
@@ -231,3 +231,53 @@ the limit, and repeaters at most 60 um apart, legalizes, and routes the
 engine again from its guides (``flow/eco_route.tcl``). The hold swaps
 then run on the new extraction. On the clean build it added 29 buffers
 on 28 nets, and legalization moved 29 cells by 3.4 um at most.
+
+The table below compares the final engine before and after the new
+stages (``make engine-final`` on ``0d4c17b``, 12 threads).
+
+===================================  ================  ================
+Figure                               clean-1           slew-1
+===================================  ================  ================
+Pins over 320 ps at SS, flow         27                0
+Detailed route                       3,087 s           2,745 s
+Markers after detailed route         0                 0
+Setup at SS before the hold swaps    +19.27 ps         +24.79 ps
+Hold at FF before the hold swaps     +0.46 ps          -3.77 ps
+Vt swaps                             38                29
+Setup at SS, final                   +19.26 ps         +24.72 ps
+Hold at FF, final                    +7.78 ps          +4.41 ps
+Cells, taps included                 73,607            73,636
+Utilization                          54.9%             54.9%
+===================================  ================  ================
+
+One endpoint stays under the ECO's 8 ps hold margin at FF, the scan input
+of ``u_core.u_metric_file.g_bank[0].g_group[0].state_q[85]`` (+4.41 ps),
+a chain link with no cell to swap. The engine's own sign-off needs only
+positive hold. The margin is kept for flat timing at the top, where the
+engine's paths read up to 6 ps worse, so that link is the one to watch
+there.
+
+6.4 Top ECO crash
+-----------------
+
+The first ECO round of the clean build's top stopped at its first
+clock-balancing edit, with the port delays of the SDC in place::
+
+   terminate called after throwing an instance of 'std::runtime_error'
+     what():  ORD-2018
+   10# sta::dbNetwork::vertexId(sta::Pin const*) const
+   12# sta::ArrivalVisitor::enqueueRefPinInputDelays(sta::Pin const*, ...)
+
+The port delays count from the register pin that ``at_mean_arrival``
+picks. The same crash came at 1 thread (a segmentation fault in the same
+function), with the SDC read before the parasitics as on eco-6, and after
+``unset_input_delay`` and ``unset_output_delay`` on every port, each in a
+scratch run on the same routed top. The round now defines only the two
+clocks while it balances the tree and buffers the register clock pins,
+and reads the SDC after those edits (``66c558b``), so that the references
+are picked on the balanced tree as at sign-off. A scratch run passed both
+steps, and the round on the clean build balanced the row stages and the
+port registers (largest port-register offset 13.6 ps, 212 clock buffers)
+and went on to 2,570 Vt swaps and 1,669 delay cells. Its hold after the
+delay cells read +46.4 ps at SS and +18.1 ps at FF with the new nets
+unannotated, and setup +15.6 ps.

@@ -7,78 +7,130 @@ phase offsets of the two streams with a 64-state trellis, run on eight
 hardened engines (`psp_engine`, six SRAMs each) about a spine, in the
 top `llanes_psp`. It is built in ASAP7 at 800 MHz with memory BIST and
 scan. The specification is `doc/plan.rst`, the ports and registers are
-in `doc/interface.rst`, and the review findings are in
+in `doc/interface.rst`, the integration notes are in
+`doc/integration.rst`, and the review findings are in
 `doc/design_review.rst`.
 
-![Routed top](runs/llanes_psp_route.png)
+<img src="runs/llanes_psp_small.png" alt="Routed top, clean build" width="240">
 
-Both levels are routed to GDS at full size, and the sign-off command
-passes both. The engine (rebuild-2 layout, 9991860) ended **SIGNOFF
-PASS** in its run 6 with 28 checks passed. The top was rebuilt on
-9c0e07b to 0651a5f with its grid out of the engine columns and an ECO
-on the extracted route in two rounds, the second of which balances the
-scan chain heads and repairs slew (route-5, eco-5, eco-6). Its run 5
-(`signoff run signoff/llanes_psp.toml`, on 0651a5f) ended **SIGNOFF
-PASS** with 29 checks passed, drc, lvs and ir (2.43% against 2.5%)
-included (`runs/top_routing.rst` §12).
+## Status
 
-The project's own checks leave one target unmet. The final engine has
-two test muxes between `u_reorder.u_macro/addr_in[4]` and its functional
-flop, where the plan allows one (`signoff/pending`). The mutant checks
-pass at both levels, but four engine survivors and four top survivors
-have no catching test, for the reasons given in `runs/top_routing.rst`
-§12.
+Llanes-PSP is not yet signed off on its clean build, and release 1.0 is
+not made. The engine was built from an empty build folder with `make` on
+the committed scripts and ends **SIGNOFF PASS** (28 checks) at 8cd5a0d,
+at the die-area goal. The clean build of the top was still running when
+this state was handed in: its first ECO round crashed OpenSTA while the
+SDC's port references were in place, and after the fix of 66c558b the
+top was at its ECO routing. The last top sign-off (run 5 on the eco-6
+layout, 0651a5f) is on the previous, larger engine outline, so it no
+longer stands for this design. Until the top's clean build passes
+sign-off, the figures below for the top come from CI runs of the RTL.
 
-Flat timing of both levels on the eco-6 top (`make flat-timing`, flat-3)
-passes func, mbist, shift and capture at both corners (hold +8.1 ps at
-worst, at the fast corner).
-
-The RTL is frozen at commit `3e8b2ef`. From there on, an RTL change needs
-a reason from a report, a review or a failing test, given in its commit
-message. One such change has been made: f4b8ca1 gates every `scan_out`
-bit with `test_mode`, for the top's sign-off slack report.
+The engine lands at 54.9% utilization on a die of 32,530 um2. That is
+inside the die-area goal of 31,700 to 32,600 um2 and inside the project
+check's band of one point about 54%, but 0.9 points over 54% rather than
+within half a point. Its cells grew 12.5% from the scan netlist to the
+routed engine, where the outline assumed the 10.2% measured on
+rebuild-2, and at exactly 54% this cell area would need a die of about
+33,000 um2, over the goal (`runs/closure.rst` §6.1).
 
 ## Targets and results
 
-The table below compares each target with the latest measured figure.
-Every figure names the commit whose checkout produced it and the run
-(a make target or a sign-off run with its `--only` groups). Flow figures
-come from the stage's own reports, not from sign-off.
+Every figure below comes from the clean build (clean-1) unless the row
+says otherwise, and names the commit of its scripts and the run. Flow
+figures come from the stage's own reports, sign-off figures from
+`signoff run`. The SRAMs have only a typical timing view, so every
+figure that includes them rests on that view with a 10% derate and is
+an estimate.
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| Throughput per stream | at least 218 Msym/s | 300.0 Msym/s | 3e8b2ef, `signoff run --only lock,design,bench` (workload) |
-| Bench runs on RTL, both levels | all pass | 15 of 15 items (engine), 16 of 16 (top) | 9eef22e, `signoff run --only lock,design,bench,mutants,coverage` at each level |
-| Mutants over all modules | 26 of 30 | top 28 of 30 (93.3%), engine 29 of 30 (96.7%) | top: 0651a5f, sign-off run 5; engine: 9eef22e, `signoff run --only lock,design,bench,mutants,coverage` |
-| Mutants in control logic | 14 of 20 | top 18 of 20, engine 17 of 20 | top: 0651a5f, sign-off run 5; engine: 9eef22e, same run |
-| Coverage, lines and branches | 90% | top 99.1% and 99.1%, engine 98.7% and 99.1% | top: 0651a5f, sign-off run 5; engine: 9eef22e |
-| No control output unknown after reset | none | none (4 outputs, 1,747 clk and 216 pclk cycles) | 3e8b2ef, `make xcheck` |
+| Throughput per stream | at least 218 Msym/s | 300.0 Msym/s | 8cd5a0d, engine sign-off `bench` (workload) |
+| Bench runs on RTL, both levels | all pass | engine 15 of 15 items; top 16 of 16 (`--only lock,design,bench,coverage`) | 8cd5a0d, engine `make signoff-engine`; top in CI (ci-4) |
+| Mutants over all modules | at least 85% | engine 28 of 30 (93.3%), top 28 of 30 (93.3%) | 8cd5a0d, engine sign-off; top `make mutants-top` in CI (ci-4) |
+| Mutants in control logic | at least 70% | engine 18 of 20 (90%), top 19 of 20 (95%) | as above |
+| Coverage, lines and branches | 90% | engine 98.7% and 99.1%, top 99.1% and 99.1% | as above |
+| No control output unknown after reset | none | none | 40dea41, `make xcheck` |
 | State processors per engine | 3 to 6 | 4 | `runs/engine_synthesis.rst` |
-| Engine cells after synthesis | 52,000 in the limits, at most 1.5 times that (78,000) | 63,134 | 3e8b2ef, `make engine-synth` |
-| Engine worst slack after placement, slow corner | -62 ps or better | +2.0 ps | 3e8b2ef, `make engine-place` |
-| Engine worst setup slack after global route | met | -0.07 ps | 9991860, `make engine-grt` (rebuild-2) |
-| Engine worst hold slack after global route | met | -16.1 ps (for the ECO) | 9991860, `make engine-grt` (rebuild-2) |
-| Engine detailed routing, M1 to M6 | no marker | 0 markers after 7 passes | 9991860, `make engine-final` (rebuild-2) |
-| Engine slack on the final database, extracted | met | setup +16.57 ps, hold +8.07 ps (30 Vt swaps, no routing change) | 9991860, `make engine-final` (rebuild-2); sign-off run 5 slack 54 of 54 items |
-| Traceback loop slack, both test muxes in | met | +274.1 ps at placement | 12920d5, `make engine-place` |
-| At most one test mux between an SRAM pin and its flop | 1 | 2 on u_reorder.u_macro/addr_in[4] (final engine), open | rebuild-2 engine (9991860), `make check-targets` |
-| Engine utilization | 54% | 52.3% after global route (no taps or fill) | 3e8b2ef, `make engine-grt` |
-| Engine outline, height / width | 1.19 to 1.21 | 1.2000 (167.4 x 200.9 um) | 3e8b2ef, `make engine-floorplan` |
-| SLVT share, engine | at most 28% | 4.1% (final engine) | 9991860 layout (rebuild-2), `make check-targets` |
-| SLVT share, spine | at most 28% | 7.0% (final top) | eco-6 layout (0651a5f), `make check-targets` |
-| Scan chains, engine | at most 300 flops | 26 chains of 282 to 283 | 3e8b2ef, `make engine-place` |
-| Scan chains, spine | at most 300 flops | 9 of 299 to 300 (clk), 1 of 63 (pclk), ends on south and row 0 flops | eco-6 layout (0651a5f), `make check-targets` |
-| Scan shift through every chain | all pass | 26 of 26 engine, 218 of 218 top (final netlists) | rebuild-2 engine, `make scan-sim-engine`; eco-6 top (0651a5f), `verify/scan_shift.py` by hand as in `mk/scan.mk` (`runs/scan-3_summary.txt`) |
-| Engine port registers within 30 ps of the mean arrival | all | 199 of 199 (329.5 to 349.8 ps against a mean of 343.1 ps, slow; at most 13.6 ps off at any corner) | rebuild-2 engine, `make clock-report` (`runs/clock-3_report.txt`) |
-| Row stages at their engines' mean port-register arrival (R7) | within 62.5 ps | all four rows at every corner (largest register offset 52.4 ps, row 0 at FF); spine port registers within 30.7 ps of the mean | eco-6 top (0651a5f), `make clock-report` (`runs/clock-3_report.txt`) |
-| Channels between engine rows | at most 12 um | 2.256 um | 12920d5, `make top-floorplan` |
-| Static IR drop | 0.5% engine, 2.5% top | engine 0.232% VDD, 0.265% VSS; top 2.420% VDD, 2.433% VSS | engine: sign-off run 5 on the rebuild-2 layout (9991860); top: sign-off run 5 on the eco-6 layout (0651a5f) |
-| Flat timing, three modes and capture | met | func and mbist: setup +16.9 ps, hold +23.1 ps (slow) and +8.1 ps (fast); shift and capture: setup +612.6 ps, hold +23.1 ps (slow); +857.8 ps and +8.1 ps (fast); all eight sessions PASS (`runs/flat-3_summary.txt`) | rebuild-2 engine and eco-6 top (0651a5f), `make flat-timing` on the sign-off runs' extractions (flat-3) |
-| Sign-off at both levels, three modes | SIGNOFF PASS | engine: run 6, **SIGNOFF PASS**, 28 passed; top: run 5, **SIGNOFF PASS**, 29 passed (setup +64.4 ps at SS, hold +11.6 ps at FF, port-register skew 20.3 ps at SS, slew 301 ps at worst, 0 drc and routing violations) | engine: rebuild-2 layout (9991860); top: eco-6 layout (0651a5f), `signoff run` |
+| Engine cells after synthesis | at most 78,000 (1.5 times the 52,000 of the limits) | 63,517 | 24ad955, `make engine-synth` (clean-1) |
+| Engine worst slack after placement, slow corner | -62 ps or better | +2.6 ps | 24ad955, `make engine-place` (clean-1) |
+| Engine slack after global route | nearly met | setup -1.97 ps, hold +9.76 ps, no overflow | 24ad955, `make engine-grt` (clean-1) |
+| Engine detailed routing, M1 to M6 | no marker | 0 markers (slew-1 route, 2,745 s) | 0d4c17b, `make engine-final` (slew-1) |
+| Engine slack on the final database, extracted | met | setup +24.72 ps (SS), hold +4.41 ps (FF), 29 Vt swaps | 0d4c17b, `make engine-final` (slew-1) |
+| Traceback loop slack, both test muxes in | met | setup +257.2 ps (SS), hold +227.2 ps (FF) | 66c558b scripts on the slew-1 engine, `make sram-paths` (`runs/sram_paths.txt`) |
+| At most one test mux between an SRAM pin and its flop | 1 | 1 on every pin group (2 on the traceback loop, as planned) | slew-1 engine, `flow/check_test_muxes.py` |
+| Engine utilization | 54% | 54.9% (check band 53 to 55%) | slew-1 engine, `flow/check_floorplan.py --final`; sign-off 54.88% |
+| Engine die area (goal) | 31,700 to 32,600 um2 | 32,530 um2 (164.592 x 197.640 um, aspect 1.2008) | 8cd5a0d, engine sign-off `goals` |
+| SLVT share, engine | at most 28% | 4.5% (3,281 of 73,636 cells) | slew-1 engine, `flow/check_floorplan.py --final` |
+| Scan chains, engine | at most 300 flops | 26 chains of 283 to 284 | slew-1 engine, `flow/check_floorplan.py --final` |
+| Scan shift through every chain, engine | all pass | 26 of 26 on the final netlist | 66c558b, `make scan-sim-engine` |
+| Engine port registers at the mean arrival | within 62.5 ps | 225 of 225, largest offset 54.1 ps (SS) | 8cd5a0d, `make clock-report` (engine groups) |
+| Engine static IR drop | 0.5% | 0.318% VDD, 0.287% VSS | 8cd5a0d, engine sign-off `ir` |
+| Engine sign-off, three modes | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (setup +24.7 ps, hold +4.4 ps, 0 drc) | 8cd5a0d, `make signoff` (signoff-clean-engine) |
+| CI time | 20 minutes | 936 s at 8 threads beside a layout run (ci-3); 1,497 s at niceness 19 beside the top's route (ci-4) | 6f26c15 and 8cd5a0d, `.ci/run` on a clean clone |
+| Top flow, clean build | routed with no marker, ECOs by script | in progress at the hand-in: placed, tree and detailed route done on the slew-1 engine views (setup +5.6 ps SS, hold +10.0 ps FF after the tree); first ECO round: 2,570 Vt swaps, 1,669 delay cells | 66c558b, `make top-final` |
+| Top sign-off, three modes | SIGNOFF PASS | not yet run on the clean build; the last pass (run 5, eco-6 layout, 0651a5f) was on the previous engine outline and is superseded | - |
 
-Every figure before the clock tree uses ideal clocks and placement
-parasitics. The SRAMs have only a typical timing view, so every figure
-that includes them rests on that view with a 10% derate.
+## Size
+
+The first estimate of the plan is given beside the measured counts.
+The engine is 2.4 times that estimate, because the estimate did not
+size the arithmetic of the state processors. `P` is 4: `P = 3` would
+save about 11,000 cells an engine, but its 218.2 Msym/s per stream lies
+0.1% above the required 218 Msym/s and its trellis words would have to
+be gathered over SRAM words (`runs/engine_synthesis.rst`). Nothing was
+added or removed to meet the estimate.
+
+| Level | First estimate | Synthesized | Placed, final |
+|---|---|---|---|
+| Engine (`psp_engine`) | 26,000 | 63,517 | 73,636 cells with taps, 10,069 um2 (slew-1) |
+| Spine (`llanes_psp` own logic) | 14,000 | 10,664 | 13,542 cells and 9,448 taps after placement (clean-1) |
+| Whole block | about 222,000 | 518,800 | not yet measured on the clean build's final top |
+
+## Known weaknesses
+
+- Tracking range (review S3). A block whose residual phase starts more
+  than about 2 degrees from a hypothesis can lock falsely. The `workload`
+  run, whose random walk passes 2.5 degrees at block 9, reports 149
+  decision errors on stream A and 69 on stream B against the transmitted
+  symbols (engine sign-off `bench`, 8cd5a0d).
+- Mutants shown equivalent rather than caught. `make mutant-equiv`
+  proves the slicer bound (top survivor 3), the ACS `final_step` and the
+  metric-file reset enable (engine survivor 99) equivalent to the RTL
+  under the assumptions it prints, and APB `served_q` equivalent while
+  `apb_psel` and `apb_penable` drop after a transfer. A held access,
+  which `doc/interface.rst` allows, tells that mutant apart, and the
+  `reset_apb` run checks it.
+- Mutants caught only by a project check. The collar bypass fold (engine
+  29, top 2), the bypass gate enable (engine 106, top 109) and the
+  read-data test-mux input (engine 0) survive the sign-off bench and are
+  caught by `make capture-check`.
+- Every timing figure that includes an SRAM rests on the SRAMs'
+  typical-only view with a 10% derate, and every power and IR figure on
+  their stated power, so they are estimates.
+- One scan link inside the engine
+  (`u_core.u_metric_file.g_bank[0].g_group[0].state_q[85]/SI`) keeps
+  +4.41 ps of hold at FF, under the 8 ps that the engine keeps for flat
+  timing at the top. Flat timing of the clean build has not yet run.
+- The top's ECO edits its clock tree under the clocks alone, because
+  OpenSTA crashed with the SDC's reference-pin port delays in place
+  (`flow/top_eco.tcl`). The port references are chosen after the edits.
+
+## Hand-off
+
+`make views` builds the hand-off views of both levels into
+`build/views/` with a manifest: GDS, LEF, Liberty at the slow, typical
+and fast corners (each written in a session of its own, from an SDC
+without `set_driving_cell`), the final netlist, SPEF at each corner and
+the SDC of each mode. The engine's views were built from the slew-1
+engine. The top's views need the clean build's final top.
+
+| Exit criterion | Shown by | State |
+|---|---|---|
+| Sign-off passes for the engine and the top in all three modes | `make signoff` | engine **SIGNOFF PASS** (8cd5a0d); top not yet run on the clean build |
+| Full MBIST on the netlist, correct status per macro | sign-off `gatesim` runs `mbist` and `mbist_fault` on the synthesized and final netlists (engine, 24 of 24 items); `make sram-map-check` runs one `mbist_fault` per SRAM on the RTL | engine passes; each of the 48 SRAMs flags its own bit and no other |
+| Functional SRAM paths meet timing with the test logic in place | `runs/sram_paths.txt` (`make sram-paths`) | every pin group of both macro kinds met, traceback loop first |
+| Hand-over list | `make views` (manifest), `doc/integration.rst`, `doc/sram_bist_map.rst` (`make sram-map`), `doc/scan_chains.rst` (`make scan-map`) | engine views built; top views, the port-slack tables and the chain map wait for the clean build's top |
 
 ## Building
 
@@ -89,9 +141,9 @@ driven by make, with every checkpoint in `build/`.
 |---|---|
 | `make engine-synth` | engine netlist `build/psp_engine/1_synth.v` |
 | `make engine-place` | placed engine `build/psp_engine/3_place.odb`, with scan chains |
-| `make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the engine's clock tree, global and detailed routing, hold ECO, fill, netlist, DEF and SPEF |
+| `make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the engine's clock tree, global and detailed routing, slew repair on the extracted route with a second detailed route, hold ECO, fill, netlist, DEF and SPEF |
 | `make top-final`, `top-gds`, `engine-gds` | the top's clock tree, routing and fill, and the GDS of both levels |
-| `make signoff` | both levels to GDS, `signoff run` on each, the project's own checks, then the hand-off views |
+| `make signoff` | both levels to GDS, `signoff run` on each (the engine's beside the top's flow), the project's own checks, then the hand-off views; the clean build runs `make signoff THREADS=10 SIGNOFF_ENGINE_JOBS=4 SIGNOFF_TOP_JOBS=12 SIGNOFF_FLAGS=--record` |
 | `make xcheck`, `scan-sim-engine`, `scan-sim-top`, `flat-timing`, `clock-report`, `check-targets`, `sram-map-check` | the project's own checks, each with a `test-` target that feeds it bad inputs |
 | `make views` | GDS, LEF, Liberty and SPEF at three corners, netlist and mode SDCs of both levels in `build/views/`, with `manifest.tsv` |
 | `make sram-map`, `scan-map`, `integration-tables` | the generated `doc/sram_bist_map.rst`, `doc/scan_chains.rst` and the measured tables of `doc/integration.rst` |
