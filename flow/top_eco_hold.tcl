@@ -53,7 +53,14 @@ proc read_eco_constraints {} {
   read_eco_spef
 }
 read_eco_spef
-read_eco_constraints
+
+# The clock moves below run under the clocks alone, as in the first
+# round, since OpenSTA crashed when the tree above a port reference
+# changed (ORD-2018 in enqueueRefPinInputDelays). The constraints are read
+# after them.
+create_clock -name clk  -period 1250  [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_propagated_clock [all_clocks]
 
 # As in the first round, the unread APB write-data inputs and the trunk's
 # delay chains may stay without parasitics, and so may the first round's
@@ -66,14 +73,6 @@ set setup_margin 10.0
 
 set report $out_dir/reports/5_4_eco.rpt
 file delete $report
-report_slacks $report "ECO-routed, extracted"
-set stream [open $report a]
-puts $stream "port references: [lsort [array names ::clock_arrival::chosen]]"
-puts $stream [format "endpoints under the %.1f ps hold margin: %d" $hold_margin \
-  [llength [hold_endpoints $hold_margin]]]
-close $stream
-report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end >> $report
-report_check_types -max_slew -max_capacitance -violators >> $report
 
 set block [ord::get_db_block]
 set routed_insts [dict create]
@@ -150,10 +149,14 @@ if {$heads == 0} {
 puts $stream "chain heads: $heads, clock buffers: $head_buffers"
 close $stream
 read_eco_constraints
-report_slacks $report "after the chain heads' clock moves (new nets unannotated)"
+report_slacks $report "ECO-routed, extracted, after the chain heads' clock moves (new nets unannotated)"
 set stream [open $report a]
 puts $stream "port references: [lsort [array names ::clock_arrival::chosen]]"
+puts $stream [format "endpoints under the %.1f ps hold margin: %d" $hold_margin \
+  [llength [hold_endpoints $hold_margin]]]
 close $stream
+report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -format end >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
 
 # --------------------------------------------------------------------------
 # Slew
