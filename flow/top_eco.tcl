@@ -53,12 +53,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/5_route.spef
 }
 
-# The tree is edited under its clocks alone. The SDC's port delays count
-# from a reference register's clock pin, and with them in place OpenSTA
-# crashed at the first edit of the tree above that register (ORD-2018 and
-# a segmentation fault in enqueueRefPinInputDelays, at 1 and 10 threads,
-# also after unset_input_delay). The constraints are read once the tree
-# edits are done.
+# The SDC is read once, after the tree edits, which run under the clocks
+# alone. Its port delays count from a reference register's clock pin, and
+# OpenSTA crashes some time after such a delay is replaced or unset: read a
+# second time after the balancing, as before, the SDC stopped this round
+# with ORD-2018 in enqueueRefPinInputDelays, at 1 and 10 threads.
 set ::clock_tree_built 1
 create_clock -name clk  -period 1250  [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]

@@ -54,10 +54,10 @@ proc read_eco_constraints {} {
 }
 read_eco_spef
 
-# The clock moves below run under the clocks alone, as in the first
-# round, since OpenSTA crashed when the tree above a port reference
-# changed (ORD-2018 in enqueueRefPinInputDelays). The constraints are read
-# after them.
+# The clock moves below run under the clocks alone and the SDC is read
+# once, after them, as in the first round: OpenSTA crashes some time after
+# a port delay with a reference pin is replaced, and this round stopped so
+# (ORD-2018 in enqueueRefPinInputDelays) when it read the SDC twice.
 create_clock -name clk  -period 1250  [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_propagated_clock [all_clocks]

@@ -261,7 +261,7 @@ there.
 -----------------
 
 The first ECO round of the clean build's top stopped at its first
-clock-balancing edit, with the port delays of the SDC in place::
+clock-balancing edit::
 
    terminate called after throwing an instance of 'std::runtime_error'
      what():  ORD-2018
@@ -269,15 +269,48 @@ clock-balancing edit, with the port delays of the SDC in place::
    12# sta::ArrivalVisitor::enqueueRefPinInputDelays(sta::Pin const*, ...)
 
 The port delays count from the register pin that ``at_mean_arrival``
-picks. The same crash came at 1 thread (a segmentation fault in the same
-function), with the SDC read before the parasitics as on eco-6, and after
-``unset_input_delay`` and ``unset_output_delay`` on every port, each in a
-scratch run on the same routed top. The round now defines only the two
-clocks while it balances the tree and buffers the register clock pins,
-and reads the SDC after those edits (``66c558b``), so that the references
-are picked on the balanced tree as at sign-off. A scratch run passed both
-steps, and the round on the clean build balanced the row stages and the
-port registers (largest port-register offset 13.6 ps, 212 clock buffers)
-and went on to 2,570 Vt swaps and 1,669 delay cells. Its hold after the
-delay cells read +46.4 ps at SS and +18.1 ps at FF with the new nets
-unannotated, and setup +15.6 ps.
+picks, and the sign-off command's SDC helper states that OpenSTA crashes
+some time after an input delay with a reference pin is deleted. The round
+read the SDC at its start and again after the balancing, which replaced
+every such delay. The same crash came at 1 thread, with the SDC read
+before the parasitics as on eco-6, and after ``unset_input_delay`` and
+``unset_output_delay`` on every port, each in a scratch run on the same
+routed top. The round now defines only the two clocks while it balances
+the tree and buffers the register clock pins, and reads the SDC once,
+after those edits (``66c558b``), so that the references are also picked
+on the balanced tree, as at sign-off. The second round read the SDC
+twice in the same way and stopped the same way, and now reads it once,
+after the chain heads' clock moves (``581b558``).
+
+The first round then balanced the row stages and the port registers
+(largest port-register offset 13.6 ps on its own estimate, 212 clock
+buffers) and made 2,570 Vt swaps and 1,669 delay cells, after which hold
+read +46.4 ps at SS and +18.1 ps at FF with the new nets unannotated.
+
+6.5 Top setup after the first ECO round
+---------------------------------------
+
+On the first round's extracted route, setup at SS reads -24.0 ps on the
+paths from ``in_valid`` and ``out_ready`` into the skid buffer and the
+collector's output register::
+
+   636.1  636.1   clock network delay (propagated)
+   550.0 1186.1 ^ input external delay
+   ...
+   80.4 1682.6 v top_hold_1215888/Y (HB4xp67_ASAP7_75t_L)
+   47.0 1729.6 v top_hold_146117337/Y (HB2xp67_ASAP7_75t_L)
+   29.3 1758.9 v top_hold_166417540/Y (HB1xp67_ASAP7_75t_L)
+   544.4 1794.4   clock network delay (propagated)
+   -24.0   slack (VIOLATED)
+
+The port reference that the SDC picks on this tree is
+``g_row[0].u_stage.up_out_req_q[0]/CLK`` at 636.1 ps, while the skid
+buffer's registers are clocked at 544.4 ps, so the input budget loses
+92 ps to the clock, and the first round's hold cells, sized on
+global-route estimates, took the rest. The balancing aimed the port
+registers at the mean of the spine's clk registers (575.9 ps on its
+unannotated estimate), not at the register that the SDC then chooses.
+The second round has no setup repair and left the miss. The fix (aim the
+balancing at the reference that ``at_mean_arrival`` picks, on extracted
+delay buffers, and give the hold cells a setup guard on the extracted
+route) is not yet made, so the top is not signed off on the clean build.
