@@ -116,9 +116,11 @@ The findings of the first review are listed below.
      - Flat timing with extracted parasitics at the fast corner (``make
        flat-timing``) and the clock report (``make clock-report``).
      - The engine's port registers lie within 54.1 ps of its mean
-       arrival at SS (``make clock-report``, 8cd5a0d). The top's first
-       ECO round balanced the row stages on the clean build's
-       extraction, and flat timing waits for the top's sign-off.
+       arrival at SS (``make clock-report``, 8cd5a0d). On the clean
+       build's top, the ECO aimed the port registers at the spine
+       registers' mean, but the SDC's port reference lands 92 ps after
+       them, and the top misses setup by 32.1 ps at SS on port inputs
+       (``runs/closure.rst`` section 6.5). Open.
    * - R8
      - low
      - At ``P = 5`` or 6 a step's 16 words do not fit one single-port

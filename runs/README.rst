@@ -522,3 +522,25 @@ folder gives the cause and fix of each run that decided something.
      - 0 (drc and router)
      - 10,069 (54.9%)
      - ``closure.rst`` §6.3
+   * - clean-1 top
+     - llanes_psp
+     - 66c558b and 581b558 (ECO stages), on the slew-1 engine views
+     - ``make top-final top-gds THREADS=10``: placed +111.0 ps, tree +5.6 ps and +10.0 ps (FF), detailed route 1,099 s with 0 markers; first ECO round crashed OpenSTA on 8cd5a0d and 66c558b's fix; two ECO rounds, each route 0 markers; final setup missed on port input paths
+     - -32.1
+     - -0.357
+     - +16.9 (fast)
+     - 0
+     - 0 (router)
+     -
+     - ``closure.rst`` §6.4 and §6.5
+   * - ci-4
+     - both levels
+     - 8cd5a0d
+     - ``.ci/run`` on a clean clone with an empty ``HOME``, ``CI_CORES=8`` at niceness 19 beside the top's detailed route, 1,497 s, 14 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closure.rst`` §6.2

@@ -51,16 +51,16 @@ die came to 164.970 x 197.910 um (32,649 um2), over the goal of 32,600
 um2, because of the 35 um2 of test-mux cells, so the core is sized for
 54.2%:
 
-====================================  ================  ================
-Figure                                rebuild-2         clean-1
-====================================  ================  ================
-Die (um)                              167.400 x 200.880 164.592 x 197.640
-Die area (um2)                        33,627            32,530
-Aspect                                1.2000            1.2008
-Core area (um2)                       32,480            31,401
-Utilization, placed                   50.7%             52.7%
-Worst setup slack, placed             +2.0 ps           +2.6 ps
-====================================  ================  ================
+====================================  ==================  ==================
+Figure                                rebuild-2           clean-1
+====================================  ==================  ==================
+Die (um)                              167.400 x 200.880   164.592 x 197.640
+Die area (um2)                        33,627              32,530
+Aspect                                1.2000              1.2008
+Core area (um2)                       32,480              31,401
+Utilization, placed                   50.7%               52.7%
+Worst setup slack, placed             +2.0 ps             +2.6 ps
+====================================  ==================  ==================
 
 The M5 strap phase is derived from the new SRAM positions in
 ``flow/pdn.tcl``, and every macro keeps a gap of 1.584 um to the
@@ -314,3 +314,19 @@ The second round has no setup repair and left the miss. The fix (aim the
 balancing at the reference that ``at_mean_arrival`` picks, on extracted
 delay buffers, and give the hold cells a setup guard on the extracted
 route) is not yet made, so the top is not signed off on the clean build.
+
+The second round (chain heads, 120 slew buffers on 79 nets, 81 Vt swaps
+and 90 delay cells) and its route left the final top as below
+(``make top-final``, the stages of ``66c558b`` and ``581b558``, 10
+threads). The top's sign-off was not run on it.
+
+====================================  ================
+Figure (flow, extracted)              clean-1 top
+====================================  ================
+Setup at SS                           -32.1 ps
+Total negative setup at SS            -356.7 ps
+Hold at SS                            +38.0 ps
+Hold at FF                            +16.9 ps
+Markers after the ECO routes          0 and 0
+Detailed route                        1,099 s
+====================================  ================

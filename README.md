@@ -15,16 +15,22 @@ in `doc/interface.rst`, the integration notes are in
 
 ## Status
 
-Llanes-PSP is not yet signed off on its clean build, and release 1.0 is
-not made. The engine was built from an empty build folder with `make` on
-the committed scripts and ends **SIGNOFF PASS** (28 checks) at 8cd5a0d,
-at the die-area goal. The clean build of the top was still running when
-this state was handed in: its first ECO round crashed OpenSTA while the
-SDC's port references were in place, and after the fix of 66c558b the
-top was at its ECO routing. The last top sign-off (run 5 on the eco-6
-layout, 0651a5f) is on the previous, larger engine outline, so it no
-longer stands for this design. Until the top's clean build passes
-sign-off, the figures below for the top come from CI runs of the RTL.
+Llanes-PSP is not signed off on its clean build, and release 1.0 is not
+made. The engine was built from an empty build folder by `make` on the
+committed scripts and ends **SIGNOFF PASS** (28 checks) at 8cd5a0d, at
+the die-area goal. The top's clean build reached its final database and
+GDS (stages from 66c558b and 581b558), but its final flow timing misses setup by 32.1 ps
+at SS on port input paths (`in_valid` and `out_ready` into the skid
+buffer and the collector), so its sign-off was not run. The cause is in
+`runs/closure.rst` §6.5: the top's ECO aims the port registers at the
+mean of the spine's registers, while the SDC's port reference, which
+sign-off also picks, lands 92 ps later, and the hold cells of the first
+ECO round took the remaining margin. The last top sign-off (run 5 on the
+eco-6 layout, 0651a5f) is on the previous, larger engine outline and no
+longer stands for this design. On the way, both top ECO rounds were made
+to read their SDC once (OpenSTA crashed after a second read replaced
+port delays with reference pins), and the engine gained a slew repair on
+its extracted route.
 
 The engine lands at 54.9% utilization on a die of 32,530 um2. That is
 inside the die-area goal of 31,700 to 32,600 um2 and inside the project
@@ -68,8 +74,8 @@ an estimate.
 | Engine static IR drop | 0.5% | 0.318% VDD, 0.287% VSS | 8cd5a0d, engine sign-off `ir` |
 | Engine sign-off, three modes | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (setup +24.7 ps, hold +4.4 ps, 0 drc) | 8cd5a0d, `make signoff` (signoff-clean-engine) |
 | CI time | 20 minutes | 936 s at 8 threads beside a layout run (ci-3); 1,497 s at niceness 19 beside the top's route (ci-4) | 6f26c15 and 8cd5a0d, `.ci/run` on a clean clone |
-| Top flow, clean build | routed with no marker, ECOs by script | in progress at the hand-in: placed, tree and detailed route done on the slew-1 engine views (setup +5.6 ps SS, hold +10.0 ps FF after the tree); first ECO round: 2,570 Vt swaps, 1,669 delay cells | 66c558b, `make top-final` |
-| Top sign-off, three modes | SIGNOFF PASS | not yet run on the clean build; the last pass (run 5, eco-6 layout, 0651a5f) was on the previous engine outline and is superseded | - |
+| Top flow, clean build | routed with no marker, timing met | final: setup -32.1 ps (SS, TNS -356.7 ps), hold +38.0 ps (SS) and +16.9 ps (FF); both ECO routes end with 0 markers; first round 2,570 Vt swaps and 1,669 delay cells, second round 81 swaps, 90 delay cells, 120 slew buffers | stages from 66c558b (first ECO round) and 581b558 (second round on), `make top-final top-gds` |
+| Top sign-off, three modes | SIGNOFF PASS | not run on the clean build (setup missed in the flow); run 5 on the eco-6 layout (0651a5f) is superseded | - |
 
 ## Size
 
@@ -85,7 +91,7 @@ added or removed to meet the estimate.
 |---|---|---|---|
 | Engine (`psp_engine`) | 26,000 | 63,517 | 73,636 cells with taps, 10,069 um2 (slew-1) |
 | Spine (`llanes_psp` own logic) | 14,000 | 10,664 | 13,542 cells and 9,448 taps after placement (clean-1) |
-| Whole block | about 222,000 | 518,800 | not yet measured on the clean build's final top |
+| Whole block | about 222,000 | 518,800 | not counted on the clean build's final top |
 
 ## Known weaknesses
 
@@ -112,9 +118,13 @@ added or removed to meet the estimate.
   (`u_core.u_metric_file.g_bank[0].g_group[0].state_q[85]/SI`) keeps
   +4.41 ps of hold at FF, under the 8 ps that the engine keeps for flat
   timing at the top. Flat timing of the clean build has not yet run.
-- The top's ECO edits its clock tree under the clocks alone, because
-  OpenSTA crashed with the SDC's reference-pin port delays in place
-  (`flow/top_eco.tcl`). The port references are chosen after the edits.
+- The top's ECO rounds edit the clock tree under the clocks alone and
+  read the SDC once, after the edits, because OpenSTA crashes some time
+  after a port delay with a reference pin is replaced.
+- The top's ECO aims its port registers at the mean of the spine's
+  registers, not at the port reference that the SDC and sign-off pick,
+  and the top misses setup by 32.1 ps at SS on its clean build
+  (`runs/closure.rst` §6.5).
 
 ## Hand-off
 
@@ -127,7 +137,7 @@ engine. The top's views need the clean build's final top.
 
 | Exit criterion | Shown by | State |
 |---|---|---|
-| Sign-off passes for the engine and the top in all three modes | `make signoff` | engine **SIGNOFF PASS** (8cd5a0d); top not yet run on the clean build |
+| Sign-off passes for the engine and the top in all three modes | `make signoff` | engine **SIGNOFF PASS** (8cd5a0d); top not run, its flow misses setup by 32.1 ps |
 | Full MBIST on the netlist, correct status per macro | sign-off `gatesim` runs `mbist` and `mbist_fault` on the synthesized and final netlists (engine, 24 of 24 items); `make sram-map-check` runs one `mbist_fault` per SRAM on the RTL | engine passes; each of the 48 SRAMs flags its own bit and no other |
 | Functional SRAM paths meet timing with the test logic in place | `runs/sram_paths.txt` (`make sram-paths`) | every pin group of both macro kinds met, traceback loop first |
 | Hand-over list | `make views` (manifest), `doc/integration.rst`, `doc/sram_bist_map.rst` (`make sram-map`), `doc/scan_chains.rst` (`make scan-map`) | engine views built; top views, the port-slack tables and the chain map wait for the clean build's top |
