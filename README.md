@@ -11,7 +11,7 @@ in `doc/interface.rst`, the integration notes are in
 `doc/integration.rst`, and the review findings are in
 `doc/design_review.rst`.
 
-<img src="runs/llanes_psp_small.png" alt="The clean build's top after detailed routing, before its ECO rounds" width="220">
+<img src="runs/llanes_psp_small.png" alt="The clean build's top after its second ECO route (5_5_eco)" width="220">
 
 ## Status
 
