@@ -544,3 +544,25 @@ folder gives the cause and fix of each run that decided something.
      -
      -
      - ``closure.rst`` §6.2
+   * - signoff-record-engine
+     - psp_engine
+     - 99b3dbd (slew-1 layout, engine stages unchanged)
+     - ``make signoff-engine SIGNOFF_ENGINE_JOBS=10 SIGNOFF_FLAGS=--record``: **SIGNOFF PASS**, 28 passed; writes the engine's rows of ``signoff.csv``
+     - +24.7
+     - 0.000
+     - +4.4 (fast)
+     - 0
+     - 0 (drc and router)
+     - 10,069 (54.9%)
+     - ``signoff.csv``
+   * - ci-5
+     - both levels
+     - 51cf008
+     - ``.ci/run`` on a clean clone with an empty ``HOME``, ``CI_CORES=8`` beside the engine's sign-off at 10 cores, 889 s, 14 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closure.rst`` §6.2

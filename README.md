@@ -72,8 +72,8 @@ an estimate.
 | Scan shift through every chain, engine | all pass | 26 of 26 on the final netlist | 66c558b, `make scan-sim-engine` |
 | Engine port registers at the mean arrival | within 62.5 ps | 225 of 225, largest offset 54.1 ps (SS) | 8cd5a0d, `make clock-report` (engine groups) |
 | Engine static IR drop | 0.5% | 0.318% VDD, 0.287% VSS | 8cd5a0d, engine sign-off `ir` |
-| Engine sign-off, three modes | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (setup +24.7 ps, hold +4.4 ps, 0 drc) | 8cd5a0d, `make signoff` (signoff-clean-engine) |
-| CI time | 20 minutes | 936 s at 8 threads beside a layout run (ci-3); 1,497 s at niceness 19 beside the top's route (ci-4) | 6f26c15 and 8cd5a0d, `.ci/run` on a clean clone |
+| Engine sign-off, three modes | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (setup +24.7 ps, hold +4.4 ps, 0 drc), twice | 8cd5a0d, `make signoff` (signoff-clean-engine); 99b3dbd, `make signoff-engine SIGNOFF_FLAGS=--record` (`runs/signoff.csv`) |
+| CI time | 20 minutes | 889 s at 8 threads beside the engine's sign-off (ci-5); 936 s (ci-3); 1,497 s at niceness 19 beside the top's route (ci-4) | 51cf008, 6f26c15 and 8cd5a0d, `.ci/run` on a clean clone |
 | Top flow, clean build | routed with no marker, timing met | final: setup -32.1 ps (SS, TNS -356.7 ps), hold +38.0 ps (SS) and +16.9 ps (FF); both ECO routes end with 0 markers; first round 2,570 Vt swaps and 1,669 delay cells, second round 81 swaps, 90 delay cells, 120 slew buffers | stages from 66c558b (first ECO round) and 581b558 (second round on), `make top-final top-gds` |
 | Top sign-off, three modes | SIGNOFF PASS | not run on the clean build (setup missed in the flow); run 5 on the eco-6 layout (0651a5f) is superseded | - |
 
