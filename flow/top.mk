@@ -96,10 +96,13 @@ $(TOP_STAMPS)/route.sha: FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/top_route.tcl
 
 $(TOP_STAMPS)/eco.sha: $(ENGINE_VIEWS) FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_eco.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
+	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_repair.tcl flow/top_eco.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
 $(TOP_STAMPS)/eco_hold.sha: $(ENGINE_VIEWS) FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_eco_hold.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
+	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_repair.tcl flow/top_eco_hold.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
+
+$(TOP_STAMPS)/eco_swap.sha: $(ENGINE_VIEWS) FORCE
+	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_repair.tcl flow/top_eco_swap.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
 $(TOP_STAMPS)/eco_route.sha: FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/top_eco_route.tcl
@@ -163,7 +166,11 @@ $(TOP)/5_4_eco_grt.odb: $(TOP)/5_3_eco.odb $(TOP_STAMPS)/eco_hold.sha
 $(TOP)/5_5_eco.odb: $(TOP)/5_4_eco_grt.odb $(TOP_STAMPS)/eco_route.sha
 	$(call run_top_stage,ECO_IN=5_4_eco_grt ECO_OUT=5_5_eco $(OPENROAD) flow/top_eco_route.tcl,5_5_eco)
 
-$(TOP)/6_final.odb $(TOP)/6_final.def &: $(TOP)/5_5_eco.odb $(TOP_STAMPS)/final.sha
+# Setup swaps on the routed second round, timed with every net extracted.
+$(TOP)/5_6_eco.odb: $(TOP)/5_5_eco.odb $(TOP_STAMPS)/eco_swap.sha
+	$(call run_top_stage,$(OPENROAD) flow/top_eco_swap.tcl,5_6_eco)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def &: $(TOP)/5_6_eco.odb $(TOP_STAMPS)/final.sha
 	$(call run_top_stage,$(OPENROAD) flow/top_final.tcl,6_final)
 	$(call run_top_stage,$(OPENROAD) flow/top_final_timing.tcl,6_final_timing)
 
@@ -266,7 +273,7 @@ top-place:     $(TOP)/3_place.odb
 top-cts:       $(TOP)/4_cts.odb
 top-grt:       $(TOP)/5_1_grt.odb
 top-route:     $(TOP)/5_route.odb
-top-eco:       $(TOP)/5_5_eco.odb
+top-eco:       $(TOP)/5_6_eco.odb
 top-final:     $(TOP)/6_final.odb
 top-gds:       $(TOP)/6_final.gds
 engine-gds:    $(ENGINE)/6_final.gds

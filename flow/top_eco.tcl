@@ -10,6 +10,7 @@
 
 source flow/platform.tcl
 source flow/hold_eco.tcl
+source flow/top_repair.tcl
 
 set engine_dir $::env(ENGINE_DIR)
 
@@ -393,10 +394,15 @@ dict for {endpoint slack} $left {
 close $stream
 report_slacks $report "after the swaps"
 
-lassign [hold_delay_rounds $hold_margin top_hold] added skipped
+# The delay cells go on each hold path's own branch (top_repair.tcl).
+# Their pin keeps 20 ps of setup over the cell's need, for the wires that
+# the new nets lack here and the route that follows: on the clean build,
+# setup fell from +15.6 ps here to -23.0 ps on the routed round.
+set branch_guard 20.0
+lassign [hold_branch_rounds $hold_margin $branch_guard top_hold] added upstream skipped
 require_consistent_timing
 set stream [open $report a]
-puts $stream "delay cells added: $added"
+puts $stream "delay cells added: $added, $upstream of them ahead of the endpoint's own pin"
 dict for {name why} $skipped {
   puts $stream "left, setup too short: $name ($why)"
 }

@@ -14,6 +14,7 @@
 
 source flow/platform.tcl
 source flow/hold_eco.tcl
+source flow/top_repair.tcl
 
 set engine_dir $::env(ENGINE_DIR)
 
@@ -195,10 +196,11 @@ dict for {endpoint slack} $left {
 close $stream
 report_slacks $report "after the swaps"
 
-lassign [hold_delay_rounds $hold_margin top_hold2] added skipped
+set branch_guard 15.0
+lassign [hold_branch_rounds $hold_margin $branch_guard top_hold2] added upstream skipped
 require_consistent_timing
 set stream [open $report a]
-puts $stream "delay cells added: $added"
+puts $stream "delay cells added: $added, $upstream of them ahead of the endpoint's own pin"
 dict for {name why} $skipped {
   puts $stream "left, setup too short: $name ($why)"
 }

@@ -9,7 +9,7 @@ source flow/platform.tcl
 
 set engine_dir $::env(ENGINE_DIR)
 
-read_db $out_dir/5_5_eco.odb
+read_db $out_dir/5_6_eco.odb
 
 # --------------------------------------------------------------------------
 # Fill
