@@ -102,7 +102,7 @@ $(TOP_STAMPS)/eco_hold.sha: $(ENGINE_VIEWS) FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_repair.tcl flow/top_eco_hold.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
 $(TOP_STAMPS)/eco_swap.sha: $(ENGINE_VIEWS) FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_repair.tcl flow/top_eco_swap.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
+	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_repair.tcl flow/eco_extract.tcl flow/top_eco_swap.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
 $(TOP_STAMPS)/eco_route.sha: FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/top_eco_route.tcl
@@ -167,7 +167,9 @@ $(TOP)/5_5_eco.odb: $(TOP)/5_4_eco_grt.odb $(TOP_STAMPS)/eco_route.sha
 	$(call run_top_stage,ECO_IN=5_4_eco_grt ECO_OUT=5_5_eco $(OPENROAD) flow/top_eco_route.tcl,5_5_eco)
 
 # Setup swaps on the routed second round, timed with every net extracted.
+# The extraction runs in a session of its own, which writes no database.
 $(TOP)/5_6_eco.odb: $(TOP)/5_5_eco.odb $(TOP_STAMPS)/eco_swap.sha
+	$(call run_top_stage,ECO_IN=5_5_eco $(OPENROAD) flow/eco_extract.tcl,5_6_eco_extract)
 	$(call run_top_stage,$(OPENROAD) flow/top_eco_swap.tcl,5_6_eco)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def &: $(TOP)/5_6_eco.odb $(TOP_STAMPS)/final.sha

@@ -28,13 +28,16 @@ read_liberty -corner fast $engine_dir/psp_engine_fast.lib
 source flow/checks.tcl
 set ::clock_tree_built 1
 
+# The parasitics come from eco_extract.tcl, run in a session of its own:
+# extract_parasitics drops the router's patch wires from the database in
+# memory, and this stage writes the database. Written after an
+# extraction, on 33662fc, the top lost every patch, and sign-off's
+# routing check read 8,623 min-area and corner-spacing markers on M2 to
+# M6.
 # The wires come first and the SDC after them, so that the port budgets
 # count from the register nearest the mean arrival, and the wires once
 # more, since a load set after the parasitics is timed wrongly until
 # they are read again. No clock moves here, so the SDC is read once.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_5_eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/5_5_eco.spef
 }
