@@ -23,9 +23,12 @@ FLAT_SDC_mbist   ?= constraints/llanes_psp_mbist.sdc
 FLAT_SDC_shift   ?= constraints/llanes_psp_shift.sdc
 FLAT_SDC_capture ?= constraints/llanes_psp_capture.sdc
 
-# Each session takes FLAT_THREADS threads and about 4 GB. Four sessions
-# at once (make -j4) at one thread each finish sooner than one at a time
-# on four threads, because the timer spends most of a session in one.
+# Each session takes FLAT_THREADS threads and, on the clean build's
+# netlists, up to 9.6 GB (func, mbist and shift; the clock report's 1.2
+# to 5 GB). Four sessions at once (make -j4) at one thread each finish
+# sooner than one at a time on four threads, because the timer spends
+# most of a session in one; six at once ran the 47 GB machine out of
+# memory.
 FLAT_OUT     ?= build/flat
 FLAT_THREADS ?= 1
 

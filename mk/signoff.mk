@@ -8,6 +8,10 @@ SIGNOFF_OUT         := build/signoff
 SIGNOFF_FLAGS       ?=
 SIGNOFF_ENGINE_JOBS ?= $(SIGNOFF_JOBS)
 SIGNOFF_TOP_JOBS    ?= $(SIGNOFF_JOBS)
+# The project's checks run this many at a time. Flat timing takes up to
+# 9.6 GB a session, and six at once (make -j6 signoff on 71f39e1) were
+# stopped by the kernel for want of memory.
+SIGNOFF_SCRIPT_JOBS ?= 4
 
 # Every part runs even when an earlier one fails, so that one run lists
 # every miss. The target fails if any part failed. The engine's sign-off
@@ -16,7 +20,7 @@ SIGNOFF_TOP_JOBS    ?= $(SIGNOFF_JOBS)
 signoff:
 	@status=0; \
 	$(MAKE) -k -j2 signoff-engine signoff-top || status=1; \
-	$(MAKE) -k signoff-scripts || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_SCRIPT_JOBS) signoff-scripts || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
