@@ -25,9 +25,9 @@ The table below gives the chain counts and lengths.
 ==============  ======  ==========  ==================
 Level           Chains  Length      Flops
 ==============  ======  ==========  ==================
-``psp_engine``  26      282 to 283  7,337 per instance
+``psp_engine``  26      283 to 284  7,365 per instance
 ``llanes_psp``  10      63 to 300   2,760
-Whole block     218     63 to 300   61,456
+Whole block     218     63 to 300   61,680
 ==============  ======  ==========  ==================
 
 2. Engine Chains
@@ -36,36 +36,36 @@ Whole block     218     63 to 300   61,456
 The table below lists the chains of ``psp_engine`` with the engine's own
 port names. Flop names are instance names in the engine netlist.
 
-=====  ==============  =====  ======  ===================================================================  ==================================================================  ===============  ================
-Chain  Level           Clock  Length  First flop                                                           Last flop                                                           scan_in          scan_out
-=====  ==============  =====  ======  ===================================================================  ==================================================================  ===============  ================
-0      ``psp_engine``  clk    282     ``u_capture.in_data_q[16]$_DFFE_PP_``                                ``u_capture.in_data_q[30]$_DFFE_PP_``                               ``scan_in[0]``   ``scan_out[0]``
-1      ``psp_engine``  clk    282     ``u_capture.in_data_q[50]$_DFFE_PP_``                                ``u_capture.in_data_q[58]$_DFFE_PP_``                               ``scan_in[1]``   ``scan_out[1]``
-2      ``psp_engine``  clk    282     ``u_capture.in_data_q[56]$_DFFE_PP_``                                ``u_capture.in_data_q[62]$_DFFE_PP_``                               ``scan_in[2]``   ``scan_out[2]``
-3      ``psp_engine``  clk    282     ``u_capture.in_data_q[64]$_DFFE_PP_``                                ``u_capture.in_data_q[69]$_DFFE_PP_``                               ``scan_in[3]``   ``scan_out[3]``
-4      ``psp_engine``  clk    282     ``u_capture.in_data_q[77]$_DFFE_PP_``                                ``u_capture.in_data_q[72]$_DFFE_PP_``                               ``scan_in[4]``   ``scan_out[4]``
-5      ``psp_engine``  clk    283     ``u_capture.in_data_q[73]$_DFFE_PP_``                                ``u_capture.in_data_q[81]$_DFFE_PP_``                               ``scan_in[5]``   ``scan_out[5]``
-6      ``psp_engine``  clk    282     ``u_capture.in_data_q[84]$_DFFE_PP_``                                ``u_capture.in_data_q[89]$_DFFE_PP_``                               ``scan_in[6]``   ``scan_out[6]``
-7      ``psp_engine``  clk    282     ``u_capture.in_data_q[93]$_DFFE_PP_``                                ``u_core.u_metric_file.g_bank[0].g_group[10].state_q[16]$_DFF_P_``  ``scan_in[7]``   ``scan_out[7]``
-8      ``psp_engine``  clk    282     ``u_output.out_data[53]$_DFFE_PP_``                                  ``u_output.first_pair_q[17]$_DFFE_PP_``                             ``scan_in[8]``   ``scan_out[8]``
-9      ``psp_engine``  clk    282     ``u_output.out_data[17]$_DFFE_PP_``                                  ``u_output.out_data[71]$_DFFE_PP_``                                 ``scan_in[9]``   ``scan_out[9]``
-10     ``psp_engine``  clk    283     ``u_output.out_data[35]$_DFFE_PP_``                                  ``u_output.first_pair_q[13]$_DFFE_PP_``                             ``scan_in[10]``  ``scan_out[10]``
-11     ``psp_engine``  clk    282     ``u_output.first_pair_q[9]$_DFFE_PP_``                               ``u_output.out_data[55]$_DFFE_PP_``                                 ``scan_in[11]``  ``scan_out[11]``
-12     ``psp_engine``  clk    282     ``u_output.out_data[13]$_DFFE_PP_``                                  ``u_output.out_data[11]$_DFFE_PP_``                                 ``scan_in[12]``  ``scan_out[12]``
-13     ``psp_engine``  clk    282     ``u_output.out_data[2]$_DFFE_PP_``                                   ``u_output.out_data[38]$_DFFE_PP_``                                 ``scan_in[13]``  ``scan_out[13]``
-14     ``psp_engine``  clk    282     ``u_output.first_pair_q[6]$_DFFE_PP_``                               ``u_output.out_data[14]$_DFFE_PP_``                                 ``scan_in[14]``  ``scan_out[14]``
-15     ``psp_engine``  clk    283     ``u_output.out_data[50]$_DFFE_PP_``                                  ``u_output.out_data[42]$_DFFE_PP_``                                 ``scan_in[15]``  ``scan_out[15]``
-16     ``psp_engine``  clk    282     ``u_output.first_pair_q[20]$_DFFE_PP_``                              ``u_output.out_data[22]$_DFFE_PP_``                                 ``scan_in[16]``  ``scan_out[16]``
-17     ``psp_engine``  clk    282     ``u_output.first_pair_q[22]$_DFFE_PP_``                              ``u_output.out_data[56]$_DFFE_PP_``                                 ``scan_in[17]``  ``scan_out[17]``
-18     ``psp_engine``  clk    282     ``u_output.first_pair_q[24]$_DFFE_PP_``                              ``u_output.first_pair_q[32]$_DFFE_PP_``                             ``scan_in[18]``  ``scan_out[18]``
-19     ``psp_engine``  clk    282     ``u_output.first_pair_q[26]$_DFFE_PP_``                              ``u_output.out_data[67]$_DFFE_PP_``                                 ``scan_in[19]``  ``scan_out[19]``
-20     ``psp_engine``  clk    283     ``u_output.out_data[58]$_DFFE_PP_``                                  ``u_output.out_data[63]$_DFFE_PP_``                                 ``scan_in[20]``  ``scan_out[20]``
-21     ``psp_engine``  clk    282     ``u_core.u_metric_file.g_bank[0].g_group[9].state_q[99]$_DFF_P_``    ``u_core.u_metric_file.g_bank[0].g_group[13].state_q[24]$_DFF_P_``  ``scan_in[21]``  ``scan_out[21]``
-22     ``psp_engine``  clk    282     ``u_core.u_metric_file.g_bank[1].g_group[13].state_q[103]$_DFF_P_``  ``u_core.u_metric_file.g_bank[1].g_group[13].state_q[22]$_DFF_P_``  ``scan_in[22]``  ``scan_out[22]``
-23     ``psp_engine``  clk    282     ``u_core.u_metric_file.g_bank[0].g_group[13].state_q[22]$_DFF_P_``   ``u_core.u_metric_file.g_bank[0].g_group[8].state_q[17]$_DFF_P_``   ``scan_in[23]``  ``scan_out[23]``
-24     ``psp_engine``  clk    282     ``u_core.g_lane[3].u_proc.winner_metric_s4[10]$_DFF_P_``             ``u_core.window_q[437]$_DFF_P_``                                    ``scan_in[24]``  ``scan_out[24]``
-25     ``psp_engine``  clk    283     ``u_core.window_q[439]$_DFF_P_``                                     ``u_core.g_lane[3].u_proc.winner_metric_s5[0]$_DFF_P_``             ``scan_in[25]``  ``scan_out[25]``
-=====  ==============  =====  ======  ===================================================================  ==================================================================  ===============  ================
+=====  ==============  =====  ======  ==================================================================  ==================================================================  ===============  ================
+Chain  Level           Clock  Length  First flop                                                          Last flop                                                           scan_in          scan_out
+=====  ==============  =====  ======  ==================================================================  ==================================================================  ===============  ================
+0      ``psp_engine``  clk    283     ``u_capture.in_data_q[18]$_DFFE_PP_``                               ``u_capture.in_data_q[22]$_DFFE_PP_``                               ``scan_in[0]``   ``scan_out[0]``
+1      ``psp_engine``  clk    283     ``u_capture.in_data_q[49]$_DFFE_PP_``                               ``u_capture.in_data_q[50]$_DFFE_PP_``                               ``scan_in[1]``   ``scan_out[1]``
+2      ``psp_engine``  clk    283     ``u_capture.in_data_q[60]$_DFFE_PP_``                               ``u_capture.in_data_q[62]$_DFFE_PP_``                               ``scan_in[2]``   ``scan_out[2]``
+3      ``psp_engine``  clk    284     ``u_capture.in_data_q[66]$_DFFE_PP_``                               ``u_capture.in_data_q[61]$_DFFE_PP_``                               ``scan_in[3]``   ``scan_out[3]``
+4      ``psp_engine``  clk    283     ``u_capture.in_data_q[65]$_DFFE_PP_``                               ``u_core.u_metric_file.g_bank[1].g_group[15].state_q[24]$_DFF_P_``  ``scan_in[4]``   ``scan_out[4]``
+5      ``psp_engine``  clk    283     ``u_core.u_metric_file.g_bank[1].g_group[2].state_q[95]$_DFF_P_``   ``u_core.u_metric_file.g_bank[1].g_group[12].state_q[95]$_DFF_P_``  ``scan_in[5]``   ``scan_out[5]``
+6      ``psp_engine``  clk    283     ``u_core.u_metric_file.g_bank[1].g_group[14].state_q[21]$_DFF_P_``  ``u_core.u_metric_file.g_bank[1].g_group[6].state_q[21]$_DFF_P_``   ``scan_in[6]``   ``scan_out[6]``
+7      ``psp_engine``  clk    284     ``u_core.u_metric_file.g_bank[1].g_group[15].state_q[15]$_DFF_P_``  ``u_core.u_metric_file.g_bank[0].g_group[11].state_q[15]$_DFF_P_``  ``scan_in[7]``   ``scan_out[7]``
+8      ``psp_engine``  clk    283     ``u_core.u_metric_file.g_bank[0].g_group[15].state_q[97]$_DFF_P_``  ``u_core.u_metric_file.g_bank[0].g_group[11].state_q[97]$_DFF_P_``  ``scan_in[8]``   ``scan_out[8]``
+9      ``psp_engine``  clk    283     ``u_core.u_metric_file.g_bank[0].g_group[0].state_q[99]$_DFF_P_``   ``bist_addr_q[6]$_DFF_P_``                                          ``scan_in[9]``   ``scan_out[9]``
+10     ``psp_engine``  clk    283     ``bist_addr_q[7]$_DFF_P_``                                          ``u_core.u_metric_file.g_bank[1].g_group[12].state_q[99]$_DFF_P_``  ``scan_in[10]``  ``scan_out[10]``
+11     ``psp_engine``  clk    284     ``u_core.u_metric_file.g_bank[0].g_group[8].state_q[18]$_DFF_P_``   ``u_output.out_data[0]$_DFFE_PP_``                                  ``scan_in[11]``  ``scan_out[11]``
+12     ``psp_engine``  clk    283     ``u_output.first_pair_q[5]$_DFFE_PP_``                              ``u_output.out_data[44]$_DFFE_PP_``                                 ``scan_in[12]``  ``scan_out[12]``
+13     ``psp_engine``  clk    283     ``u_output.first_pair_q[2]$_DFFE_PP_``                              ``u_output.out_data[11]$_DFFE_PP_``                                 ``scan_in[13]``  ``scan_out[13]``
+14     ``psp_engine``  clk    284     ``u_output.out_data[17]$_DFFE_PP_``                                 ``u_output.first_pair_q[21]$_DFFE_PP_``                             ``scan_in[14]``  ``scan_out[14]``
+15     ``psp_engine``  clk    283     ``u_output.first_pair_q[25]$_DFFE_PP_``                             ``u_output.out_data[25]$_DFFE_PP_``                                 ``scan_in[15]``  ``scan_out[15]``
+16     ``psp_engine``  clk    283     ``u_output.out_data[71]$_DFFE_PP_``                                 ``u_output.out_data[57]$_DFFE_PP_``                                 ``scan_in[16]``  ``scan_out[16]``
+17     ``psp_engine``  clk    283     ``u_output.out_data[31]$_DFFE_PP_``                                 ``u_output.first_pair_q[27]$_DFFE_PP_``                             ``scan_in[17]``  ``scan_out[17]``
+18     ``psp_engine``  clk    284     ``u_output.out_data[47]$_DFFE_PP_``                                 ``u_output.out_data[58]$_DFFE_PP_``                                 ``scan_in[18]``  ``scan_out[18]``
+19     ``psp_engine``  clk    283     ``u_output.out_data[67]$_DFFE_PP_``                                 ``u_output.out_data[64]$_DFFE_PP_``                                 ``scan_in[19]``  ``scan_out[19]``
+20     ``psp_engine``  clk    283     ``u_output.out_data[66]$_DFFE_PP_``                                 ``u_core.u_metric_file.g_bank[1].g_group[14].state_q[97]$_DFF_P_``  ``scan_in[20]``  ``scan_out[20]``
+21     ``psp_engine``  clk    283     ``u_core.u_metric_file.g_bank[1].g_group[6].state_q[97]$_DFF_P_``   ``u_core.u_metric_file.g_bank[1].g_group[6].state_q[92]$_DFF_P_``   ``scan_in[21]``  ``scan_out[21]``
+22     ``psp_engine``  clk    284     ``u_core.u_metric_file.g_bank[1].g_group[8].state_q[93]$_DFF_P_``   ``u_core.u_metric_file.g_bank[1].g_group[8].state_q[23]$_DFF_P_``   ``scan_in[22]``  ``scan_out[22]``
+23     ``psp_engine``  clk    283     ``u_core.u_metric_file.g_bank[1].g_group[8].state_q[100]$_DFF_P_``  ``cfg_tc_q[1]$_DFF_P_``                                             ``scan_in[23]``  ``scan_out[23]``
+24     ``psp_engine``  clk    283     ``cfg_tc_q[2]$_DFF_P_``                                             ``u_core.window_q[435]$_DFF_P_``                                    ``scan_in[24]``  ``scan_out[24]``
+25     ``psp_engine``  clk    284     ``u_core.window_q[461]$_DFF_P_``                                    ``u_core.window_q[441]$_DFF_P_``                                    ``scan_in[25]``  ``scan_out[25]``
+=====  ==============  =====  ======  ==================================================================  ==================================================================  ===============  ================
 
 3. Spine Chains
 ===============
@@ -73,28 +73,30 @@ Chain  Level           Clock  Length  First flop                                
 The table below lists the spine's chains with the top's port names.
 Their clocks are ``clk`` and ``pclk``.
 
-=====  ==============  =====  ======  =============================================  ================================================  ================  =================
-Chain  Level           Clock  Length  First flop                                     Last flop                                         scan_in           scan_out
-=====  ==============  =====  ======  =============================================  ================================================  ================  =================
-208    ``llanes_psp``  clk    299     ``u_skid_buffer.entry_data[1][12]$_DFFE_PP_``  ``u_distributor.beat_data_q[12]$_DFFE_PP_``       ``scan_in[208]``  ``scan_out[208]``
-209    ``llanes_psp``  clk    300     ``u_collector.fifo[0][16]$_DFFE_PP_``          ``g_row[0].u_stage.up_in_start_q[0]$_DFF_P_``     ``scan_in[209]``  ``scan_out[209]``
-210    ``llanes_psp``  clk    300     ``u_collector.fifo[4][9]$_DFFE_PP_``           ``u_collector.fifo[4][8]$_DFFE_PP_``              ``scan_in[210]``  ``scan_out[210]``
-211    ``llanes_psp``  clk    299     ``u_collector.fifo[1][8]$_DFFE_PP_``           ``u_collector.fifo[2][8]$_DFFE_PP_``              ``scan_in[211]``  ``scan_out[211]``
-212    ``llanes_psp``  clk    300     ``u_collector.fifo[8][8]$_DFFE_PP_``           ``u_collector.fifo[11][5]$_DFFE_PP_``             ``scan_in[212]``  ``scan_out[212]``
-213    ``llanes_psp``  clk    300     ``u_collector.fifo[10][0]$_DFFE_PP_``          ``g_row[0].u_stage.down_in_credit_q[0]$_DFF_P_``  ``scan_in[213]``  ``scan_out[213]``
-214    ``llanes_psp``  clk    299     ``g_row[0].u_stage.up_out_req_q[0]$_DFF_P_``   ``g_row[0].u_stage.up_in_start_q[2]$_DFF_P_``     ``scan_in[214]``  ``scan_out[214]``
-215    ``llanes_psp``  clk    300     ``g_row[0].u_stage.up_in_valid_q[4]$_DFF_P_``  ``g_row[0].u_stage.up_out_req_q[6]$_DFF_P_``      ``scan_in[215]``  ``scan_out[215]``
-216    ``llanes_psp``  clk    300     ``g_row[0].u_stage.up_in_start_q[6]$_DFF_P_``  ``g_row[0].u_stage.up_in_valid_q[6]$_DFF_P_``     ``scan_in[216]``  ``scan_out[216]``
-217    ``llanes_psp``  pclk   63      ``u_apb_regs.paddr_q[6]$_DFFE_PP_``            ``u_apb_regs.u_status_sync.q[1]$_SDFF_PN0_``      ``scan_in[217]``  ``scan_out[217]``
-=====  ==============  =====  ======  =============================================  ================================================  ================  =================
+=====  ==============  =====  ======  ================================================  ================================================  ================  =================
+Chain  Level           Clock  Length  First flop                                        Last flop                                         scan_in           scan_out
+=====  ==============  =====  ======  ================================================  ================================================  ================  =================
+208    ``llanes_psp``  clk    299     ``u_skid_buffer.entry_data[1][4]$_DFFE_PP_``      ``u_collector.out_data_q[7]$_DFFE_PP_``           ``scan_in[208]``  ``scan_out[208]``
+209    ``llanes_psp``  clk    300     ``u_collector.fifo[13][12]$_DFFE_PP_``            ``g_row[0].u_stage.up_in_start_q[0]$_DFF_P_``     ``scan_in[209]``  ``scan_out[209]``
+210    ``llanes_psp``  clk    300     ``u_collector.fifo[4][7]$_DFFE_PP_``              ``u_collector.fifo[5][10]$_DFFE_PP_``             ``scan_in[210]``  ``scan_out[210]``
+211    ``llanes_psp``  clk    299     ``u_collector.fifo[4][10]$_DFFE_PP_``             ``g_row[0].u_stage.up_in_valid_q[0]$_DFF_P_``     ``scan_in[211]``  ``scan_out[211]``
+212    ``llanes_psp``  clk    300     ``u_collector.fifo[0][19]$_DFFE_PP_``             ``u_collector.fifo[9][8]$_DFFE_PP_``              ``scan_in[212]``  ``scan_out[212]``
+213    ``llanes_psp``  clk    300     ``g_row[0].u_stage.down_bist_fail_q[5]$_DFF_P_``  ``g_row[0].u_stage.down_in_credit_q[0]$_DFF_P_``  ``scan_in[213]``  ``scan_out[213]``
+214    ``llanes_psp``  clk    299     ``g_row[0].u_stage.up_out_req_q[0]$_DFF_P_``      ``g_row[0].u_stage.up_in_valid_q[2]$_DFF_P_``     ``scan_in[214]``  ``scan_out[214]``
+215    ``llanes_psp``  clk    300     ``u_distributor.beat_start_q[6]$_SDFF_PP0_``      ``g_row[0].u_stage.up_in_start_q[4]$_DFF_P_``     ``scan_in[215]``  ``scan_out[215]``
+216    ``llanes_psp``  clk    300     ``g_row[0].u_stage.down_out_block_q[2]$_DFF_P_``  ``g_row[0].u_stage.up_in_valid_q[4]$_DFF_P_``     ``scan_in[216]``  ``scan_out[216]``
+217    ``llanes_psp``  pclk   63      ``u_apb_regs.paddr_q[0]$_DFFE_PP_``               ``u_apb_regs.apb_prdata_q[5]$_SDFFE_PN0P_``       ``scan_in[217]``  ``scan_out[217]``
+=====  ==============  =====  ======  ================================================  ================================================  ================  =================
 
 4. Source
 =========
 
 This file is generated by ``verify/scan_chain_map.py``
-(``make scan-map``) from the chain tables that stitching writes during
-``make engine-place`` and ``make top-place``,
-``build/psp_engine/scan_chains.tsv`` and
-``build/llanes_psp/scan_chains.tsv``. The scan shift simulation
-(``make scan-sim-engine`` and ``make scan-sim-top``) measures every
-length in them on the netlists.
+(``make scan-map``) from the chains that ``verify/scan_trace.py``
+traces, from each ``scan_in`` bit to its ``scan_out`` bit, in the final
+netlists of both levels (``build/psp_engine/6_final.odb`` and
+``build/llanes_psp/6_final.odb``),
+``build/scan/psp_engine_traced_chains.tsv`` and
+``build/scan/llanes_psp_traced_chains.tsv``. The scan shift simulation
+(``make scan-sim-engine`` and ``make scan-sim-top``) shifts a pattern
+through every chain of the same netlists.

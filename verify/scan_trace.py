@@ -29,7 +29,9 @@ def fail(message):
 
 def kind(master):
     match = re.match(r"([A-Z]+\d*?)(?:x\w*)?_ASAP7", master)
-    return match.group(1) if match else master
+    name = match.group(1) if match else master
+    # Hold buffers name their delay (HB1 to HB4), not a function
+    return "HB" if re.fullmatch(r"HB\d", name) else name
 
 
 def plain(name):
