@@ -14,8 +14,9 @@ requirements alone. Each finding below was shown on a concrete failing
 case. The table gives the case, its severity, the fix now in the
 specification (``doc/plan.rst``) and the test or run that covers it. A
 second reading of the specification added the rows C1 to C5. The status
-column gives what the covering test or run showed on the clean build
-(clean-1), whose runs are listed in ``runs/README.rst``.
+column gives what the covering test or run showed on the clean build, in
+``make signoff`` on 4e6af3c (run signoff-clean-4), whose runs are listed
+in ``runs/README.rst``.
 
 2. Findings
 ===========
@@ -43,10 +44,10 @@ The findings of the first review are listed below.
      - Bench runs ``burst`` (back-to-back input after reset and after a
        long output stall) and ``workload`` (full input pressure), on
        the RTL and on the synthesized and final netlists.
-     - Passed on the clean build's engine in sign-off (``bench`` 15 of
-       15 on the RTL, ``gatesim`` 24 of 24 on the synthesized and final
-       netlists, 8cd5a0d) and on the top's RTL in CI (``bench`` 16 of
-       16, 8cd5a0d). The top's netlist runs wait for its clean build.
+     - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
+       and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
+       on the synthesized and final netlists (signoff-clean-4, 4e6af3c).
+       Closed.
    * - R2
      - high
      - With every port registered, ``out_ready`` reaches the collector a
@@ -55,10 +56,10 @@ The findings of the first review are listed below.
        input enters a two-entry skid buffer behind a registered ready.
      - Bench run ``backpressure`` (ready toggling every cycle and held
        low for long stretches), on the RTL and the netlists.
-     - Passed on the clean build's engine in sign-off (``bench`` 15 of
-       15 on the RTL, ``gatesim`` 24 of 24 on the synthesized and final
-       netlists, 8cd5a0d) and on the top's RTL in CI (``bench`` 16 of
-       16, 8cd5a0d). The top's netlist runs wait for its clean build.
+     - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
+       and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
+       on the synthesized and final netlists (signoff-clean-4, 4e6af3c).
+       Closed.
    * - R3
      - high
      - A registered ``scan_en`` or ``test_mode`` enters a chain or
@@ -67,9 +68,8 @@ The findings of the first review are listed below.
        rule, with the clocks, resets and chain ends.
      - The scan shift simulation through every chain (``make scan-sim-
        engine``, ``make scan-sim-top``).
-     - 26 of 26 engine chains on the final engine netlist (66c558b).
-       The top's chains wait for its clean build; 218 of 218 passed on
-       the eco-6 top.
+     - 26 of 26 engine chains and 218 of 218 top chains on the final
+       netlists (signoff-clean-4, 4e6af3c). Closed.
    * - R4
      - medium
      - MBIST started in mid-traffic overwrites the SRAMs under running
@@ -78,10 +78,10 @@ The findings of the first review are listed below.
        are held in synchronous reset while MBIST runs and leave it
        empty. Data in flight is discarded.
      - Bench run ``mbist_traffic``, on the RTL and the netlists.
-     - Passed on the clean build's engine in sign-off (``bench`` 15 of
-       15 on the RTL, ``gatesim`` 24 of 24 on the synthesized and final
-       netlists, 8cd5a0d) and on the top's RTL in CI (``bench`` 16 of
-       16, 8cd5a0d). The top's netlist runs wait for its clean build.
+     - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
+       and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
+       on the synthesized and final netlists (signoff-clean-4, 4e6af3c).
+       Closed.
    * - R5
      - medium
      - A clock gate closed through reset keeps random state behind it,
@@ -92,9 +92,8 @@ The findings of the first review are listed below.
      - Gate-level bench runs from random starts and the MBIST runs on
        the netlists (sign-off ``gatesim``), and the four-state run
        after reset (``make xcheck``).
-     - Engine ``gatesim`` 24 of 24 (8cd5a0d), and ``make xcheck``
-       passed (40dea41). The top's netlist runs wait for its clean
-       build.
+     - ``gatesim`` 24 of 24 at both levels, and ``make xcheck`` passed
+       (signoff-clean-4, 4e6af3c). Closed.
    * - R6
      - medium
      - A shift SDC that holds ``scan_en`` at 1 passes no edge through a
@@ -103,9 +102,10 @@ The findings of the first review are listed below.
        the sign-off SDCs hold them.
      - Sign-off timing in ``shift`` at both levels, and the flat
        timing's endpoint count (``make flat-timing``).
-     - The engine's sign-off slack passes in all three modes (shift
-       setup +3,644 ps at SS, 8cd5a0d). The top and flat timing wait
-       for the top's clean build.
+     - Sign-off slack passes in all three modes at both levels (shift
+       setup +3,644 ps in the engine and +596.2 ps at the top, SS), and
+       flat shift timing finds no unclocked endpoint among 135,949
+       (signoff-clean-4, 4e6af3c). Closed.
    * - R7
      - medium
      - Port budgets that leave out the engine's clock insertion miss
@@ -115,12 +115,15 @@ The findings of the first review are listed below.
        port-register arrival.
      - Flat timing with extracted parasitics at the fast corner (``make
        flat-timing``) and the clock report (``make clock-report``).
-     - The engine's port registers lie within 54.1 ps of its mean
-       arrival at SS (``make clock-report``, 8cd5a0d). On the clean
-       build's top, the ECO aimed the port registers at the spine
-       registers' mean, but the SDC's port reference lands 92 ps after
-       them, and the top misses setup by 32.1 ps at SS on port inputs
-       (``runs/closure.rst`` section 6.5). Open.
+     - Flat timing passes at both corners. Its worst hold, +1.9 ps at
+       FF, is on the paths from engine 7's output registers to row 3's
+       stage. The clock report puts each row stage's mean within 23 ps
+       of its engines' mean port-register arrival at SS. The spread of
+       two rows exceeds the 62.5 ps that the report borrows from
+       sign-off's port rule (row 0 64.3 ps, row 3 71.8 ps at SS, from
+       the moved chain heads and row 3's delay chain), while every row
+       is within it at FF (signoff-clean-4, 4e6af3c). Met, with small
+       margins.
    * - R8
      - low
      - At ``P = 5`` or 6 a step's 16 words do not fit one single-port
@@ -150,11 +153,10 @@ The findings of the first review are listed below.
        (reset falling at a random point in a cycle with the handshake
        high, and an access in the first cycle after it), on the RTL and
        the synthesized and final netlists.
-     - Passed on the engine in sign-off, on the RTL (``bench``) and on
+     - Passed at both levels in sign-off, on the RTL (``bench``) and on
        the synthesized and final netlists (``gatesim``), with
-       ``reset_clk``, ``reset_apb`` and ``reset_both`` (8cd5a0d), and
-       on the top's RTL in CI. The top's netlist runs wait for its
-       clean build.
+       ``reset_clk``, ``reset_apb`` and ``reset_both`` (signoff-clean-4,
+       4e6af3c). Closed.
    * - R11
      - high (estimate)
      - One source point per bump gives about 3.3% of static drop at the
@@ -163,9 +165,9 @@ The findings of the first review are listed below.
        shared as 0.5% in the engine and 2.5% at the top.
      - Sign-off ``ir`` at both levels, with the top fed at the bump
        points.
-     - Engine 0.318% (VDD) and 0.287% (VSS) against its 0.5% share
-       (8cd5a0d). The top's drop waits for its clean build, fed at the
-       2,160 bump points of 40dea41.
+     - Engine 0.318% (VDD) and 0.287% (VSS) against its 0.5% share;
+       top 2.051% (VDD) and 2.139% (VSS) against its 2.5% share, fed at
+       the 2,160 bump points (signoff-clean-4, 4e6af3c). Closed.
 
 3. Second Reading
 =================
@@ -194,10 +196,10 @@ The cases below came from a second reading of the specification.
        that ``s`` measured (specification section 2.4).
      - Bench runs ``truth`` and ``workload``, which compare decisions
        with the transmitted symbols as well as with the model.
-     - Passed on the clean build's engine in sign-off (``bench`` 15 of
-       15 on the RTL, ``gatesim`` 24 of 24 on the synthesized and final
-       netlists, 8cd5a0d) and on the top's RTL in CI (``bench`` 16 of
-       16, 8cd5a0d). The top's netlist runs wait for its clean build.
+     - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
+       and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
+       on the synthesized and final netlists (signoff-clean-4, 4e6af3c).
+       Closed.
    * - C2
      - high
      - With the BIST select held in an APB register, the engines leave
@@ -208,10 +210,10 @@ The cases below came from a second reading of the specification.
        cycle, also after ``rst_n`` alone.
      - Bench runs ``mbist`` and ``mbist_traffic`` (a beat in the first
        cycle after done).
-     - Passed on the clean build's engine in sign-off (``bench`` 15 of
-       15 on the RTL, ``gatesim`` 24 of 24 on the synthesized and final
-       netlists, 8cd5a0d) and on the top's RTL in CI (``bench`` 16 of
-       16, 8cd5a0d). The top's netlist runs wait for its clean build.
+     - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
+       and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
+       on the synthesized and final netlists (signoff-clean-4, 4e6af3c).
+       Closed.
    * - C3
      - medium
      - Sign-off's shift SDC holds ``scan_en`` at 1, which is also every
@@ -221,8 +223,10 @@ The cases below came from a second reading of the specification.
        only at the flops' scan-enable pins and fails on any unclocked
        flop.
      - Flat shift timing at both corners (``make flat-timing``).
-     - Waits for flat timing of the clean build. On the eco-6 top
-       (flat-3) shift setup was +612.6 ps at SS.
+     - Flat shift timing passes at both corners, with setup +596.2 ps
+       at SS, hold +1.9 ps at FF and no unclocked endpoint among
+       135,949
+       (signoff-clean-4, 4e6af3c). Closed.
    * - C4
      - medium
      - The BIST comparator read the macro's pins, which scan cannot
@@ -233,8 +237,8 @@ The cases below came from a second reading of the specification.
        bypass flops through the chains, captures once and unloads, at
        both SRAM widths.
      - ``make capture-check`` passed at both widths (2,639 cycles each,
-       40dea41), and it catches the collar survivors of both levels'
-       mutant runs.
+       signoff-clean-4, 4e6af3c), and it catches the collar survivors
+       of both levels' mutant runs. Closed.
    * - C5
      - medium
      - No sign-off mode times the capture paths from the bypass flops,
@@ -242,8 +246,10 @@ The cases below came from a second reading of the specification.
      - The project's flat timing adds a capture run with ``test_mode``
        1, ``scan_en`` 0 and 10 ns clocks at both corners.
      - Flat capture timing at both corners (``make flat-timing``).
-     - Waits for flat timing of the clean build. On the eco-6 top
-       (flat-3) capture setup was +857.8 ps at FF.
+     - Flat capture timing passes at both corners, with setup +596.2
+       ps at SS, hold +1.9 ps at FF and no unclocked endpoint among
+       134,565
+       (signoff-clean-4, 4e6af3c). Closed.
 
 4. Findings of the Specification Work
 =====================================
@@ -273,10 +279,10 @@ cases below.
        quarter-turn symmetry and no two states share a hypothesis.
      - Model test of a rotation by each hypothesis, and the bench's
        ``truth`` run.
-     - Passed on the clean build's engine in sign-off (``bench`` 15 of
-       15 on the RTL, ``gatesim`` 24 of 24 on the synthesized and final
-       netlists, 8cd5a0d) and on the top's RTL in CI (``bench`` 16 of
-       16, 8cd5a0d). The top's netlist runs wait for its clean build.
+     - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
+       and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
+       on the synthesized and final netlists (signoff-clean-4, 4e6af3c).
+       Closed.
    * - S2
      - high
      - The phase error normalized by ``|d|^2`` gave the innermost points
@@ -288,10 +294,10 @@ cases below.
        update are rounded to nearest.
      - The bench's ``truth`` run (decisions against the transmitted
        symbols).
-     - Passed on the clean build's engine in sign-off (``bench`` 15 of
-       15 on the RTL, ``gatesim`` 24 of 24 on the synthesized and final
-       netlists, 8cd5a0d) and on the top's RTL in CI (``bench`` 16 of
-       16, 8cd5a0d). The top's netlist runs wait for its clean build.
+     - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
+       and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
+       on the synthesized and final netlists (signoff-clean-4, 4e6af3c).
+       Closed.
    * - S3
      - medium
      - A block whose stream starts more than about 2 degrees from a
@@ -305,4 +311,5 @@ cases below.
      - The ``workload`` run reports the decision errors as a figure,
        and the ``truth`` run checks blocks inside the range.
      - Open. The ``workload`` run reads 149 (A) and 69 (B) decision
-       errors against the transmitted symbols (8cd5a0d).
+       errors against the transmitted symbols (signoff-clean-4,
+       4e6af3c).

@@ -25,9 +25,14 @@ pitch is the engine's height plus at least 2.16 um, rounded up to the
 
 .. outlines begin, written by verify/integration_tables.py (make integration-tables)
 
-These figures come from the clean run's LEF views (make views). This
-generator writes them here once they exist, and until then no figure is
-given.
+The outlines below are read from the LEF views of the final databases.
+
+==============  =================  ==============  =========================================
+Level           Die, um            Height / width  View
+==============  =================  ==============  =========================================
+``psp_engine``  164.592 x 197.640  1.2008          ``build/views/psp_engine/psp_engine.lef``
+``llanes_psp``  406.188 x 815.670  2.0081          ``build/views/llanes_psp/llanes_psp.lef``
+==============  =================  ==============  =========================================
 
 .. outlines end
 
@@ -86,9 +91,27 @@ flag, and is bounded to one ``clk`` period.
 
 .. clock insertion begin, written by verify/integration_tables.py (make integration-tables)
 
-These figures come from the clean run's clock report (make
-clock-report). This generator writes them here once they exist, and
-until then no figure is given.
+The mean clock arrival in ps at each group of registers is given below
+at each corner, from the clock report on the final netlists and their
+extraction (``make clock-report``). The arrival at an engine instance's
+port registers is that instance's reference point.
+
+=============================================  =====  =====  =====
+Registers                                      SS     TT     FF
+=============================================  =====  =====  =====
+``psp_engine`` alone, every register           357.2  268.7  220.1
+``psp_engine`` alone, port registers           356.7  269.4  221.3
+``llanes_psp`` spine port registers, ``clk``   581.8  441.3  360.4
+``llanes_psp`` spine port registers, ``pclk``  84.6   61.9   50.0
+``u_engine0`` port registers, flat             543.4  426.6  361.0
+``u_engine1`` port registers, flat             543.3  426.6  360.9
+``u_engine2`` port registers, flat             676.0  537.1  458.2
+``u_engine3`` port registers, flat             675.3  536.3  457.5
+``u_engine4`` port registers, flat             820.8  661.4  569.3
+``u_engine5`` port registers, flat             824.9  665.4  573.2
+``u_engine6`` port registers, flat             950.7  767.7  661.6
+``u_engine7`` port registers, flat             955.0  771.8  665.6
+=============================================  =====  =====  =====
 
 .. clock insertion end
 
@@ -175,9 +198,96 @@ Group       Direction  func, mbist outside  func, mbist inside  shift outside  s
 ``rst_n``   input      750                  500                 6,000          4,000
 ==========  =========  ===================  ==================  =============  ============
 
-The slack at each instance's boundary comes from the clean run's flat
-timing. This generator writes it here once that run's reports exist, and
-until then no figure is given.
+The slack across each instance's boundary is given below in ps, from
+flat timing of both levels with their extraction (``make flat-timing``),
+setup at the slow corner and hold at the fast corner. A dash marks a
+group that no timed path crosses in the mode, such as ``scan_out`` while
+``test_mode`` is 0.
+
+=============  ==========  =========  ==========  =========  ===========  ==========  ===========  ==========
+Instance       Group       Direction  func setup  func hold  mbist setup  mbist hold  shift setup  shift hold
+=============  ==========  =========  ==========  =========  ===========  ==========  ===========  ==========
+``u_engine0``  ``in_*``    input      432.6       115.6      432.6        115.6       9182.6       115.6
+``u_engine0``  ``in_*``    output     878.2       83.8       878.2        83.8        9628.2       83.8
+``u_engine0``  ``out_*``   input      736.6       127.7      736.6        127.7       9486.6       127.7
+``u_engine0``  ``out_*``   output     690.0       35.4       690.0        35.4        9440.0       35.4
+``u_engine0``  ``cfg_*``   input      267.2       186.3      267.2        186.3       9017.2       186.3
+``u_engine0``  ``bist_*``  input      302.5       188.8      302.5        188.8       9052.5       188.8
+``u_engine0``  ``bist_*``  output     862.6       41.3       862.6        41.3        9612.6       41.3
+``u_engine0``  ``scan_*``  input      583.6       103.3      583.6        103.3       6933.6       103.3
+``u_engine0``  ``scan_*``  output     -           -          -            -           7018.3       128.6
+``u_engine0``  ``rst_n``   input      569.6       139.0      569.6        139.0       9319.6       139.0
+``u_engine1``  ``in_*``    input      433.3       116.2      433.3        116.2       9183.3       116.2
+``u_engine1``  ``in_*``    output     880.2       89.4       880.2        89.4        9630.2       89.4
+``u_engine1``  ``out_*``   input      746.9       118.9      746.9        118.9       9496.9       118.9
+``u_engine1``  ``out_*``   output     674.0       34.5       674.0        34.5        9424.0       34.5
+``u_engine1``  ``cfg_*``   input      269.1       180.9      269.1        180.9       9019.1       180.9
+``u_engine1``  ``bist_*``  input      301.5       187.7      301.5        187.7       9051.5       187.7
+``u_engine1``  ``bist_*``  output     877.1       48.1       877.1        48.1        9627.1       48.1
+``u_engine1``  ``scan_*``  input      535.3       133.2      535.3        133.2       6885.3       133.2
+``u_engine1``  ``scan_*``  output     -           -          -            -           7003.3       169.8
+``u_engine1``  ``rst_n``   input      671.5       94.7       671.5        94.7        9421.5       94.7
+``u_engine2``  ``in_*``    input      405.3       44.9       405.3        44.9        9155.3       44.9
+``u_engine2``  ``in_*``    output     882.8       72.7       882.8        72.7        9632.8       72.7
+``u_engine2``  ``out_*``   input      826.0       80.3       826.0        80.3        9576.0       80.3
+``u_engine2``  ``out_*``   output     693.2       45.5       693.2        45.5        9443.2       45.5
+``u_engine2``  ``cfg_*``   input      440.6       216.7      440.6        216.7       9190.6       216.7
+``u_engine2``  ``bist_*``  input      425.1       199.4      425.1        199.4       9175.1       199.4
+``u_engine2``  ``bist_*``  output     855.4       49.2       855.4        49.2        9605.4       49.2
+``u_engine2``  ``scan_*``  input      471.8       65.2       471.8        65.2        6821.8       65.2
+``u_engine2``  ``scan_*``  output     -           -          -            -           6672.0       323.7
+``u_engine2``  ``rst_n``   input      232.5       336.3      232.5        336.3       8982.5       336.3
+``u_engine3``  ``in_*``    input      544.7       41.7       544.7        41.7        9294.7       41.7
+``u_engine3``  ``in_*``    output     863.2       83.9       863.2        83.9        9613.2       83.9
+``u_engine3``  ``out_*``   input      812.6       80.5       812.6        80.5        9562.6       80.5
+``u_engine3``  ``out_*``   output     696.5       45.3       696.5        45.3        9446.5       45.3
+``u_engine3``  ``cfg_*``   input      575.1       173.2      575.1        173.2       9325.1       173.2
+``u_engine3``  ``bist_*``  input      542.0       156.7      542.0        156.7       9292.0       156.7
+``u_engine3``  ``bist_*``  output     865.9       43.8       865.9        43.8        9615.9       43.8
+``u_engine3``  ``scan_*``  input      453.9       127.0      453.9        127.0       6803.9       127.0
+``u_engine3``  ``scan_*``  output     -           -          -            -           6671.3       329.8
+``u_engine3``  ``rst_n``   input      339.9       274.1      339.9        274.1       9089.9       274.1
+``u_engine4``  ``in_*``    input      481.4       70.8       481.4        70.8        9231.4       70.8
+``u_engine4``  ``in_*``    output     812.7       94.8       812.7        94.8        9562.7       94.8
+``u_engine4``  ``out_*``   input      772.6       143.2      772.6        143.2       9522.6       143.2
+``u_engine4``  ``out_*``   output     614.3       21.7       614.3        21.7        9364.3       21.7
+``u_engine4``  ``cfg_*``   input      508.8       216.0      508.8        216.0       9258.8       216.0
+``u_engine4``  ``bist_*``  input      478.7       208.8      478.7        208.8       9228.7       208.8
+``u_engine4``  ``bist_*``  output     734.7       102.1      734.7        102.1       9484.7       102.1
+``u_engine4``  ``scan_*``  input      411.5       88.7       411.5        88.7        6761.5       88.7
+``u_engine4``  ``scan_*``  output     -           -          -            -           6338.1       516.2
+``u_engine4``  ``rst_n``   input      519.6       241.4      519.6        241.4       9269.6       241.4
+``u_engine5``  ``in_*``    input      560.9       53.0       560.9        53.0        9310.9       53.0
+``u_engine5``  ``in_*``    output     848.6       73.6       848.6        73.6        9598.6       73.6
+``u_engine5``  ``out_*``   input      840.7       106.0      840.7        106.0       9590.7       106.0
+``u_engine5``  ``out_*``   output     692.8       24.7       692.8        24.7        9442.8       24.7
+``u_engine5``  ``cfg_*``   input      570.3       187.4      570.3        187.4       9320.3       187.4
+``u_engine5``  ``bist_*``  input      530.9       179.5      530.9        179.5       9280.9       179.5
+``u_engine5``  ``bist_*``  output     732.6       60.7       732.6        60.7        9482.6       60.7
+``u_engine5``  ``scan_*``  input      323.1       112.5      323.1        112.5       6673.1       112.5
+``u_engine5``  ``scan_*``  output     -           -          -            -           6336.8       544.8
+``u_engine5``  ``rst_n``   input      613.1       201.4      613.1        201.4       9363.1       201.4
+``u_engine6``  ``in_*``    input      556.3       168.4      556.3        168.4       9306.3       168.4
+``u_engine6``  ``in_*``    output     673.6       180.0      673.6        180.0       9423.6       180.0
+``u_engine6``  ``out_*``   input      626.2       241.4      626.2        241.4       9376.2       241.4
+``u_engine6``  ``out_*``   output     580.5       4.1        580.5        4.1         9330.5       4.1
+``u_engine6``  ``cfg_*``   input      618.3       162.4      618.3        162.4       9368.3       162.4
+``u_engine6``  ``bist_*``  input      618.5       159.5      618.5        159.5       9368.5       159.5
+``u_engine6``  ``bist_*``  output     668.2       148.9      668.2        148.9       9418.2       148.9
+``u_engine6``  ``scan_*``  input      343.0       56.7       343.0        56.7        6693.0       56.7
+``u_engine6``  ``scan_*``  output     -           -          -            -           6053.8       671.3
+``u_engine6``  ``rst_n``   input      593.3       234.0      593.3        234.0       9343.3       234.0
+``u_engine7``  ``in_*``    input      604.5       165.8      604.5        165.8       9354.5       165.8
+``u_engine7``  ``in_*``    output     693.7       174.8      693.7        174.8       9443.7       174.8
+``u_engine7``  ``out_*``   input      537.8       263.3      537.8        263.3       9287.8       263.3
+``u_engine7``  ``out_*``   output     586.6       1.9        586.6        1.9         9336.6       1.9
+``u_engine7``  ``cfg_*``   input      619.6       158.5      619.6        158.5       9369.6       158.5
+``u_engine7``  ``bist_*``  input      620.1       155.6      620.1        155.6       9370.1       155.6
+``u_engine7``  ``bist_*``  output     628.6       139.2      628.6        139.2       9378.6       139.2
+``u_engine7``  ``scan_*``  input      271.3       109.1      271.3        109.1       6621.3       109.1
+``u_engine7``  ``scan_*``  output     -           -          -            -           5887.6       741.0
+``u_engine7``  ``rst_n``   input      595.2       231.6      595.2        231.6       9345.2       231.6
+=============  ==========  =========  ==========  =========  ===========  ==========  ===========  ==========
 
 .. port budgets end
 

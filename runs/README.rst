@@ -566,3 +566,102 @@ folder gives the cause and fix of each run that decided something.
      -
      -
      - ``closure.rst`` §6.2
+   * - signoff-t1
+     - llanes_psp
+     - 99b3dbd (clean-1 top)
+     - ``signoff run signoff/llanes_psp.toml --only timing`` (11 cores, 998 s): slack fails setup in func and mbist at SS, -30.3 ps from ``in_valid``, 33 endpoints, -293.3 ps in all; electrical, parasitics and corners pass
+     - -30.3
+     - -0.293
+     -
+     -
+     -
+     -
+     - ``closure.rst`` §6.5
+   * - exp-swap
+     - llanes_psp
+     - 33662fc's ``flow/top_eco_swap.tcl`` on clean-1's ``5_5_eco``, in a scratch folder (trial)
+     - setup swaps on the extracted second round: 7 swaps, setup at SS from -31.5 ps to +6.8 ps, hold unchanged
+     - +6.8
+     - 0.000
+     - +16.8 (fast)
+     -
+     -
+     -
+     - ``closure.rst`` §6.5
+   * - exp-flat
+     - both levels
+     - 99b3dbd's ``flow/flat_timing.tcl`` on clean-1 (netlist written from ``6_final.odb``), trial
+     - flat timing at FF in func, shift and capture: hold +1.6 ps, from ``u_engine7``'s output registers to row 3's stage; all three pass
+     -
+     -
+     - +1.6 (fast)
+     -
+     -
+     -
+     - ``closure.rst`` §6.6
+   * - clean-2 top
+     - llanes_psp
+     - 33662fc (ECO stages on), on the slew-1 engine views and clean-1's earlier top stages
+     - ``make top-final top-gds THREADS=10``: first round 1,350 delay cells, 1,103 of them upstream of their endpoint; both ECO routes 0 markers (892 s, 865 s); no setup swap needed
+     - +20.9
+     - 0.000
+     - +7.1 (fast)
+     - 0
+     - 0 (router)
+     -
+     - ``closure.rst`` §6.6
+   * - signoff-clean-2
+     - both levels
+     - 33662fc (clean-2 top, slew-1 engine)
+     - ``make -j6 signoff`` (``--record``), stopped after the top's routing check: engine **SIGNOFF PASS** (28 passed); the top's slack, electrical, clocks, ir, lvs, mutants and gatesim passed, but routing read 8,623 min-area and corner-spacing markers, since the setup swap stage wrote its database after an extraction, which drops the router's patches
+     - +20.9 (flow)
+     -
+     - +7.1 (flow, fast)
+     -
+     - 8,623 (routing check)
+     -
+     - ``closure.rst`` §6.6
+   * - ci-6
+     - both levels
+     - 71f39e1
+     - ``.ci/run`` on a clean clone with an empty ``HOME``, ``CI_CORES=4`` beside the top's sign-off at 11 cores, 1,259 s, 14 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closure.rst`` §6.7
+   * - signoff-clean-3
+     - both levels
+     - 71f39e1 (clean-2 top with the swap stage's extraction session, slew-1 engine)
+     - ``make -j6 signoff`` (``--record``): **SIGNOFF PASS** at both levels (engine 28, top 29 passed); then six flat timing sessions of up to 9.6 GB ran at once and the kernel stopped three (status 137), and the run was stopped before its scan shift and views
+     - +24.2
+     - 0.000
+     - +15.2 (fast)
+     - 0
+     - 0 (drc, routing, router)
+     - 3,084 (top)
+     - ``closure.rst`` §6.7
+   * - signoff-clean-4
+     - both levels
+     - 4e6af3c (slew-1 engine, clean-2 top with 71f39e1's swap stage)
+     - ``make signoff THREADS=10 SIGNOFF_ENGINE_JOBS=4 SIGNOFF_TOP_JOBS=11 SIGNOFF_FLAGS=--record``: **SIGNOFF PASS** at both levels (engine 28, top 29 passed); every project check passed but one flat timing session (mbist, FF), stopped for memory by a release run started beside it; 25 views built
+     - +24.2
+     - 0.000
+     - +15.2 (fast)
+     - 0
+     - 0 (drc, routing, router)
+     - 3,084 (top), 10,069 (engine)
+     - ``closure.rst`` §6.7, ``signoff.csv``
+   * - flat-4
+     - both levels
+     - 4e6af3c, on signoff-clean-4's netlists and parasitics
+     - ``make -j3 flat-timing FLAT_OUT=build/flat-rerun``: all eight sessions pass; hold +1.9 ps at FF (engine 7 to row 3's stage), setup +24.2 ps in func at SS
+     - +24.2
+     - 0.000
+     - +1.9 (fast)
+     -
+     -
+     -
+     - ``closure.rst`` §6.7

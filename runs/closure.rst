@@ -303,20 +303,55 @@ collector's output register::
    544.4 1794.4   clock network delay (propagated)
    -24.0   slack (VIOLATED)
 
-The port reference that the SDC picks on this tree is
-``g_row[0].u_stage.up_out_req_q[0]/CLK`` at 636.1 ps, while the skid
-buffer's registers are clocked at 544.4 ps, so the input budget loses
-92 ps to the clock, and the first round's hold cells, sized on
-global-route estimates, took the rest. The balancing aimed the port
-registers at the mean of the spine's clk registers (575.9 ps on its
-unannotated estimate), not at the register that the SDC then chooses.
-The second round has no setup repair and left the miss. The fix (aim the
-balancing at the reference that ``at_mean_arrival`` picks, on extracted
-delay buffers, and give the hold cells a setup guard on the extracted
-route) is not yet made, so the top is not signed off on the clean build.
+The first reading of this miss, in the record of 99b3dbd, put it on the
+clock: a port reference 92 ps after the port registers. The session of
+33662fc measured it again and found that reading wrong:
 
-The second round (chain heads, 120 slew buffers on 79 nets, 81 Vt swaps
-and 90 delay cells) and its route left the final top as below
+- ``signoff run signoff/llanes_psp.toml --only timing`` on the clean-1
+  top (run signoff-t1, 11 cores, 998 s) fails slack only: setup in func
+  and mbist at SS, -30.3 ps from ``in_valid`` to
+  ``u_skid_buffer.entry_data[0][18]/D``, 33 of 6,672 endpoints, -293.3 ps
+  in all. Electrical (19 items), parasitics (3) and corners (14) pass.
+- Sign-off's reference at SS is ``u_skid_buffer.entry_data[0][69]/CLK``,
+  not the stage register that the flow's two-corner session chose. In a
+  session with the slow corner alone, 6_final.spef and sign-off's own
+  helper (``::clock_arrival::measure``), the mean of the 2,699 clk
+  registers is 580.2 ps, the reference's nominal arrival 592.3 ps and the
+  failing capture register's 575.4 ps. The skid buffer's 197 registers
+  average 573.8 ps. The balancing was right to within 17 ps.
+- The rest is the 5% OCV derate. The launch takes the reference's late
+  arrival (632.9 ps) and the capture register its early one (546.1 ps
+  for ``u_collector.out_data_q[55]``). The timer gives no reconvergence
+  credit between a reference pin's clock path and the capture clock's
+  path (0.0 ps in the report), although both share the tree down to a
+  leaf. Every input-to-register path so pays about a tenth of the
+  insertion, 55 to 60 ps, on top of its port budget, in the flow and at
+  sign-off alike.
+- What took the margin was the hold cells: 117.5 ps of them (HB4 and HB1)
+  on the ``in_valid`` path and 50.4 ps (two HB1) on ``out_ready``'s. The
+  first round put each delay cell ahead of the failing register pin.
+  There the hold paths (``in_data``, the collector's FIFO words) and the
+  setup paths (``in_valid`` and ``out_ready``, through fanout trees of 86
+  and 42 loads) share the load-enable mux, one cell before the flop.
+
+The fix (33662fc) is in ``flow/top_repair.tcl``:
+
+- Each delay cell goes on the earliest pin of its hold path whose setup
+  slack carries the cell plus a guard of 20 ps (15 ps in the second
+  round). That is on the hold path's own branch wherever the branches
+  part before the flop. A trial on the clean-1 ``5_route`` put the skid
+  buffer's cells on the ``in_data`` port buffers' inputs.
+- A new stage, ``5_6_eco`` (``flow/top_eco_swap.tcl``), times the routed
+  second round with every net extracted. Each cell on a setup path under
+  5 ps swaps to its next faster Vt flavour, while every hold path
+  through it keeps 20 ps. The flavours share pins and metal, so no wire
+  moves.
+- Run on clean-1's ``5_5_eco`` as a trial (exp-swap, 4 threads), that
+  stage made 7 swaps and took setup at SS from -31.5 ps to +6.8 ps, with
+  hold unchanged (+38.6 ps at SS, +16.8 ps at FF).
+
+On clean-1 the second round (chain heads, 120 slew buffers on 79 nets,
+81 Vt swaps and 90 delay cells) and its route left the final top as below
 (``make top-final``, the stages of ``66c558b`` and ``581b558``, 10
 threads). The top's sign-off was not run on it.
 
@@ -330,3 +365,133 @@ Hold at FF                            +16.9 ps
 Markers after the ECO routes          0 and 0
 Detailed route                        1,099 s
 ====================================  ================
+
+6.6 Top, second clean build (clean-2)
+-------------------------------------
+
+``make top-final top-gds THREADS=10`` on 33662fc, in the run checkout
+whose build folder held clean-1. The content stamps rebuilt the top from
+its first ECO round on (``5_2_eco_grt``). Every earlier stage, and the
+whole engine, kept clean-1's databases, whose scripts are unchanged.
+
+==========================================  ================  ================
+Figure (flow)                               clean-1 top       clean-2 top
+==========================================  ================  ================
+First round: Vt swaps                       2,570             2,570
+First round: delay cells                    1,669             1,350 (1,103 upstream)
+First round: setup after its cells          +15.6 ps          +52.8 ps
+  (new nets unannotated)
+Setup on the first round's route            -23.0 ps          +23.6 ps
+Second round: slew buffers, nets            120, 79           121, 82
+Second round: Vt swaps, delay cells         81, 90            135, 61 (42 upstream)
+Setup swaps (5_6_eco)                       -                 0 (none under 5 ps)
+ECO routes                                  0 and 0 markers   0 and 0 markers (892 s, 865 s)
+Final setup at SS                           -32.1 ps          +20.9 ps
+Final hold at SS, FF                        +38.0, +16.9 ps   +26.4, +7.1 ps
+Top cells, fill and taps aside              -                 21,915
+==========================================  ================  ================
+
+The worst hold at FF (+7.1 ps) is one scan chain head, the SI pin of
+``g_row[0].u_stage.down_bist_fail_q[5]`` (chain 213), whose clock the
+second round moved 60 ps later. Every other endpoint keeps at least
+18.4 ps.
+
+Flat timing on clean-1 (exp-flat: ``flow/flat_timing.tcl`` at FF in
+func, shift and capture, with a netlist written from clean-1's
+``6_final.odb`` and its 6_final.spef) read hold +1.6 ps at worst, from
+``u_engine7``'s output registers to row 3's stage registers, where the
+flow read +16.9 ps through the engine's views. The flow's 20 ps hold
+margin at the top rests on that gap (up to 14 ps on earlier layouts),
+and on clean-1 the gap was 15.3 ps.
+
+``make -j6 signoff THREADS=10 SIGNOFF_ENGINE_JOBS=4 SIGNOFF_TOP_JOBS=11
+SIGNOFF_FLAGS=--record`` on 33662fc (signoff-clean-2) gave the engine
+**SIGNOFF PASS** again (28 passed), and the top passed slack, electrical,
+clocks, ir, lvs, mutants and gatesim. Its routing check failed: 8,623
+min-area and corner-spacing markers on M2 to M6, with the tool's note
+that no wire had a patch. The new setup swap stage had extracted the
+routed second round and then written ``5_6_eco.odb``, and
+``extract_parasitics`` drops the router's patch wires from the database
+in memory (the engine's ECO already runs ``flow/eco_extract.tcl`` in a
+session of its own for that reason). The run was stopped during the
+top's drc deck. 71f39e1 gives the top's stage the same extraction
+session. The timing figures above are unchanged by it: the swap stage
+read the same slacks from the SPEF of its own session.
+
+6.7 The clean run (signoff-clean-4)
+-----------------------------------
+
+``make signoff THREADS=10 SIGNOFF_ENGINE_JOBS=4 SIGNOFF_TOP_JOBS=11
+SIGNOFF_FLAGS=--record`` ran on 4e6af3c in the run checkout, whose build
+folder held the stages above. The content stamps rebuilt nothing: every
+database came from the stages of clean-1 and clean-2 and from 71f39e1's
+swap stage, whose scripts are those of 4e6af3c.
+
+The run before it, on 71f39e1 (signoff-clean-3, ``make -j6 signoff``),
+gave **SIGNOFF PASS** at both levels, but the ``-j6`` reached the
+project's checks. Six flat timing sessions of up to 9.6 GB each then ran
+at once, and the kernel stopped three of them (status 137). 4e6af3c runs
+the checks four at a time (``SIGNOFF_SCRIPT_JOBS``), and this run used
+no ``-j`` on the outer make.
+
+Both levels ended **SIGNOFF PASS**, and the figures equal those of
+signoff-clean-3, written to ``runs/signoff.csv`` by ``--record``:
+
+==================================  ================  ================
+Figure (sign-off)                   psp_engine        llanes_psp
+==================================  ================  ================
+Checks passed                       28                29
+Setup at SS                         +24.7 ps          +24.2 ps
+Hold at FF                          +4.4 ps           +15.2 ps
+Setup in shift at SS                +3,643.9 ps       +596.2 ps
+IR drop, VDD and VSS                0.318%, 0.287%    2.051%, 2.139%
+Port registers from the mean (SS)   54.1 ps           19.5 ps
+Mutants, all and control            28/30, 18/20      28/30, 19/20
+Lines and branches covered          98.7%, 99.1%      99.1%, 99.1%
+Power (workload, TT)                48.9 mW           398.3 mW
+==================================  ================  ================
+
+The project's checks in the same run passed: ``make xcheck``,
+``capture-check`` (both widths), ``mutant-equiv`` (5 cases),
+``sram-map-check`` (48 of 48), ``scan-sim-engine`` (26 of 26 chains),
+``scan-sim-top`` (218 of 218), ``clock-report`` and ``check-targets``
+(every target). ``make views`` wrote 25 views. The manifest marks their
+commit ``-dirty``, because ``--record`` had rewritten ``runs/signoff.csv``
+in the checkout before the views were built, and the engine's Liberty,
+LEF and GDS come from the 8cd5a0d run, whose stamps still match.
+
+Flat timing passed seven of its eight sessions. The eighth (mbist at
+FF) was stopped by the kernel for want of memory. The cause was an
+engine ``signoff run --release`` that was started beside the four flat
+sessions, not the run itself. That release run was then stopped.
+``make -j3 flat-timing FLAT_OUT=build/flat-rerun`` at the same commit
+and on the same netlists ran all eight sessions again, and all passed
+(run flat-4):
+
+::
+
+   Mode     Corner   Parasitics Clocks      Setup WNS    Setup TNS   Hold WNS     Hold TNS  Endpoints Unclocked  Result    Time  Memory
+   func     slow     spef       propagated       24.2          0.0       21.3          0.0     139860         0  PASS     581    8993
+   func     fast     spef       propagated      216.7          0.0        1.9          0.0     139860         0  PASS     613    9388
+   mbist    slow     spef       propagated       24.2          0.0       21.3          0.0     141192         0  PASS     574    8987
+   mbist    fast     spef       propagated      216.7          0.0        1.9          0.0     141192         0  PASS     637    9385
+   shift    slow     spef       propagated      596.2          0.0       21.3          0.0     135949         0  PASS     585    9274
+   shift    fast     spef       propagated      828.5          0.0        1.9          0.0     135949         0  PASS     630    9683
+   capture  slow     spef       propagated      596.2          0.0       21.3          0.0     134565         0  PASS     639    9037
+   capture  fast     spef       propagated      828.5          0.0        1.9          0.0     134565         0  PASS     677    9446
+
+Hold at FF (+1.9 ps) is the smallest margin of the design. It lies on
+the paths from engine 7's output registers to row 3's stage registers,
+where the top's flow, which times the engine through its view, reads
+18 ps or more. The clock report (flat, SS) puts the registers of row 0's
+and row 3's stages up to 64.3 and 71.8 ps from their engines' mean
+port-register arrival. That is over the 62.5 ps that the report borrows
+from sign-off's port rule. Row 0's spread comes from the three chain
+heads that the second ECO round moved to the spine's mean, and row 3's
+from its delay chain. At FF every row is within the limit.
+
+``make scan-map`` then stopped on the final engine netlist: the chain
+tracer read a hold buffer (``HB2xp67``) as its own cell kind and found
+the chain broken. f0f8d0d lets it pass hold buffers of every size.
+``doc/scan_chains.rst`` and the tables of ``doc/integration.rst``
+(``make integration-tables``) are generated from this run.

@@ -3,19 +3,19 @@ llanes_psp,bench_cycles,4127
 llanes_psp,bench_decision_errors_a,149
 llanes_psp,bench_decision_errors_b,69
 llanes_psp,bench_msym_per_s,300
-llanes_psp,cell_area_um2,3260.8
-llanes_psp,core_area_um2,340455
-llanes_psp,die_area_um2,341344
+llanes_psp,cell_area_um2,3083.68
+llanes_psp,core_area_um2,330438
+llanes_psp,die_area_um2,331315
 llanes_psp,excepted_endpoints,254
 llanes_psp,exceptions,14
-llanes_psp,hold_slack_ns,0.011569
+llanes_psp,hold_slack_ns,0.015182
 llanes_psp,max_delays_ns,1.25
 llanes_psp,period_ns,1.25
-llanes_psp,power_mw,397.432
-llanes_psp,setup_slack_ns,0.064435
+llanes_psp,power_mw,398.292
+llanes_psp,setup_slack_ns,0.024239
 llanes_psp,synth_cells,10664
 llanes_psp,timed_endpoints,20455
-llanes_psp,wire_length_um,545447
+llanes_psp,wire_length_um,540441
 psp_engine,bench_cycles,4127
 psp_engine,bench_decision_errors_a,149
 psp_engine,bench_decision_errors_b,69

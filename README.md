@@ -11,52 +11,66 @@ in `doc/interface.rst`, the integration notes are in
 `doc/integration.rst`, and the review findings are in
 `doc/design_review.rst`.
 
-<img src="runs/llanes_psp_small.png" alt="The clean build's top after its second ECO route (5_5_eco)" width="220">
+<img src="runs/llanes_psp_small.png" alt="The clean build's top after its second ECO route (5_5_eco, clean-2)" width="220">
 
 ## Status
 
-Llanes-PSP is not signed off on its clean build, and release 1.0 is not
-made. The engine was built from an empty build folder by `make` on the
-committed scripts and ends **SIGNOFF PASS** (28 checks) at 8cd5a0d, at
-the die-area goal. The top's clean build reached its final database and
-GDS (stages from 66c558b and 581b558), but its final flow timing misses setup by 32.1 ps
-at SS on port input paths (`in_valid` and `out_ready` into the skid
-buffer and the collector), so its sign-off was not run. The cause is in
-`runs/closure.rst` §6.5: the top's ECO aims the port registers at the
-mean of the spine's registers, while the SDC's port reference, which
-sign-off also picks, lands 92 ps later, and the hold cells of the first
-ECO round took the remaining margin. The last top sign-off (run 5 on the
-eco-6 layout, 0651a5f) is on the previous, larger engine outline and no
-longer stands for this design. On the way, both top ECO rounds were made
-to read their SDC once (OpenSTA crashed after a second read replaced
-port delays with reference pins), and the engine gained a slew repair on
-its extracted route.
+Llanes-PSP is signed off on its clean build. `make signoff` on 4e6af3c
+(run signoff-clean-4, `runs/README.rst`) ended **SIGNOFF PASS** at both
+levels: `psp_engine` with 28 checks passed, `llanes_psp` with 29. The
+project's checks in it passed: the scan shift through every chain, the
+four-state run after reset, the clock report, check-targets, the capture
+check, the SRAM map check and the equivalence proofs. Flat timing in
+`func`, `mbist`, `shift` and capture at both corners passed in seven of
+eight sessions there. The eighth (mbist at FF) was stopped for memory by
+a release run that had been started beside it. All eight then passed
+when run again at the same commit on the same netlists (flat-4). The
+run also built the hand-off views. Release 1.0 is not made yet (section
+Release).
+
+Both levels were built by `make` from an empty build folder on committed
+scripts. The engine and the top's stages up to its route come from
+clean-1 (scripts of 24ad955, 0d4c17b, 66c558b and 581b558, unchanged
+since). The top's ECO rounds come from clean-2 (33662fc), and its setup
+swap stage and final database from 71f39e1. The content stamps show no
+stage built from scripts that differ from 4e6af3c's (`runs/closure.rst`
+§6.6).
+
+The top's first clean build missed setup by 32.1 ps at SS. The cause was
+the first ECO round's hold delay cells, which sat on the `in_valid` and
+`out_ready` paths where those meet the data's hold paths in the
+load-enable mux. The 5% OCV derate without reconvergence credit against
+the port reference took the rest of the margin. The delay cells now go on
+each hold path's own branch, and a swap stage on the extracted ECO route
+guards setup (`runs/closure.rst` §6.5 and §6.6).
 
 The engine lands at 54.9% utilization on a die of 32,530 um2. That is
 inside the die-area goal of 31,700 to 32,600 um2 and inside the project
 check's band of one point about 54%, but 0.9 points over 54% rather than
 within half a point. Its cells grew 12.5% from the scan netlist to the
 routed engine, where the outline assumed the 10.2% measured on
-rebuild-2, and at exactly 54% this cell area would need a die of about
-33,000 um2, over the goal (`runs/closure.rst` §6.1).
+rebuild-2. At exactly 54%, this cell area would need a die of about
+33,000 um2, which is over the goal (`runs/closure.rst` §6.1).
 
 ## Targets and results
 
-Every figure below comes from the clean build (clean-1) unless the row
-says otherwise, and names the commit of its scripts and the run. Flow
-figures come from the stage's own reports, sign-off figures from
-`signoff run`. The SRAMs have only a typical timing view, so every
-figure that includes them rests on that view with a 10% derate and is
-an estimate.
+Every figure below comes from the clean build and names the commit of
+its scripts and the run. Sign-off figures come from `signoff run` in
+`make signoff` on 4e6af3c (signoff-clean-4); flow figures come from the
+stage's own reports (clean-1 for the engine and the top up to its
+route, clean-2 for the top's ECO rounds). The SRAMs have only a typical
+timing view, so every figure that includes them rests on that view with
+a 10% derate and is an estimate.
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| Throughput per stream | at least 218 Msym/s | 300.0 Msym/s | 8cd5a0d, engine sign-off `bench` (workload) |
-| Bench runs on RTL, both levels | all pass | engine 15 of 15 items; top 16 of 16 (`--only lock,design,bench,coverage`) | 8cd5a0d, engine `make signoff-engine`; top in CI (ci-4) |
-| Mutants over all modules | at least 85% | engine 28 of 30 (93.3%), top 28 of 30 (93.3%) | 8cd5a0d, engine sign-off; top `make mutants-top` in CI (ci-4) |
-| Mutants in control logic | at least 70% | engine 18 of 20 (90%), top 19 of 20 (95%) | as above |
-| Coverage, lines and branches | 90% | engine 98.7% and 99.1%, top 99.1% and 99.1% | as above |
-| No control output unknown after reset | none | none | 40dea41, `make xcheck` |
+| Throughput per stream | at least 218 Msym/s | 300.0 Msym/s | 4e6af3c, signoff-clean-4, sign-off `goals` and `bench` (workload), both levels |
+| Bench runs on RTL, both levels | all pass | engine 15 of 15 items, top 16 of 16 | 4e6af3c, signoff-clean-4, sign-off `bench` |
+| Bench runs on the synthesized and final netlists | all pass | engine 24 of 24, top 24 of 24 (`mbist` and `mbist_fault` among them) | 4e6af3c, signoff-clean-4, sign-off `gatesim` |
+| Mutants over all modules | at least 85% | engine 28 of 30 (93.3%), top 28 of 30 (93.3%) | 4e6af3c, signoff-clean-4, sign-off `mutants` |
+| Mutants in control logic | at least 70% | engine 18 of 20 (90%), top 19 of 20 (95%) | 4e6af3c, signoff-clean-4, sign-off `mutants` |
+| Coverage, lines and branches | 90% | engine 98.7% and 99.1%, top 99.1% and 99.1% | 4e6af3c, signoff-clean-4, sign-off `coverage` |
+| No control output unknown after reset | none | none | 4e6af3c, signoff-clean-4, `make xcheck` |
 | State processors per engine | 3 to 6 | 4 | `runs/engine_synthesis.rst` |
 | Engine cells after synthesis | at most 78,000 (1.5 times the 52,000 of the limits) | 63,517 | 24ad955, `make engine-synth` (clean-1) |
 | Engine worst slack after placement, slow corner | -62 ps or better | +2.6 ps | 24ad955, `make engine-place` (clean-1) |
@@ -64,18 +78,20 @@ an estimate.
 | Engine detailed routing, M1 to M6 | no marker | 0 markers (slew-1 route, 2,745 s) | 0d4c17b, `make engine-final` (slew-1) |
 | Engine slack on the final database, extracted | met | setup +24.72 ps (SS), hold +4.41 ps (FF), 29 Vt swaps | 0d4c17b, `make engine-final` (slew-1) |
 | Traceback loop slack, both test muxes in | met | setup +257.2 ps (SS), hold +227.2 ps (FF) | 66c558b scripts on the slew-1 engine, `make sram-paths` (`runs/sram_paths.txt`) |
-| At most one test mux between an SRAM pin and its flop | 1 | 1 on every pin group (2 on the traceback loop, as planned) | slew-1 engine, `flow/check_test_muxes.py` |
-| Engine utilization | 54% | 54.9% (check band 53 to 55%) | slew-1 engine, `flow/check_floorplan.py --final`; sign-off 54.88% |
-| Engine die area (goal) | 31,700 to 32,600 um2 | 32,530 um2 (164.592 x 197.640 um, aspect 1.2008) | 8cd5a0d, engine sign-off `goals` |
-| SLVT share, engine | at most 28% | 4.5% (3,281 of 73,636 cells) | slew-1 engine, `flow/check_floorplan.py --final` |
-| Scan chains, engine | at most 300 flops | 26 chains of 283 to 284 | slew-1 engine, `flow/check_floorplan.py --final` |
-| Scan shift through every chain, engine | all pass | 26 of 26 on the final netlist | 66c558b, `make scan-sim-engine` |
-| Engine port registers at the mean arrival | within 62.5 ps | 225 of 225, largest offset 54.1 ps (SS) | 8cd5a0d, `make clock-report` (engine groups) |
-| Engine static IR drop | 0.5% | 0.318% VDD, 0.287% VSS | 8cd5a0d, engine sign-off `ir` |
-| Engine sign-off, three modes | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (setup +24.7 ps, hold +4.4 ps, 0 drc), twice | 8cd5a0d, `make signoff` (signoff-clean-engine); 99b3dbd, `make signoff-engine SIGNOFF_FLAGS=--record` (`runs/signoff.csv`) |
-| CI time | 20 minutes | 889 s at 8 threads beside the engine's sign-off (ci-5); 936 s (ci-3); 1,497 s at niceness 19 beside the top's route (ci-4) | 51cf008, 6f26c15 and 8cd5a0d, `.ci/run` on a clean clone |
-| Top flow, clean build | routed with no marker, timing met | final: setup -32.1 ps (SS, TNS -356.7 ps), hold +38.0 ps (SS) and +16.9 ps (FF); both ECO routes end with 0 markers; first round 2,570 Vt swaps and 1,669 delay cells, second round 81 swaps, 90 delay cells, 120 slew buffers | stages from 66c558b (first ECO round) and 581b558 (second round on), `make top-final top-gds` |
-| Top sign-off, three modes | SIGNOFF PASS | not run on the clean build (setup missed in the flow); run 5 on the eco-6 layout (0651a5f) is superseded | - |
+| At most one test mux between an SRAM pin and its flop | 1 | 1 on every pin group (2 on the traceback loop, as planned), 1,346 pins | 4e6af3c, signoff-clean-4, `make check-targets` |
+| Engine utilization | 54% | 54.9% (check band 53 to 55%) | 4e6af3c, signoff-clean-4, `make check-targets`; sign-off 54.88% |
+| Engine die area (goal) | 31,700 to 32,600 um2 | 32,530 um2 (164.592 x 197.640 um, aspect 1.2008) | 4e6af3c, signoff-clean-4, engine sign-off `goals` |
+| SLVT share | at most 28% | engine 4.5% (3,281 of 73,636 cells), spine 2.0% (439 of 21,915) | 4e6af3c, signoff-clean-4, `make check-targets` |
+| Scan chains | at most 300 flops | engine 26 chains of 283 to 284; top 208 through the engines, 9 of 299 to 300 (clk), 1 of 63 (pclk) | 4e6af3c, signoff-clean-4, `make check-targets` |
+| Scan shift through every chain | all pass | engine 26 of 26, top 218 of 218 on the final netlists | 4e6af3c, signoff-clean-4, `make scan-sim-engine scan-sim-top` |
+| Port registers at the mean arrival | within 62.5 ps | engine 54.1 ps (SS); top 19.5 ps (SS), 27.4 ps (TT), 31.2 ps (FF), 283 port registers in func | 4e6af3c, signoff-clean-4, `make clock-report`; top sign-off `clocks` |
+| Static IR drop | engine 0.5%, top 2.5% | engine 0.318% VDD, 0.287% VSS; top 2.051% VDD, 2.139% VSS, fed at the 2,160 bump points | 4e6af3c, signoff-clean-4, sign-off `ir` |
+| Top routing, M1 to M7, supply to M9 | no marker | ECO routes 0 and 0 markers; sign-off routing, drc and lvs pass | 33662fc (clean-2), `make top-final`; 4e6af3c, signoff-clean-4, sign-off |
+| Top slack, sign-off, three modes | met | setup +24.2 ps (SS, `out_ready` to `u_collector.out_data_q[54]`), hold +15.2 ps (FF, `scan_in[213]` to a chain head), shift setup +596.2 ps (SS) | 4e6af3c, signoff-clean-4, top sign-off `slack` |
+| Flat timing of both levels, four modes, both corners | met | all eight sessions pass: setup +24.2 ps (func, SS), +596.2 ps (shift and capture, SS); hold +1.9 ps (FF); no unclocked endpoint | 4e6af3c, `make flat-timing` (flat-4) on signoff-clean-4's netlists |
+| Engine sign-off, three modes | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (setup +24.7 ps, hold +4.4 ps, 0 drc) | 4e6af3c, signoff-clean-4, `make signoff` |
+| Top sign-off, three modes | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | 4e6af3c, signoff-clean-4, `make signoff` |
+| CI time | 20 minutes | 1,259 s at 4 threads beside the top's sign-off (ci-6, 14 passed); 889 s at 8 threads (ci-5) | 71f39e1 and 51cf008, `.ci/run` on a clean clone |
 
 ## Size
 
@@ -89,9 +105,12 @@ added or removed to meet the estimate.
 
 | Level | First estimate | Synthesized | Placed, final |
 |---|---|---|---|
-| Engine (`psp_engine`) | 26,000 | 63,517 | 73,636 cells with taps, 10,069 um2 (slew-1) |
-| Spine (`llanes_psp` own logic) | 14,000 | 10,664 | 13,542 cells and 9,448 taps after placement (clean-1) |
-| Whole block | about 222,000 | 518,800 | not counted on the clean build's final top |
+| Engine (`psp_engine`) | 26,000 | 63,517 | 73,636 cells and 4,851 taps, 10,069 um2 (slew-1) |
+| Spine (`llanes_psp` own logic) | 14,000 | 10,664 | 21,915 cells and 9,448 taps (clean-2 top; 13,542 after placement) |
+| Whole block | about 222,000 | 518,800 | 611,003 cells (8 x 73,636 + 21,915) and 48,256 taps, with 48 SRAMs |
+
+The final counts leave fill and taps out of the cells and were read from
+the final databases of clean-1's engine and clean-2's top.
 
 ## Known weaknesses
 
@@ -99,7 +118,7 @@ added or removed to meet the estimate.
   than about 2 degrees from a hypothesis can lock falsely. The `workload`
   run, whose random walk passes 2.5 degrees at block 9, reports 149
   decision errors on stream A and 69 on stream B against the transmitted
-  symbols (engine sign-off `bench`, 8cd5a0d).
+  symbols (sign-off `bench` at both levels, 4e6af3c, signoff-clean-4).
 - Mutants shown equivalent rather than caught. `make mutant-equiv`
   proves the slicer bound (top survivor 3), the ACS `final_step` and the
   metric-file reset enable (engine survivor 99) equivalent to the RTL
@@ -114,16 +133,26 @@ added or removed to meet the estimate.
 - Every timing figure that includes an SRAM rests on the SRAMs'
   typical-only view with a 10% derate, and every power and IR figure on
   their stated power, so they are estimates.
-- One scan link inside the engine
+- Hold margins are small. One scan link inside the engine
   (`u_core.u_metric_file.g_bank[0].g_group[0].state_q[85]/SI`) keeps
-  +4.41 ps of hold at FF, under the 8 ps that the engine keeps for flat
-  timing at the top. Flat timing of the clean build has not yet run.
+  +4.41 ps at FF, under the 8 ps that the engine keeps for flat timing.
+  At the top, sign-off reads +15.2 ps at FF on a scan chain head. Flat
+  timing of both levels reads hold down to +1.9 ps at FF on the paths from
+  the engines' output registers to row 3's stage registers, where the
+  top's flow, through the engine's views, reads 18 ps or more. The
+  clock report puts the registers of row 0's and row 3's stages up to
+  64.3 and 71.8 ps from their engines' mean arrival at SS, over the
+  62.5 ps that it borrows from sign-off's port rule. The moved chain
+  heads and row 3's delay chain account for this spread.
 - The top's ECO rounds edit the clock tree under the clocks alone and
   read the SDC once, after the edits, because OpenSTA crashes some time
   after a port delay with a reference pin is replaced.
-- The top's ECO aims its port registers at the mean of the spine's
-  registers, not at the port reference that the SDC and sign-off pick,
-  and the top misses setup by 32.1 ps at SS on its clean build
+- Every input-to-register path at the top loses about a tenth of the
+  clock insertion, 55 to 60 ps at SS, to the 5% OCV derate. The launch
+  takes the port reference's late arrival and the capture register its
+  early one, and the timer gives no reconvergence credit between a
+  reference pin's clock path and the capture path. The paths from
+  `in_valid` and `out_ready` keep +24.2 ps at SS after it
   (`runs/closure.rst` §6.5).
 
 ## Hand-off
@@ -132,15 +161,25 @@ added or removed to meet the estimate.
 `build/views/` with a manifest: GDS, LEF, Liberty at the slow, typical
 and fast corners (each written in a session of its own, from an SDC
 without `set_driving_cell`), the final netlist, SPEF at each corner and
-the SDC of each mode. The engine's views were built from the slew-1
-engine. The top's views need the clean build's final top.
+the SDC of each mode. `make signoff` on 4e6af3c built them from the
+clean build's final databases of both levels. None of them is committed.
 
 | Exit criterion | Shown by | State |
 |---|---|---|
-| Sign-off passes for the engine and the top in all three modes | `make signoff` | engine **SIGNOFF PASS** (8cd5a0d); top not run, its flow misses setup by 32.1 ps |
-| Full MBIST on the netlist, correct status per macro | sign-off `gatesim` runs `mbist` and `mbist_fault` on the synthesized and final netlists (engine, 24 of 24 items); `make sram-map-check` runs one `mbist_fault` per SRAM on the RTL | engine passes; each of the 48 SRAMs flags its own bit and no other |
-| Functional SRAM paths meet timing with the test logic in place | `runs/sram_paths.txt` (`make sram-paths`) | every pin group of both macro kinds met, traceback loop first |
-| Hand-over list | `make views` (manifest), `doc/integration.rst`, `doc/sram_bist_map.rst` (`make sram-map`), `doc/scan_chains.rst` (`make scan-map`) | engine views built; top views, the port-slack tables and the chain map wait for the clean build's top |
+| Sign-off passes for the engine and the top in all three modes | `make signoff` (signoff-clean-4, 4e6af3c) | **SIGNOFF PASS** at both levels, 28 and 29 checks |
+| Full MBIST on the netlist, correct status per macro | sign-off `gatesim` runs `mbist` and `mbist_fault` on the synthesized and final netlists of both levels (24 of 24 items each); `make sram-map-check` runs one `mbist_fault` per SRAM | passes; each of the 48 SRAMs flags its own bit and no other (signoff-clean-4) |
+| Functional SRAM paths meet timing with the test logic in place | `runs/sram_paths.txt` (`make sram-paths`, on the slew-1 engine's extraction) | every pin group of both macro kinds met, traceback loop first |
+| Hand-over list | `make views` (`build/views/manifest.tsv`), `doc/integration.rst` (`make integration-tables`), `doc/sram_bist_map.rst` (`make sram-map`), `doc/scan_chains.rst` (`make scan-map`) | built by signoff-clean-4; the tables and maps in `doc/` are generated from its runs |
+
+## Release
+
+Release 1.0 is not made yet. The clean `make signoff` on 4e6af3c
+(signoff-clean-4) is its candidate, and `signoff run --release` has not
+run on it: the release run compares its figures with
+`runs/signoff.csv`, so it needs the record that this run wrote, and a
+first engine release run, started beside the run's flat timing, was
+stopped after it took the memory that flat timing needed. No `v1.0` tag
+exists.
 
 ## Building
 
@@ -152,8 +191,8 @@ driven by make, with every checkpoint in `build/`.
 | `make engine-synth` | engine netlist `build/psp_engine/1_synth.v` |
 | `make engine-place` | placed engine `build/psp_engine/3_place.odb`, with scan chains |
 | `make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the engine's clock tree, global and detailed routing, slew repair on the extracted route with a second detailed route, hold ECO, fill, netlist, DEF and SPEF |
-| `make top-final`, `top-gds`, `engine-gds` | the top's clock tree, routing and fill, and the GDS of both levels |
-| `make signoff` | both levels to GDS, `signoff run` on each (the engine's beside the top's flow), the project's own checks, then the hand-off views; the clean build runs `make signoff THREADS=10 SIGNOFF_ENGINE_JOBS=4 SIGNOFF_TOP_JOBS=12 SIGNOFF_FLAGS=--record` |
+| `make top-final`, `top-gds`, `engine-gds` | the top's clock tree, routing, two ECO rounds with their routes, setup swaps on the extracted route, fill, and the GDS of both levels |
+| `make signoff` | both levels to GDS, `signoff run` on each (the engine's beside the top's flow), the project's own checks, then the hand-off views; the project's checks run four at a time (`SIGNOFF_SCRIPT_JOBS`); the clean build ran `make signoff THREADS=10 SIGNOFF_ENGINE_JOBS=4 SIGNOFF_TOP_JOBS=11 SIGNOFF_FLAGS=--record` |
 | `make xcheck`, `scan-sim-engine`, `scan-sim-top`, `flat-timing`, `clock-report`, `check-targets`, `sram-map-check` | the project's own checks, each with a `test-` target that feeds it bad inputs |
 | `make views` | GDS, LEF, Liberty and SPEF at three corners, netlist and mode SDCs of both levels in `build/views/`, with `manifest.tsv` |
 | `make sram-map`, `scan-map`, `integration-tables` | the generated `doc/sram_bist_map.rst`, `doc/scan_chains.rst` and the measured tables of `doc/integration.rst` |
