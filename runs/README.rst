@@ -665,3 +665,14 @@ folder gives the cause and fix of each run that decided something.
      -
      -
      - ``closure.rst`` §6.7
+   * - ci-7
+     - both levels
+     - 5ef66e7
+     - ``.ci/run`` on a clean clone with an empty ``HOME``, ``CI_CORES=8``, machine otherwise idle, 919 s, 14 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closure.rst`` §6.7

@@ -91,7 +91,7 @@ a 10% derate and is an estimate.
 | Flat timing of both levels, four modes, both corners | met | all eight sessions pass: setup +24.2 ps (func, SS), +596.2 ps (shift and capture, SS); hold +1.9 ps (FF); no unclocked endpoint | 4e6af3c, `make flat-timing` (flat-4) on signoff-clean-4's netlists |
 | Engine sign-off, three modes | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (setup +24.7 ps, hold +4.4 ps, 0 drc) | 4e6af3c, signoff-clean-4, `make signoff` |
 | Top sign-off, three modes | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | 4e6af3c, signoff-clean-4, `make signoff` |
-| CI time | 20 minutes | 1,259 s at 4 threads beside the top's sign-off (ci-6, 14 passed); 889 s at 8 threads (ci-5) | 71f39e1 and 51cf008, `.ci/run` on a clean clone |
+| CI time | 20 minutes | 919 s at 8 threads (ci-7, 14 passed); 1,259 s at 4 threads beside the top's sign-off (ci-6) | 5ef66e7 and 71f39e1, `.ci/run` on a clean clone |
 
 ## Size
 
