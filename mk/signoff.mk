@@ -17,6 +17,14 @@ SIGNOFF_SCRIPT_JOBS ?= 4
 # every miss. The target fails if any part failed. The engine's sign-off
 # runs beside the top's flow, and the hand-off views come last, from the
 # same databases.
+#
+# The top's sign-off reads the engine's report under build/signoff: its
+# levels check needs that run's PASS on the same GDS, and its power check
+# counts each engine copy with that run's power. It therefore starts only
+# once the engine's run has ended. On 0ca0697 the two ran side by side,
+# the top's power check ended before the engine's run had written its
+# report, and the top failed levels with 6.8 mW in place of 398.3 mW
+# (signoff-clean-5).
 signoff:
 	@status=0; \
 	$(MAKE) -k -j2 signoff-engine signoff-top || status=1; \
@@ -27,7 +35,7 @@ signoff:
 signoff-engine: $(ENGINE)/6_final.odb $(ENGINE)/6_final.gds $(ENGINE)/1_synth_bus.v
 	signoff run signoff/psp_engine.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/psp_engine
 
-signoff-top: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/1_synth_bus.v
+signoff-top: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/1_synth_bus.v | signoff-engine
 	signoff run signoff/llanes_psp.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/llanes_psp
 
 signoff-scripts: xcheck capture-check mutant-equiv sram-map-check scan-sim-engine scan-sim-top flat-timing clock-report check-targets
