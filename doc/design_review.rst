@@ -15,7 +15,7 @@ case. The table gives the case, its severity, the fix now in the
 specification (``doc/plan.rst``) and the test or run that covers it. A
 second reading of the specification added the rows C1 to C5. The status
 column gives what the covering test or run showed on the clean build, in
-``make signoff`` on 4e6af3c (run signoff-clean-4), whose runs are listed
+``make signoff`` on 750e89e (run signoff-clean-6), whose runs are listed
 in ``runs/README.rst``.
 
 2. Findings
@@ -46,7 +46,7 @@ The findings of the first review are listed below.
        the RTL and on the synthesized and final netlists.
      - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
        and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
-       on the synthesized and final netlists (signoff-clean-4, 4e6af3c).
+       on the synthesized and final netlists (signoff-clean-6, 750e89e).
        Closed.
    * - R2
      - high
@@ -58,7 +58,7 @@ The findings of the first review are listed below.
        low for long stretches), on the RTL and the netlists.
      - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
        and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
-       on the synthesized and final netlists (signoff-clean-4, 4e6af3c).
+       on the synthesized and final netlists (signoff-clean-6, 750e89e).
        Closed.
    * - R3
      - high
@@ -69,7 +69,7 @@ The findings of the first review are listed below.
      - The scan shift simulation through every chain (``make scan-sim-
        engine``, ``make scan-sim-top``).
      - 26 of 26 engine chains and 218 of 218 top chains on the final
-       netlists (signoff-clean-4, 4e6af3c). Closed.
+       netlists (signoff-clean-6, 750e89e). Closed.
    * - R4
      - medium
      - MBIST started in mid-traffic overwrites the SRAMs under running
@@ -80,7 +80,7 @@ The findings of the first review are listed below.
      - Bench run ``mbist_traffic``, on the RTL and the netlists.
      - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
        and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
-       on the synthesized and final netlists (signoff-clean-4, 4e6af3c).
+       on the synthesized and final netlists (signoff-clean-6, 750e89e).
        Closed.
    * - R5
      - medium
@@ -93,7 +93,7 @@ The findings of the first review are listed below.
        the netlists (sign-off ``gatesim``), and the four-state run
        after reset (``make xcheck``).
      - ``gatesim`` 24 of 24 at both levels, and ``make xcheck`` passed
-       (signoff-clean-4, 4e6af3c). Closed.
+       (signoff-clean-6, 750e89e). Closed.
    * - R6
      - medium
      - A shift SDC that holds ``scan_en`` at 1 passes no edge through a
@@ -105,7 +105,7 @@ The findings of the first review are listed below.
      - Sign-off slack passes in all three modes at both levels (shift
        setup +3,644 ps in the engine and +596.2 ps at the top, SS), and
        flat shift timing finds no unclocked endpoint among 135,949
-       (signoff-clean-4, 4e6af3c). Closed.
+       (signoff-clean-6, 750e89e). Closed.
    * - R7
      - medium
      - Port budgets that leave out the engine's clock insertion miss
@@ -122,7 +122,7 @@ The findings of the first review are listed below.
        two rows exceeds the 62.5 ps that the report borrows from
        sign-off's port rule (row 0 64.3 ps, row 3 71.8 ps at SS, from
        the moved chain heads and row 3's delay chain), while every row
-       is within it at FF (signoff-clean-4, 4e6af3c). Met, with small
+       is within it at FF (signoff-clean-6, 750e89e). Met, with small
        margins.
    * - R8
      - low
@@ -155,8 +155,8 @@ The findings of the first review are listed below.
        the synthesized and final netlists.
      - Passed at both levels in sign-off, on the RTL (``bench``) and on
        the synthesized and final netlists (``gatesim``), with
-       ``reset_clk``, ``reset_apb`` and ``reset_both`` (signoff-clean-4,
-       4e6af3c). Closed.
+       ``reset_clk``, ``reset_apb`` and ``reset_both`` (signoff-clean-6,
+       750e89e). Closed.
    * - R11
      - high (estimate)
      - One source point per bump gives about 3.3% of static drop at the
@@ -167,7 +167,7 @@ The findings of the first review are listed below.
        points.
      - Engine 0.318% (VDD) and 0.287% (VSS) against its 0.5% share;
        top 2.051% (VDD) and 2.139% (VSS) against its 2.5% share, fed at
-       the 2,160 bump points (signoff-clean-4, 4e6af3c). Closed.
+       the 2,160 bump points (signoff-clean-6, 750e89e). Closed.
 
 3. Second Reading
 =================
@@ -198,7 +198,7 @@ The cases below came from a second reading of the specification.
        with the transmitted symbols as well as with the model.
      - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
        and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
-       on the synthesized and final netlists (signoff-clean-4, 4e6af3c).
+       on the synthesized and final netlists (signoff-clean-6, 750e89e).
        Closed.
    * - C2
      - high
@@ -212,7 +212,7 @@ The cases below came from a second reading of the specification.
        cycle after done).
      - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
        and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
-       on the synthesized and final netlists (signoff-clean-4, 4e6af3c).
+       on the synthesized and final netlists (signoff-clean-6, 750e89e).
        Closed.
    * - C3
      - medium
@@ -226,7 +226,7 @@ The cases below came from a second reading of the specification.
      - Flat shift timing passes at both corners, with setup +596.2 ps
        at SS, hold +1.9 ps at FF and no unclocked endpoint among
        135,949
-       (signoff-clean-4, 4e6af3c). Closed.
+       (signoff-clean-6, 750e89e). Closed.
    * - C4
      - medium
      - The BIST comparator read the macro's pins, which scan cannot
@@ -237,7 +237,7 @@ The cases below came from a second reading of the specification.
        bypass flops through the chains, captures once and unloads, at
        both SRAM widths.
      - ``make capture-check`` passed at both widths (2,639 cycles each,
-       signoff-clean-4, 4e6af3c), and it catches the collar survivors
+       signoff-clean-6, 750e89e), and it catches the collar survivors
        of both levels' mutant runs. Closed.
    * - C5
      - medium
@@ -249,7 +249,7 @@ The cases below came from a second reading of the specification.
      - Flat capture timing passes at both corners, with setup +596.2
        ps at SS, hold +1.9 ps at FF and no unclocked endpoint among
        134,565
-       (signoff-clean-4, 4e6af3c). Closed.
+       (signoff-clean-6, 750e89e). Closed.
 
 4. Findings of the Specification Work
 =====================================
@@ -281,7 +281,7 @@ cases below.
        ``truth`` run.
      - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
        and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
-       on the synthesized and final netlists (signoff-clean-4, 4e6af3c).
+       on the synthesized and final netlists (signoff-clean-6, 750e89e).
        Closed.
    * - S2
      - high
@@ -296,7 +296,7 @@ cases below.
        symbols).
      - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
        and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
-       on the synthesized and final netlists (signoff-clean-4, 4e6af3c).
+       on the synthesized and final netlists (signoff-clean-6, 750e89e).
        Closed.
    * - S3
      - medium
@@ -311,5 +311,5 @@ cases below.
      - The ``workload`` run reports the decision errors as a figure,
        and the ``truth`` run checks blocks inside the range.
      - Open. The ``workload`` run reads 149 (A) and 69 (B) decision
-       errors against the transmitted symbols (signoff-clean-4,
-       4e6af3c).
+       errors against the transmitted symbols (signoff-clean-6,
+       750e89e).

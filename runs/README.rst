@@ -676,3 +676,58 @@ folder gives the cause and fix of each run that decided something.
      -
      -
      - ``closure.rst`` §6.7
+   * - signoff-clean-5
+     - both levels
+     - 0ca0697 (slew-1 engine, clean-2 top with 71f39e1's swap stage)
+     - ``make signoff THREADS=10 SIGNOFF_ENGINE_JOBS=4 SIGNOFF_TOP_JOBS=11 SIGNOFF_FLAGS=--record``: engine **SIGNOFF PASS** (28); top **SIGNOFF FAIL** on ``levels`` alone, because its power check ended before the engine's run, made beside it, had written its report (power 6.8 mW in place of 398.3 mW); stopped during flat timing, record not kept
+     - +24.2
+     - 0.000
+     - +15.2 (fast)
+     - 0
+     - 0 (drc, routing, router)
+     - 3,084 (top)
+     - ``closure.rst`` §6.8
+   * - signoff-clean-6
+     - both levels
+     - 750e89e (slew-1 engine, clean-2 top with 71f39e1's swap stage; the top's sign-off after the engine's)
+     - ``make signoff THREADS=10 SIGNOFF_ENGINE_JOBS=14 SIGNOFF_TOP_JOBS=12 SIGNOFF_FLAGS=--record``, exit 0 in 6,190 s: **SIGNOFF PASS** at both levels (engine 28 in 1,044 s, top 29 in 3,236 s); every project check passed, flat timing 8 of 8 (hold +1.9 ps at FF); ``runs/signoff.csv`` unchanged
+     - +24.2
+     - 0.000
+     - +15.2 (fast)
+     - 0
+     - 0 (drc, routing, router)
+     - 3,084 (top), 10,069 (engine)
+     - ``closure.rst`` §6.8, ``signoff.csv``
+   * - views-750e89e
+     - both levels
+     - 750e89e, on signoff-clean-6's databases
+     - ``make views`` in the clean checkout, old views moved aside: 25 views in 555 s, each equal byte for byte to the 4e6af3c run's
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closure.rst`` §6.8
+   * - release-engine-2
+     - psp_engine
+     - 750e89e, on signoff-clean-6's build
+     - ``signoff run signoff/psp_engine.toml --release -j 3``: **SIGNOFF PASS**, 29 passed (``record`` 19 of 19); release 1.0
+     - +24.7
+     - 0.000
+     - +4.4 (fast)
+     -
+     - 0 (drc, routing, router)
+     - 10,069
+     - ``release-1.0.txt``, ``closure.rst`` §6.8
+   * - release-top-1
+     - llanes_psp
+     - 750e89e, on signoff-clean-6's build
+     - ``signoff run signoff/llanes_psp.toml --release -j 14``: **SIGNOFF PASS**, 30 passed (``record`` 19 of 19, ``levels`` 1 of 1); release 1.0
+     - +24.2
+     - 0.000
+     - +15.2 (fast)
+     -
+     - 0 (drc, routing, router)
+     - 3,084
+     - ``release-1.0.txt``, ``closure.rst`` §6.8

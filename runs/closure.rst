@@ -495,3 +495,100 @@ tracer read a hold buffer (``HB2xp67``) as its own cell kind and found
 the chain broken. f0f8d0d lets it pass hold buffers of every size.
 ``doc/scan_chains.rst`` and the tables of ``doc/integration.rst``
 (``make integration-tables``) are generated from this run.
+
+6.8 The clean run again (signoff-clean-5 and signoff-clean-6)
+-------------------------------------------------------------
+
+signoff-clean-4 lost one flat timing session to memory, so ``make
+signoff`` was run again with nothing else on the machine.
+
+**signoff-clean-5** (0ca0697, ``make signoff THREADS=10
+SIGNOFF_ENGINE_JOBS=4 SIGNOFF_TOP_JOBS=11 SIGNOFF_FLAGS=--record``). The
+engine ended **SIGNOFF PASS** (28 passed). The top ended **SIGNOFF
+FAIL**, with 28 passed and ``levels`` failed::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail psp_engine: no run of its own has judged this GDS; see 'signoff help levels'
+
+The top's ``power`` check passed with 3 items in place of 4, and
+``--record`` wrote ``power_mw`` as 6.7976 mW in place of 398.292 mW.
+make had run the two sign-off runs side by side. The top's power check
+ended at 1,174 s, before the engine's run had written its report. The
+top therefore found no engine run to count each engine copy's power
+from, and ``levels`` found no PASS on the engine's GDS. In
+signoff-clean-4 the top's power check had ended at 2,627 s, after the
+engine's run, so that run passed by its order alone. The run was
+stopped during its flat timing, and its record was not kept.
+
+750e89e starts the top's sign-off only once the engine's has ended
+(``signoff-top`` takes ``signoff-engine`` as an order-only
+prerequisite). The engine's sign-off still runs beside the top's flow
+when the top's databases need building.
+
+**signoff-clean-6** (750e89e, ``make signoff THREADS=10
+SIGNOFF_ENGINE_JOBS=14 SIGNOFF_TOP_JOBS=12 SIGNOFF_FLAGS=--record``, in
+the run checkout, nothing else on the machine for its first 18 minutes,
+then an engine release run beside the top's sign-off). The content
+stamps rebuilt nothing. The make exited 0 after 6,190 s:
+
+==================================  ================  ================
+Part                                psp_engine        llanes_psp
+==================================  ================  ================
+``signoff run``                     **SIGNOFF PASS**  **SIGNOFF PASS**
+Checks passed                       28 (1,044 s)      29 (3,236 s)
+``power``                           3 of 3            4 of 4
+``levels``                          N/A               1 of 1
+==================================  ================  ================
+
+``--record`` wrote ``runs/signoff.csv`` byte for byte as committed, so
+every sign-off figure equals signoff-clean-4's (§6.7): setup +24.7 ps
+and +24.2 ps at SS, hold +4.4 ps and +15.2 ps at FF, IR 0.318% and
+2.139% at worst, power 48.9 mW and 398.3 mW.
+
+The project's checks in the same make all passed:
+
+- ``make xcheck``: XCHECK PASS;
+- ``make capture-check``: PASS at widths 64 and 128;
+- ``make mutant-equiv``: PASS, 5 cases;
+- ``make sram-map-check``: 48 of 48 SRAMs flag their own map bit alone;
+- ``make scan-sim-engine``: 26 of 26 chains; ``make scan-sim-top``:
+  218 of 218 chains;
+- ``make flat-timing``: all eight sessions pass, with the figures of
+  flat-4 (§6.7): setup +24.2 ps in func and mbist at SS, +596.2 ps in
+  shift and capture; hold +1.9 ps at FF; no unclocked endpoint;
+- ``make clock-report``: the same offsets as §6.7 (engine 54.1 ps, top
+  19.5 ps at SS; row 0's and row 3's stages 64.3 and 71.8 ps at SS);
+- ``make check-targets``: every row PASS (utilization 54.9%, outline
+  1.2008, SRAM placement, pin sides and order, routing layers, SLVT
+  shares 4.5% and 2.0%, chain lengths, test muxes over 1,346 pins,
+  mirrored pairs, channels). Insertion and skew are the clock report's,
+  and the IR shares are sign-off's ``ir`` check; check-targets does not
+  repeat them.
+
+``make views`` in the run found every view's stamp unchanged and kept
+the views of 4e6af3c's run, whose manifest names ``4e6af3c-dirty``.
+The views were then built again at 750e89e in the clean checkout
+(``make views`` after moving the old folder aside), so that the
+manifest names the release commit. All 25 views were written again in
+555 s, and each equals the 4e6af3c run's byte for byte (SHA-256 in
+both manifests).
+
+Release runs on signoff-clean-6's build, at 750e89e, each with its own
+``--out`` (their verdict lines are in ``runs/release-1.0.txt``):
+
+==================  ==========================================  ==========================================
+Run                 Command                                     Verdict
+==================  ==========================================  ==========================================
+release-engine-2    ``signoff run signoff/psp_engine.toml       **SIGNOFF PASS**, 29 passed, ``record``
+                    --release -j 3``, beside the top's          19 of 19 within 2% of ``signoff.csv``;
+                    sign-off, about 51 minutes                  N/A: frozen, antenna, rebuilt, levels,
+                                                                faults
+release-top-1       ``signoff run signoff/llanes_psp.toml       **SIGNOFF PASS**, 30 passed, ``record``
+                    --release -j 14``, about 45 minutes         19 of 19, ``levels`` 1 of 1, ``power``
+                                                                counts each engine with its run's
+                                                                48.94 mW; N/A: frozen, antenna, rebuilt,
+                                                                faults
+==================  ==========================================  ==========================================
+
+750e89e is tagged ``v1.0``. The first engine release run (on 4e6af3c,
+beside signoff-clean-4's flat timing) was stopped and is not counted.

@@ -15,26 +15,31 @@ in `doc/interface.rst`, the integration notes are in
 
 ## Status
 
-Llanes-PSP is signed off on its clean build. `make signoff` on 4e6af3c
-(run signoff-clean-4, `runs/README.rst`) ended **SIGNOFF PASS** at both
-levels: `psp_engine` with 28 checks passed, `llanes_psp` with 29. The
-project's checks in it passed: the scan shift through every chain, the
-four-state run after reset, the clock report, check-targets, the capture
-check, the SRAM map check and the equivalence proofs. Flat timing in
-`func`, `mbist`, `shift` and capture at both corners passed in seven of
-eight sessions there. The eighth (mbist at FF) was stopped for memory by
-a release run that had been started beside it. All eight then passed
-when run again at the same commit on the same netlists (flat-4). The
-run also built the hand-off views. Release 1.0 is not made yet (section
-Release).
+Llanes-PSP is signed off on its clean build and released as 1.0.
+`make signoff` on 750e89e (run signoff-clean-6, `runs/README.rst`)
+ended **SIGNOFF PASS** at both levels: `psp_engine` with 28 checks
+passed, `llanes_psp` with 29. Every project check in the same make
+passed: the scan shift through every chain, the four-state run after
+reset, flat timing in `func`, `mbist`, `shift` and capture at both
+corners (all eight sessions), the clock report, check-targets, the
+capture check, the SRAM map check and the equivalence proofs. The make
+exited 0. `signoff run --release` then passed at both levels on that
+build (release-engine-2, release-top-1), and 750e89e is tagged `v1.0`
+(section Release).
+
+The run before it, on 0ca0697 (signoff-clean-5), failed the top's
+`levels` check. make had run the two levels' sign-off side by side, and
+the top's power check ended before the engine's run had written its
+report. 750e89e starts the top's sign-off once the engine's has ended
+(`runs/closure.rst` §6.8).
 
 Both levels were built by `make` from an empty build folder on committed
 scripts. The engine and the top's stages up to its route come from
 clean-1 (scripts of 24ad955, 0d4c17b, 66c558b and 581b558, unchanged
 since). The top's ECO rounds come from clean-2 (33662fc), and its setup
 swap stage and final database from 71f39e1. The content stamps show no
-stage built from scripts that differ from 4e6af3c's (`runs/closure.rst`
-§6.6).
+stage built from scripts that differ from 750e89e's (`runs/closure.rst`
+§6.6 to §6.8).
 
 The top's first clean build missed setup by 32.1 ps at SS. The cause was
 the first ECO round's hold delay cells, which sat on the `in_valid` and
@@ -56,7 +61,7 @@ rebuild-2. At exactly 54%, this cell area would need a die of about
 
 Every figure below comes from the clean build and names the commit of
 its scripts and the run. Sign-off figures come from `signoff run` in
-`make signoff` on 4e6af3c (signoff-clean-4); flow figures come from the
+`make signoff` on 750e89e (signoff-clean-6); flow figures come from the
 stage's own reports (clean-1 for the engine and the top up to its
 route, clean-2 for the top's ECO rounds). The SRAMs have only a typical
 timing view, so every figure that includes them rests on that view with
@@ -64,13 +69,13 @@ a 10% derate and is an estimate.
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| Throughput per stream | at least 218 Msym/s | 300.0 Msym/s | 4e6af3c, signoff-clean-4, sign-off `goals` and `bench` (workload), both levels |
-| Bench runs on RTL, both levels | all pass | engine 15 of 15 items, top 16 of 16 | 4e6af3c, signoff-clean-4, sign-off `bench` |
-| Bench runs on the synthesized and final netlists | all pass | engine 24 of 24, top 24 of 24 (`mbist` and `mbist_fault` among them) | 4e6af3c, signoff-clean-4, sign-off `gatesim` |
-| Mutants over all modules | at least 85% | engine 28 of 30 (93.3%), top 28 of 30 (93.3%) | 4e6af3c, signoff-clean-4, sign-off `mutants` |
-| Mutants in control logic | at least 70% | engine 18 of 20 (90%), top 19 of 20 (95%) | 4e6af3c, signoff-clean-4, sign-off `mutants` |
-| Coverage, lines and branches | 90% | engine 98.7% and 99.1%, top 99.1% and 99.1% | 4e6af3c, signoff-clean-4, sign-off `coverage` |
-| No control output unknown after reset | none | none | 4e6af3c, signoff-clean-4, `make xcheck` |
+| Throughput per stream | at least 218 Msym/s | 300.0 Msym/s | 750e89e, signoff-clean-6, sign-off `goals` and `bench` (workload), both levels |
+| Bench runs on RTL, both levels | all pass | engine 15 of 15 items, top 16 of 16 | 750e89e, signoff-clean-6, sign-off `bench` |
+| Bench runs on the synthesized and final netlists | all pass | engine 24 of 24, top 24 of 24 (`mbist` and `mbist_fault` among them) | 750e89e, signoff-clean-6, sign-off `gatesim` |
+| Mutants over all modules | at least 85% | engine 28 of 30 (93.3%), top 28 of 30 (93.3%) | 750e89e, signoff-clean-6, sign-off `mutants` |
+| Mutants in control logic | at least 70% | engine 18 of 20 (90%), top 19 of 20 (95%) | 750e89e, signoff-clean-6, sign-off `mutants` |
+| Coverage, lines and branches | 90% | engine 98.7% and 99.1%, top 99.1% and 99.1% | 750e89e, signoff-clean-6, sign-off `coverage` |
+| No control output unknown after reset | none | none | 750e89e, signoff-clean-6, `make xcheck` |
 | State processors per engine | 3 to 6 | 4 | `runs/engine_synthesis.rst` |
 | Engine cells after synthesis | at most 78,000 (1.5 times the 52,000 of the limits) | 63,517 | 24ad955, `make engine-synth` (clean-1) |
 | Engine worst slack after placement, slow corner | -62 ps or better | +2.6 ps | 24ad955, `make engine-place` (clean-1) |
@@ -78,19 +83,19 @@ a 10% derate and is an estimate.
 | Engine detailed routing, M1 to M6 | no marker | 0 markers (slew-1 route, 2,745 s) | 0d4c17b, `make engine-final` (slew-1) |
 | Engine slack on the final database, extracted | met | setup +24.72 ps (SS), hold +4.41 ps (FF), 29 Vt swaps | 0d4c17b, `make engine-final` (slew-1) |
 | Traceback loop slack, both test muxes in | met | setup +257.2 ps (SS), hold +227.2 ps (FF) | 66c558b scripts on the slew-1 engine, `make sram-paths` (`runs/sram_paths.txt`) |
-| At most one test mux between an SRAM pin and its flop | 1 | 1 on every pin group (2 on the traceback loop, as planned), 1,346 pins | 4e6af3c, signoff-clean-4, `make check-targets` |
-| Engine utilization | 54% | 54.9% (check band 53 to 55%) | 4e6af3c, signoff-clean-4, `make check-targets`; sign-off 54.88% |
-| Engine die area (goal) | 31,700 to 32,600 um2 | 32,530 um2 (164.592 x 197.640 um, aspect 1.2008) | 4e6af3c, signoff-clean-4, engine sign-off `goals` |
-| SLVT share | at most 28% | engine 4.5% (3,281 of 73,636 cells), spine 2.0% (439 of 21,915) | 4e6af3c, signoff-clean-4, `make check-targets` |
-| Scan chains | at most 300 flops | engine 26 chains of 283 to 284; top 208 through the engines, 9 of 299 to 300 (clk), 1 of 63 (pclk) | 4e6af3c, signoff-clean-4, `make check-targets` |
-| Scan shift through every chain | all pass | engine 26 of 26, top 218 of 218 on the final netlists | 4e6af3c, signoff-clean-4, `make scan-sim-engine scan-sim-top` |
-| Port registers at the mean arrival | within 62.5 ps | engine 54.1 ps (SS); top 19.5 ps (SS), 27.4 ps (TT), 31.2 ps (FF), 283 port registers in func | 4e6af3c, signoff-clean-4, `make clock-report`; top sign-off `clocks` |
-| Static IR drop | engine 0.5%, top 2.5% | engine 0.318% VDD, 0.287% VSS; top 2.051% VDD, 2.139% VSS, fed at the 2,160 bump points | 4e6af3c, signoff-clean-4, sign-off `ir` |
-| Top routing, M1 to M7, supply to M9 | no marker | ECO routes 0 and 0 markers; sign-off routing, drc and lvs pass | 33662fc (clean-2), `make top-final`; 4e6af3c, signoff-clean-4, sign-off |
-| Top slack, sign-off, three modes | met | setup +24.2 ps (SS, `out_ready` to `u_collector.out_data_q[54]`), hold +15.2 ps (FF, `scan_in[213]` to a chain head), shift setup +596.2 ps (SS) | 4e6af3c, signoff-clean-4, top sign-off `slack` |
-| Flat timing of both levels, four modes, both corners | met | all eight sessions pass: setup +24.2 ps (func, SS), +596.2 ps (shift and capture, SS); hold +1.9 ps (FF); no unclocked endpoint | 4e6af3c, `make flat-timing` (flat-4) on signoff-clean-4's netlists |
-| Engine sign-off, three modes | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (setup +24.7 ps, hold +4.4 ps, 0 drc) | 4e6af3c, signoff-clean-4, `make signoff` |
-| Top sign-off, three modes | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | 4e6af3c, signoff-clean-4, `make signoff` |
+| At most one test mux between an SRAM pin and its flop | 1 | 1 on every pin group (2 on the traceback loop, as planned), 1,346 pins | 750e89e, signoff-clean-6, `make check-targets` |
+| Engine utilization | 54% | 54.9% (check band 53 to 55%) | 750e89e, signoff-clean-6, `make check-targets`; sign-off 54.88% |
+| Engine die area (goal) | 31,700 to 32,600 um2 | 32,530 um2 (164.592 x 197.640 um, aspect 1.2008) | 750e89e, signoff-clean-6, engine sign-off `goals` |
+| SLVT share | at most 28% | engine 4.5% (3,281 of 73,636 cells), spine 2.0% (439 of 21,915) | 750e89e, signoff-clean-6, `make check-targets` |
+| Scan chains | at most 300 flops | engine 26 chains of 283 to 284; top 208 through the engines, 9 of 299 to 300 (clk), 1 of 63 (pclk) | 750e89e, signoff-clean-6, `make check-targets` |
+| Scan shift through every chain | all pass | engine 26 of 26, top 218 of 218 on the final netlists | 750e89e, signoff-clean-6, `make scan-sim-engine scan-sim-top` |
+| Port registers at the mean arrival | within 62.5 ps | engine 54.1 ps (SS); top 19.5 ps (SS), 27.4 ps (TT), 31.2 ps (FF), 283 port registers in func | 750e89e, signoff-clean-6, `make clock-report`; top sign-off `clocks` |
+| Static IR drop | engine 0.5%, top 2.5% | engine 0.318% VDD, 0.287% VSS; top 2.051% VDD, 2.139% VSS, fed at the 2,160 bump points | 750e89e, signoff-clean-6, sign-off `ir` |
+| Top routing, M1 to M7, supply to M9 | no marker | ECO routes 0 and 0 markers; sign-off routing, drc and lvs pass | 33662fc (clean-2), `make top-final`; 750e89e, signoff-clean-6, sign-off |
+| Top slack, sign-off, three modes | met | setup +24.2 ps (SS, `out_ready` to `u_collector.out_data_q[54]`), hold +15.2 ps (FF, `scan_in[213]` to a chain head), shift setup +596.2 ps (SS) | 750e89e, signoff-clean-6, top sign-off `slack` |
+| Flat timing of both levels, four modes, both corners | met | all eight sessions pass: setup +24.2 ps (func, SS), +596.2 ps (shift and capture, SS); hold +1.9 ps (FF); no unclocked endpoint | 750e89e, signoff-clean-6, `make flat-timing` |
+| Engine sign-off, three modes | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (setup +24.7 ps, hold +4.4 ps, 0 drc) | 750e89e, signoff-clean-6, `make signoff` |
+| Top sign-off, three modes | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (`levels` on the engine's run) | 750e89e, signoff-clean-6, `make signoff` |
 | CI time | 20 minutes | 919 s at 8 threads (ci-7, 14 passed); 1,259 s at 4 threads beside the top's sign-off (ci-6) | 5ef66e7 and 71f39e1, `.ci/run` on a clean clone |
 
 ## Size
@@ -118,7 +123,7 @@ the final databases of clean-1's engine and clean-2's top.
   than about 2 degrees from a hypothesis can lock falsely. The `workload`
   run, whose random walk passes 2.5 degrees at block 9, reports 149
   decision errors on stream A and 69 on stream B against the transmitted
-  symbols (sign-off `bench` at both levels, 4e6af3c, signoff-clean-4).
+  symbols (sign-off `bench` at both levels, 750e89e, signoff-clean-6).
 - Mutants shown equivalent rather than caught. `make mutant-equiv`
   proves the slicer bound (top survivor 3), the ACS `final_step` and the
   metric-file reset enable (engine survivor 99) equivalent to the RTL
@@ -161,25 +166,33 @@ the final databases of clean-1's engine and clean-2's top.
 `build/views/` with a manifest: GDS, LEF, Liberty at the slow, typical
 and fast corners (each written in a session of its own, from an SDC
 without `set_driving_cell`), the final netlist, SPEF at each corner and
-the SDC of each mode. `make signoff` on 4e6af3c built them from the
-clean build's final databases of both levels. None of them is committed.
+the SDC of each mode. `make views` built them at 750e89e from the
+clean build's final databases of both levels, after signoff-clean-6.
+None of them is committed.
 
 | Exit criterion | Shown by | State |
 |---|---|---|
-| Sign-off passes for the engine and the top in all three modes | `make signoff` (signoff-clean-4, 4e6af3c) | **SIGNOFF PASS** at both levels, 28 and 29 checks |
-| Full MBIST on the netlist, correct status per macro | sign-off `gatesim` runs `mbist` and `mbist_fault` on the synthesized and final netlists of both levels (24 of 24 items each); `make sram-map-check` runs one `mbist_fault` per SRAM | passes; each of the 48 SRAMs flags its own bit and no other (signoff-clean-4) |
+| Sign-off passes for the engine and the top in all three modes | `make signoff` (signoff-clean-6, 750e89e) | **SIGNOFF PASS** at both levels, 28 and 29 checks |
+| Full MBIST on the netlist, correct status per macro | sign-off `gatesim` runs `mbist` and `mbist_fault` on the synthesized and final netlists of both levels (24 of 24 items each); `make sram-map-check` runs one `mbist_fault` per SRAM | passes; each of the 48 SRAMs flags its own bit and no other (signoff-clean-6) |
 | Functional SRAM paths meet timing with the test logic in place | `runs/sram_paths.txt` (`make sram-paths`, on the slew-1 engine's extraction) | every pin group of both macro kinds met, traceback loop first |
-| Hand-over list | `make views` (`build/views/manifest.tsv`), `doc/integration.rst` (`make integration-tables`), `doc/sram_bist_map.rst` (`make sram-map`), `doc/scan_chains.rst` (`make scan-map`) | built by signoff-clean-4; the tables and maps in `doc/` are generated from its runs |
+| Hand-over list | `make views` (`build/views/manifest.tsv`), `doc/integration.rst` (`make integration-tables`), `doc/sram_bist_map.rst` (`make sram-map`), `doc/scan_chains.rst` (`make scan-map`) | views built at 750e89e on signoff-clean-6's databases; the tables and maps in `doc/` are generated from signoff-clean-6's runs |
 
 ## Release
 
-Release 1.0 is not made yet. The clean `make signoff` on 4e6af3c
-(signoff-clean-4) is its candidate, and `signoff run --release` has not
-run on it: the release run compares its figures with
-`runs/signoff.csv`, so it needs the record that this run wrote, and a
-first engine release run, started beside the run's flat timing, was
-stopped after it took the memory that flat timing needed. No `v1.0` tag
-exists.
+Release 1.0 is the tag `v1.0` on 750e89e, the commit of the clean
+`make signoff` (signoff-clean-6) whose figures the table above gives.
+`signoff run --release` passed on that build at both levels, with
+figures within 2% of `runs/signoff.csv`:
+
+| Run | Command | Verdict |
+|---|---|---|
+| release-engine-2 | `signoff run signoff/psp_engine.toml --release -j 3` | **SIGNOFF PASS**, 29 passed |
+| release-top-1 | `signoff run signoff/llanes_psp.toml --release -j 14` | **SIGNOFF PASS**, 30 passed |
+
+The verdict lines are in `runs/release-1.0.txt`. The hand-off views of
+the release were built by `make views` at 750e89e (manifest
+`build/views/manifest.tsv`). Nothing is pending in `signoff/pending`.
+The known weaknesses above stay with the release.
 
 ## Building
 
@@ -192,7 +205,7 @@ driven by make, with every checkpoint in `build/`.
 | `make engine-place` | placed engine `build/psp_engine/3_place.odb`, with scan chains |
 | `make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the engine's clock tree, global and detailed routing, slew repair on the extracted route with a second detailed route, hold ECO, fill, netlist, DEF and SPEF |
 | `make top-final`, `top-gds`, `engine-gds` | the top's clock tree, routing, two ECO rounds with their routes, setup swaps on the extracted route, fill, and the GDS of both levels |
-| `make signoff` | both levels to GDS, `signoff run` on each (the engine's beside the top's flow), the project's own checks, then the hand-off views; the project's checks run four at a time (`SIGNOFF_SCRIPT_JOBS`); the clean build ran `make signoff THREADS=10 SIGNOFF_ENGINE_JOBS=4 SIGNOFF_TOP_JOBS=11 SIGNOFF_FLAGS=--record` |
+| `make signoff` | both levels to GDS, `signoff run` on each (the engine's beside the top's flow), the project's own checks, then the hand-off views; the project's checks run four at a time (`SIGNOFF_SCRIPT_JOBS`); the top's sign-off starts once the engine's has ended; the clean build ran `make signoff THREADS=10 SIGNOFF_ENGINE_JOBS=14 SIGNOFF_TOP_JOBS=12 SIGNOFF_FLAGS=--record` |
 | `make xcheck`, `scan-sim-engine`, `scan-sim-top`, `flat-timing`, `clock-report`, `check-targets`, `sram-map-check` | the project's own checks, each with a `test-` target that feeds it bad inputs |
 | `make views` | GDS, LEF, Liberty and SPEF at three corners, netlist and mode SDCs of both levels in `build/views/`, with `manifest.tsv` |
 | `make sram-map`, `scan-map`, `integration-tables` | the generated `doc/sram_bist_map.rst`, `doc/scan_chains.rst` and the measured tables of `doc/integration.rst` |
