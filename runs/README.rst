@@ -731,3 +731,14 @@ folder gives the cause and fix of each run that decided something.
      - 0 (drc, routing, router)
      - 3,084
      - ``release-1.0.txt``, ``closure.rst`` §6.8
+   * - ci-8
+     - both levels
+     - 2ff21e9
+     - ``.ci/run`` on a clean clone with an empty ``HOME``, ``CI_CORES=8``, machine otherwise idle, 855 s, 14 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closure.rst`` §6.8

@@ -96,7 +96,7 @@ a 10% derate and is an estimate.
 | Flat timing of both levels, four modes, both corners | met | all eight sessions pass: setup +24.2 ps (func, SS), +596.2 ps (shift and capture, SS); hold +1.9 ps (FF); no unclocked endpoint | 750e89e, signoff-clean-6, `make flat-timing` |
 | Engine sign-off, three modes | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (setup +24.7 ps, hold +4.4 ps, 0 drc) | 750e89e, signoff-clean-6, `make signoff` |
 | Top sign-off, three modes | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (`levels` on the engine's run) | 750e89e, signoff-clean-6, `make signoff` |
-| CI time | 20 minutes | 919 s at 8 threads (ci-7, 14 passed); 1,259 s at 4 threads beside the top's sign-off (ci-6) | 5ef66e7 and 71f39e1, `.ci/run` on a clean clone |
+| CI time | 20 minutes | 855 s at 8 threads, 14 passed (ci-8); 1,259 s at 4 threads beside the top's sign-off (ci-6) | 2ff21e9 and 71f39e1, `.ci/run` on a clean clone with an empty `HOME` |
 
 ## Size
 
