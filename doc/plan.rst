@@ -40,11 +40,11 @@ arithmetic of the state processors (de-rotation products, cross
 products, squares and the nine-way compare). Each engine contains ``P``
 state processors. ``P`` is 4, and the RTL is written for that value
 (section 4.6). ``P = 3`` would remove about 11,000 cells an engine, but
-its 218.2 Msym/s per stream sits 0.1% above the required 218 Msym/s
-and it needs three-state trellis words gathered into whole SRAM words,
-while ``P = 4`` measures 300.0 Msym/s in the ``workload`` run and uses
-one trellis word per slot (``runs/engine_synthesis.rst``). Nothing was
-added or removed to meet the estimate.
+it needed three-state trellis words gathered into whole SRAM words, and
+with the phase search its 193 Msym/s per stream falls below the required
+218 Msym/s. ``P = 4`` uses one trellis word per slot and gives 265.5
+Msym/s (section 4.6, ``runs/engine_synthesis.rst``). Nothing was added
+or removed to meet the estimate.
 
 2. Signal Processing
 ====================
@@ -120,9 +120,49 @@ where ``tc`` is the CFG register's TC field (reset value 4).
 
 Each state holds a path metric ``PM`` (12 bits, unsigned) and a fine
 estimate pair ``fA``, ``fB`` (each 7 bits, signed, in 1/1024 turn). At
-step 0 of a block every state reads ``PM = 0``, ``fA = fB = 0`` as its
-own and its predecessors' values. No block reads another block's
-metrics.
+step 0 of a block every state reads ``PM = 0``, ``fA = sA`` and
+``fB = sB`` as its own and its predecessors' values, where ``sA`` and
+``sB`` are the seeds of the block's phase search (section 2.3.1). No
+block reads another block's metrics.
+
+2.3.1 Phase search
+~~~~~~~~~~~~~~~~~~
+
+Before its 64 steps, a block searches the phase of each stream over its
+eight warm-up pairs. Each state ``s = 8a + b`` tests one phase of each
+stream, so the 64 states together test a quarter turn in steps of 4/1024
+turn (1.41 degrees):
+
+::
+
+   TA(s) = 32 a + 4 b
+   TB(s) = 32 b + 4 a
+
+For each state, the search de-rotates window positions 0 to 7 by these
+phases and slices them exactly as a step does (section 2.4), and sums the
+metric terms of each stream:
+
+::
+
+   SA(s) = sum over t = 0..7 of mA(t, TA(s))      (7 bits, at most 120)
+   SB(s) = sum over t = 0..7 of mB(t, TB(s))
+
+The search picks, for each stream, the state with the smallest sum. Among
+equal sums the state visited first in the step order of section 4.2 wins.
+With ``sA_state = (aA, bA)`` and ``sB_state = (aB, bB)`` the picked
+states, the seeds are the picked phases' offsets from the nearest
+hypothesis:
+
+::
+
+   sA = ((4 bA + 16) mod 32) - 16
+   sB = ((4 aB + 16) mod 32) - 16
+
+Both lie in -16 to 12. A hypothesis plus its seed is therefore a tested
+phase, and the eight hypotheses of a stream, moved by its seed, cover the
+picked phase and its seven quarter-turn neighbours. The search resolves
+the phase only modulo 11.25 degrees. The choice of hypothesis is left to
+the trellis, as before.
 
 2.4 Step
 --------
@@ -233,12 +273,38 @@ Bits       Field
 2.6 Tracking range
 ------------------
 
-Every block starts from fine estimates of zero, and its warm-up must pull
-each stream onto the nearest hypothesis. The decision-directed update
-does so reliably only while the residual phase of each stream lies
-within about 2 degrees of a hypothesis at the start of the block. Beyond
-that, outer points are misdecided during warm-up and the survivor can
-lock falsely. The figures are in ``runs/``.
+The phase search seeds every block within 0.7 degrees of each stream's
+phase plus the estimation error, so a block acquires from any phase. The
+trellis then follows the phase across hypothesis boundaries and across
+the quarter-turn wrap. The table below gives the model's decision errors
+over the cases of ``runs/tracking_study.rst`` (40 dB SNR, a walk of 0.05
+degrees a symbol on each oscillator, TC 4). A stream's phase sweep starts
+every block at a new offset across one hypothesis step, and the long walk
+drifts by 0.03 degrees a pair across three boundaries.
+
+==========================  ===========================  ===========================
+Case                        Errors per 1,000 pairs, 1.0  Errors per 1,000 pairs
+==========================  ===========================  ===========================
+Start sweep, unclipped      181 and 181                  0.46 and 0.11
+Long walk, unclipped        243 and 122                  0 and 0.43
+Start sweep, 12-bit input   233 and 248                  30.7 and 30.4
+Long walk, 12-bit input     363 and 324                  119 and 198
+==========================  ===========================  ===========================
+
+The input format limits the decisions, not the tracker. The constellation
+spans plus and minus 31 units of the 32 that a 12-bit sample with 6
+fractional bits holds, so a full-scale corner point rotated by more than
+about 1.9 degrees from a multiple of a quarter turn is clipped at the
+input and misdecided. At 5 degrees about 4% of all symbols are clipped in
+this way. Points up to plus and minus 21 units are never clipped below 40
+degrees, and are decided at the error floor at every phase (cases
+``sweep_inner`` and ``walk_inner``).
+
+The search weighs eight symbols per stream. A symbol beyond the outer
+level, whose term is large at the true phase, can move the pick by a
+hypothesis step or more when the block carries only inner points, as in
+the ``outer`` case (112 and 31 errors in 1,536 pairs, against 3 and 2
+without the search).
 
 3. Clocks, Resets and Modes
 ===========================
@@ -355,8 +421,20 @@ five slots apart. The position of row ``a`` in ``ORDER`` is written
 The recursion, from reading the predecessors' metrics to the new metric
 being readable, takes five cycles. A row's metrics are written at least
 six cycles before the first slot of the next step that reads them, and
-steps and blocks follow each other with no idle cycle. Step ``t`` reads
-bank ``(t+1) mod 2`` and writes bank ``t mod 2``.
+steps follow each other with no idle cycle. Step ``t`` reads bank
+``(t+1) mod 2`` and writes bank ``t mod 2``.
+
+A block runs eight search steps, five idle cycles and then its 64 steps,
+1,157 cycles in all, and the next block follows with no idle cycle.
+Search step ``t`` takes window position ``t`` in the same slot order. Its
+state processors de-rotate by ``TA`` and ``TB`` in place of the fine
+estimates, and write ``SA`` and ``SB`` in place of ``fA`` and ``fB``,
+adding the two terms to the sums that they read from the other bank
+(zero at search step 0). The path metrics that search steps write are
+never read. Search step 7 feeds its sums to a running minimum per stream
+beside the best-state compare. Its last slot's result is registered five
+cycles after the slot, which sets the idle cycles, so the seeds are ready
+for slot 0 of step 0.
 
 4.3 Trellis memory
 ------------------
@@ -370,8 +448,9 @@ For traceback the entry of state ``(a, b)`` at step ``t`` is found from
 ``n = 2 POS[a] + b[2]``: SRAM ``n mod 4``, address ``4 (t - 8) + (n >> 2)``
 and lane ``b[1:0]``. Traceback reads all four SRAMs at that address and
 selects afterwards. The next block writes no trellis word in its first
-128 cycles (its warm-up), and traceback of the previous block uses 61 of
-them, so a macro never sees a read and a write in one cycle.
+261 cycles (its search, the idle cycles and its warm-up), and traceback
+of the previous block uses 61 of them, so a macro never sees a read and
+a write in one cycle.
 
 4.4 Input queue
 ---------------
@@ -400,21 +479,24 @@ free again once its 24th beat has been sent.
 4.6 Size and the choice of ``P``
 --------------------------------
 
-A step takes ``ceil(64/P)`` cycles, so the sustained rate per stream is
-``8 x 800 MHz / ceil(64/P) x 48/64``.
+A block takes ``72 ceil(64/P) + 5`` cycles, so the sustained rate per
+stream is ``8 x 800 MHz x 48 / (72 ceil(64/P) + 5)``.
 
 =====  ================  ==================  =================
 P      Cycles per step   Cycles per block    Msym/s per stream
 =====  ================  ==================  =================
-3      22                1,408               218
-4      16                1,024               300
-5      13                832                 369
-6      11                704                 436
+3      22                1,589               193
+4      16                1,157               265
+5      13                941                 326
+6      11                797                 385
 =====  ================  ==================  =================
 
-The rate of 300 Msym/s at ``P = 4`` holds because an engine starts its
-next block in the cycle after its last slot. The first synthesis count
-and the choice it supports are recorded in ``runs/``.
+The phase search costs 133 cycles a block, and the rate at ``P = 4``
+falls from 300 to 265.5 Msym/s. That is still above the 200 Mbaud of the
+channel and the required 218 Msym/s. ``P = 3`` no longer meets it. The
+rate holds because an engine starts its next block in the cycle after
+its last slot. The first synthesis count and the choice of ``P`` are
+recorded in ``runs/``.
 
 5. Spine
 ========

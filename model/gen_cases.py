@@ -24,6 +24,14 @@ PHASE_START_DEGREES = 0.5
 POINTS        = np.arange(-31, 32, 2)
 SYMBOL_ENERGY = 2.0 * np.mean(POINTS.astype(float) ** 2)
 
+# Sweep and walk cases: start and slope of each stream's phase
+SWEEP_DEGREES_PER_PAIR = 0.75 / 48
+WALK_DEGREES_PER_PAIR  = 0.045
+TRACKED = {
+    "sweep": (0.0, 11.25, SWEEP_DEGREES_PER_PAIR, -SWEEP_DEGREES_PER_PAIR),
+    "walk":  (0.5, 80.0, WALK_DEGREES_PER_PAIR, -WALK_DEGREES_PER_PAIR),
+}
+
 # Outer-level case
 HYPOTHESIS_DEGREES = 360.0 / 32
 OUTER_GAIN         = 1.06
@@ -53,6 +61,10 @@ CASES = (
     Case("tc2",       4, 2, 20104, "qam"),
     Case("outer",    32, 8, 20105, "outer"),
     Case("fill",     65, 2, 20106, "random"),
+    Case("sweep",       16, 4, 20107, "sweep"),
+    Case("sweep_inner", 16, 4, 20108, "sweep_inner"),
+    Case("walk",        16, 4, 20109, "walk"),
+    Case("walk_inner",  16, 4, 20110, "walk_inner"),
 )
 
 CASE_DIRECTORY = Path(__file__).resolve().parents[1] / "tests" / "cases"
@@ -89,8 +101,8 @@ def quantize(values):
     return np.clip(np.floor(values * LSB_PER_UNIT + 0.5), -limit, limit - 1).astype(np.int64)
 
 
-def joint_phase(rng, count):
-    start = np.radians(rng.uniform(-PHASE_START_DEGREES, PHASE_START_DEGREES, size=2))
+def joint_phase(rng, count, start_degrees=PHASE_START_DEGREES):
+    start = np.radians(rng.uniform(-start_degrees, start_degrees, size=2))
     steps = np.radians(rng.normal(0.0, PHASE_STEP_DEGREES, size=(count, 2)))
     walk = start + np.cumsum(steps, axis=0)
     transmit, receive = walk[:, 0], walk[:, 1]
@@ -101,6 +113,27 @@ def qam_stream(rng, count):
     indices = rng.integers(0, 32, size=(count, 4))
     points = 2 * indices - 31
     phase_a, phase_b = joint_phase(rng, count)
+
+    sigma = math.sqrt(SYMBOL_ENERGY / (2.0 * 10.0 ** (SNR_DB / 10.0)))
+    noise = rng.normal(0.0, sigma, size=(count, 4))
+
+    symbol_a = (points[:, 0] + 1j * points[:, 1]) * np.exp(1j * phase_a)
+    symbol_b = (points[:, 2] + 1j * points[:, 3]) * np.exp(1j * phase_b)
+    received = np.stack((symbol_a.real, symbol_a.imag, symbol_b.real, symbol_b.imag), axis=1) + noise
+    return quantize(received), indices
+
+
+def tracked_stream(rng, count, name, inner):
+    # Inner points stay inside the input range at any rotation up to 40
+    # degrees, full-scale corner points only up to about 1.9 degrees.
+    start_a, start_b, slope_a, slope_b = TRACKED[name]
+    low, high = (INNER_LOW, INNER_HIGH) if inner else (0, 32)
+    indices = rng.integers(low, high, size=(count, 4))
+    points = 2 * indices - 31
+    walk_a, walk_b = joint_phase(rng, count, 0.0)
+    position = np.arange(count)
+    phase_a = walk_a + np.radians(start_a + slope_a * position)
+    phase_b = walk_b + np.radians(start_b + slope_b * position)
 
     sigma = math.sqrt(SYMBOL_ENERGY / (2.0 * 10.0 ** (SNR_DB / 10.0)))
     noise = rng.normal(0.0, sigma, size=(count, 4))
@@ -193,7 +226,15 @@ def every_outer_level():
 # --------------------------------------------------------------------------
 # Case generation
 # --------------------------------------------------------------------------
-SOURCES = {"qam": qam_stream, "random": random_stream, "outer": outer_stream}
+SOURCES = {
+    "qam":         qam_stream,
+    "random":      random_stream,
+    "outer":       outer_stream,
+    "sweep":       lambda rng, count: tracked_stream(rng, count, "sweep", False),
+    "sweep_inner": lambda rng, count: tracked_stream(rng, count, "sweep", True),
+    "walk":        lambda rng, count: tracked_stream(rng, count, "walk", False),
+    "walk_inner":  lambda rng, count: tracked_stream(rng, count, "walk", True),
+}
 
 
 def build_case(case):

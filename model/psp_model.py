@@ -31,6 +31,12 @@ TRELLIS_SRAMS  = 4
 SLOTS          = 16
 LANES          = 4
 
+SEARCH_STEPS   = 8
+TEST_STEP      = 4
+SUM_BITS       = 7
+SEARCH_GAP     = 5
+BLOCK_CYCLES   = SLOTS * (SEARCH_STEPS + STEPS) + SEARCH_GAP
+
 # --------------------------------------------------------------------------
 # Tables
 # --------------------------------------------------------------------------
@@ -282,6 +288,39 @@ def process_symbols(symbols, state, metrics, tc):
 
 
 # --------------------------------------------------------------------------
+# Phase search
+# --------------------------------------------------------------------------
+def test_phases(state):
+    """Test phases of state (a, b): 32a + 4b on stream A, 32b + 4a on stream B."""
+    a, b = state >> 3, state & 7
+    return 32 * a + TEST_STEP * b, 32 * b + TEST_STEP * a
+
+
+def seed(offset):
+    """A test phase's distance to the nearest hypothesis, -16 to 12."""
+    return (offset % 32 + 16) % 32 - 16
+
+
+def phase_search(pairs):
+    """Seeds of fA and fB from the summed terms of the warm-up pairs at 64 test phases."""
+    sums_a = [0] * STATES
+    sums_b = [0] * STATES
+    for pair in pairs:
+        a_i, a_q, b_i, b_q = unpack_pair(pair)
+        for state in range(STATES):
+            phase_a, phase_b = test_phases(state)
+            sums_a[state] += slice_symbol(*derotate(a_i, a_q, phase_a)).term
+            sums_b[state] += slice_symbol(*derotate(b_i, b_q, phase_b)).term
+    if max(sums_a + sums_b) >> SUM_BITS:
+        raise OverflowError("a search sum exceeds its bits")
+
+    # smallest sum, ties to the state visited first
+    best_a = min(VISIT_ORDER, key=sums_a.__getitem__)
+    best_b = min(VISIT_ORDER, key=sums_b.__getitem__)
+    return seed(test_phases(best_a)[0]), seed(test_phases(best_b)[1])
+
+
+# --------------------------------------------------------------------------
 # Step and block
 # --------------------------------------------------------------------------
 @dataclass
@@ -333,11 +372,12 @@ def traceback(entries, start_state):
 
 
 def run_block(pairs, tc=TC_RESET):
-    """One 64-pair window from zero metrics: entries[step][state], best state, 48 decided pairs."""
+    """One 64-pair window, searched and then stepped: entries[step][state], best state, 48 decided pairs."""
     if len(pairs) != STEPS:
         raise ValueError(f"a block takes {STEPS} pairs, got {len(pairs)}")
 
-    metrics = Metrics()
+    seed_a, seed_b = phase_search(pairs[:SEARCH_STEPS])
+    metrics = Metrics([0] * STATES, [seed_a] * STATES, [seed_b] * STATES)
     entries = []
     for pair in pairs:
         step = trellis_step(pair, metrics, tc)

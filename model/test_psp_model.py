@@ -88,6 +88,29 @@ def test_rotation_by_a_hypothesis_is_decided(state):
                                               decision(row[2], row[3], turns_b), 255)
 
 
+@pytest.mark.parametrize("phase_a, phase_b", [(12, -8), (76, 200), (-16, 44), (137, 3)])
+def test_phase_search_seeds_any_phase(phase_a, phase_b):
+    indices = transmitted_indices(200 + phase_a, model.STEPS, low=5, high=27)
+    pairs = rotated_pairs(indices, phase_a, phase_b)
+    seed_a, seed_b = model.phase_search(pairs[:model.SEARCH_STEPS])
+    assert abs(model.seed(phase_a - seed_a)) <= 2 and abs(model.seed(phase_b - seed_b)) <= 2
+
+    # decided exactly, up to the quarter turns of the hypothesis picked
+    result = model.run_block(pairs)
+    winner_a, winner_b = model.hypothesis(result.best_state)
+    turns_a = round((phase_a - winner_a - seed_a) / 256)
+    turns_b = round((phase_b - winner_b - seed_b) / 256)
+    for position, word in enumerate(result.decided):
+        row = indices[model.WARMUP + position]
+        assert word == model.pack_output_pair(decision(row[0], row[1], turns_a), 255,
+                                              decision(row[2], row[3], turns_b), 255)
+
+
+def test_phase_search_ties_go_to_the_first_state_visited():
+    # all-zero pairs give every test phase the same sum, so state 0 wins
+    assert model.phase_search([0] * model.SEARCH_STEPS) == (0, 0)
+
+
 # --------------------------------------------------------------------------
 # Tie-breaks
 # --------------------------------------------------------------------------

@@ -1,0 +1,301 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# tracking_study.py : decision errors of phase acquisition methods
+# ==========================================================================
+
+import argparse
+import dataclasses
+import math
+from concurrent.futures import ProcessPoolExecutor
+from dataclasses import dataclass
+
+import numpy as np
+
+import psp_model as model
+
+# --------------------------------------------------------------------------
+# Channel
+# --------------------------------------------------------------------------
+SNR_DB             = 40.0
+WALK_DEGREES       = 0.05
+HYPOTHESIS_DEGREES = 360.0 / 32
+POINTS             = np.arange(-31, 32, 2)
+SYMBOL_ENERGY      = 2.0 * np.mean(POINTS.astype(float) ** 2)
+SIGMA              = math.sqrt(SYMBOL_ENERGY / (2.0 * 10.0 ** (SNR_DB / 10.0)))
+
+
+@dataclass(frozen=True)
+class Channel:
+    name: str
+    blocks: int
+    start_a: float
+    start_b: float
+    drift_a: float = 0.0
+    drift_b: float = 0.0
+    seed: int = 1
+    headroom: bool = False
+
+
+def stream_phases(rng, channel, count):
+    # each oscillator walks on its own; stream A sees their sum, B their difference
+    steps = np.radians(rng.normal(0.0, WALK_DEGREES, size=(count, 2)))
+    walk = np.cumsum(steps, axis=0)
+    position = np.arange(count)
+    phase_a = np.radians(channel.start_a + channel.drift_a * position) + walk[:, 0] + walk[:, 1]
+    phase_b = np.radians(channel.start_b + channel.drift_b * position) + walk[:, 0] - walk[:, 1]
+    return phase_a, phase_b
+
+
+def channel_pairs(channel):
+    rng = np.random.default_rng(channel.seed)
+    count = model.BLOCK_STRIDE * channel.blocks + model.STEPS - model.BLOCK_STRIDE
+    indices = rng.integers(0, 32, size=(count, 4))
+    points = 2 * indices - 31
+    phase_a, phase_b = stream_phases(rng, channel, count)
+    noise = rng.normal(0.0, SIGMA, size=(count, 4))
+    symbol_a = (points[:, 0] + 1j * points[:, 1]) * np.exp(1j * phase_a)
+    symbol_b = (points[:, 2] + 1j * points[:, 3]) * np.exp(1j * phase_b)
+    received = np.stack((symbol_a.real, symbol_a.imag, symbol_b.real, symbol_b.imag), axis=1) + noise
+    samples = np.floor(received * 64 + 0.5).astype(np.int64)
+    if not channel.headroom:
+        samples = np.clip(samples, -2048, 2047)
+    pairs = [tuple(int(value) for value in row) for row in samples]
+    return pairs, indices
+
+
+# --------------------------------------------------------------------------
+# Methods
+# --------------------------------------------------------------------------
+# Each method returns the 48 decided pairs of one window.
+def phase_search(pairs, sums=False):
+    """Seeds of streams A and B from the minimum summed terms over 64 test phases."""
+    sums_a = [0] * model.STATES
+    sums_b = [0] * model.STATES
+    for pair in pairs:
+        symbols = pair
+        for test in range(model.STATES):
+            sums_a[test] += model.slice_symbol(*model.derotate(symbols[0], symbols[1], 4 * test)).term
+            sums_b[test] += model.slice_symbol(*model.derotate(symbols[2], symbols[3], 4 * test)).term
+    # state (a, b) tests 32a + 4b on stream A and 32b + 4a on stream B
+    best_a = min(model.VISIT_ORDER, key=lambda state: sums_a[state])
+    best_b = min(model.VISIT_ORDER, key=lambda state: sums_b[8 * (state & 7) + (state >> 3)])
+    seed_a = (4 * (best_a & 7) + 16) % 32 - 16
+    seed_b = (4 * (best_b >> 3) + 16) % 32 - 16
+    if sums:
+        # summed terms at each state's phases after seeding
+        pm = [sums_a[((32 * (state >> 3) + seed_a) // 4) % 64] + sums_b[((32 * (state & 7) + seed_b) // 4) % 64]
+              for state in range(model.STATES)]
+        return seed_a, seed_b, pm
+    return seed_a, seed_b
+
+
+def method_search_metrics(window, tc):
+    seed_a, seed_b, pm = phase_search(window[:model.WARMUP], sums=True)
+    metrics = model.Metrics(pm, [seed_a] * model.STATES, [seed_b] * model.STATES)
+    return run_trellis(window, tc, metrics, model.WARMUP).decided
+
+
+def method_release_1_0(window, tc):
+    return run_trellis(window, tc, model.Metrics(), 0).decided
+
+
+def method_search(window, tc):
+    seed_a, seed_b = phase_search(window[:model.WARMUP])
+    metrics = model.Metrics([0] * model.STATES, [seed_a] * model.STATES, [seed_b] * model.STATES)
+    return run_trellis(window, tc, metrics, model.WARMUP).decided
+
+
+def method_search_limit(window, tc, limit=16):
+    seed_a, seed_b = phase_search(window[:model.WARMUP])
+    metrics = model.Metrics([0] * model.STATES, [seed_a] * model.STATES, [seed_b] * model.STATES)
+    return run_trellis(window, tc, metrics, model.WARMUP, limit).decided
+
+
+def method_search_limit_20(window, tc):
+    return method_search_limit(window, tc, 20)
+
+
+def method_search_seven(window, tc):
+    seed_a, seed_b = phase_search(window[:model.WARMUP - 1])
+    metrics = model.Metrics([0] * model.STATES, [seed_a] * model.STATES, [seed_b] * model.STATES)
+    return run_trellis(window, tc, metrics, model.WARMUP - 1).decided
+
+
+def method_search_then_full_trellis(window, tc):
+    seed_a, seed_b = phase_search(window[:model.WARMUP])
+    metrics = model.Metrics([0] * model.STATES, [seed_a] * model.STATES, [seed_b] * model.STATES)
+    return run_trellis(window, tc, metrics, 0).decided
+
+
+def method_spread_start(window, tc):
+    # step 0 starts state (a, b) on test offsets 4b (stream A) and 4a (stream B)
+    metrics = model.Metrics([0] * model.STATES,
+                            [4 * (state & 7) for state in range(model.STATES)],
+                            [4 * (state >> 3) for state in range(model.STATES)])
+    return run_trellis(window, tc, metrics, 0).decided
+
+
+def method_warmup_gain_one(window, tc):
+    # warm-up steps move the winner's estimate by the whole measured error
+    metrics = model.Metrics()
+    entries = []
+    for step, pair in enumerate(window):
+        result = trellis_step(pair, metrics, tc)
+        if step < model.WARMUP:
+            fine_a = [model.sat(metrics.fine_a[state.winner] + state.slice_a.phase_error
+                                + metrics.fine_a[state.state] - metrics.fine_a[state.winner], model.FINE_BITS)
+                      for state in result.states]
+            fine_b = [model.sat(metrics.fine_b[state.winner] + state.slice_b.phase_error
+                                + metrics.fine_b[state.state] - metrics.fine_b[state.winner], model.FINE_BITS)
+                      for state in result.states]
+            result.metrics.fine_a, result.metrics.fine_b = fine_a, fine_b
+        entries.append(result.entries)
+        metrics = result.metrics
+    path, decided = model.traceback(entries, model.best_state(metrics.pm))
+    return decided
+
+
+def trellis_step(symbols, metrics, tc):
+    states = [model.process_symbols(symbols, state, metrics, tc) for state in range(model.STATES)]
+    new_metrics = model.Metrics([result.pm for result in states],
+                                [result.fine_a for result in states],
+                                [result.fine_b for result in states])
+    return model.StepResult([result.entry.pack() for result in states], new_metrics, states)
+
+
+def run_trellis(window, tc, metrics, first_step, fine_limit=None):
+    entries = [None] * first_step
+    for pair in window[first_step:]:
+        result = trellis_step(pair, metrics, tc)
+        if fine_limit is not None:
+            for values in (result.metrics.fine_a, result.metrics.fine_b):
+                values[:] = [max(-fine_limit, min(fine_limit, value)) for value in values]
+        entries.append(result.entries)
+        metrics = result.metrics
+    start = model.best_state(metrics.pm)
+    path, decided = model.traceback(entries, start)
+    return model.BlockResult(entries, start, path, decided, metrics)
+
+
+METHODS = {
+    "release-1.0":       (method_release_1_0,              1024, "none"),
+    "search":            (method_search,                   1024, "phase-search sums and minimum"),
+    "search, f<=16":     (method_search_limit,             1024, "as search, and a limit on the update"),
+    "search, f<=20":     (method_search_limit_20,          1024, "as search, and a limit on the update"),
+    "search+metrics":    (method_search_metrics,           1024, "as search, and metrics from the sums"),
+    "search 7+1":        (method_search_seven,             1024, "as search"),
+    "search+trellis":    (method_search_then_full_trellis, 1152, "as search, and 8 more steps"),
+    "spread":            (method_spread_start,             1024, "none"),
+    "warm-up gain 1":    (method_warmup_gain_one,          1024, "one adder a stream and lane"),
+}
+
+
+# --------------------------------------------------------------------------
+# Comparison
+# --------------------------------------------------------------------------
+def rotate(decision, turns):
+    index_i, index_q = decision & 31, decision >> 5
+    for _ in range(turns % 4):
+        index_i, index_q = 31 - index_q, index_i
+    return (index_q << 5) | index_i
+
+
+def block_errors(decided, indices, block, rotations):
+    """Errors per stream; with rotations, each block takes its best quarter turn."""
+    errors = [0, 0]
+    turns_used = [0, 0]
+    first = model.BLOCK_STRIDE * block + model.WARMUP
+    for stream in range(2):
+        sent = [(int(indices[first + position, 2 * stream + 1]) << 5) | int(indices[first + position, 2 * stream])
+                for position in range(model.KEPT)]
+        got = [model.unpack_output_pair(word)[2 * stream] for word in decided]
+        counts = []
+        for turns in (range(4) if rotations else (0,)):
+            counts.append(sum(rotate(truth, turns) != value for truth, value in zip(sent, got)))
+        errors[stream] = min(counts)
+        turns_used[stream] = counts.index(errors[stream])
+    return errors, turns_used
+
+
+def run_channel(job):
+    method_name, channel, tc, rotations = job
+    method = METHODS[method_name][0]
+    pairs, indices = channel_pairs(channel)
+    errors = [0, 0]
+    slips = 0
+    previous = None
+    for block in range(channel.blocks):
+        decided = method(model.block_window(pairs, block), tc)
+        block_error, turns = block_errors(decided, indices, block, rotations)
+        errors[0] += block_error[0]
+        errors[1] += block_error[1]
+        if previous is not None and turns != previous:
+            slips += 1
+        previous = turns
+    return method_name, channel.name, errors, model.KEPT * channel.blocks, slips
+
+
+# --------------------------------------------------------------------------
+# Cases
+# --------------------------------------------------------------------------
+START_STEP_DEGREES = 0.75
+START_VALUES       = 16
+
+
+def start_sweep(seeds):
+    channels = []
+    for seed in range(seeds):
+        for value in range(START_VALUES):
+            channels.append(Channel("start sweep", 6,
+                                    START_STEP_DEGREES * value,
+                                    START_STEP_DEGREES * ((value + 7) % START_VALUES),
+                                    seed=1000 * seed + value))
+    return channels
+
+
+def long_walks(seeds):
+    channels = []
+    for seed in range(seeds):
+        channels.append(Channel("long walk", 24, 0.5, 80.0, 0.03, -0.03, seed=5000 + seed))
+        channels.append(Channel("wrap walk", 24, 70.0, 20.0, 0.03, -0.03, seed=6000 + seed))
+    return channels
+
+
+def workload():
+    return [Channel("workload-like", 24, 0.25, -0.25, seed=7000 + seed) for seed in range(4)]
+
+
+# --------------------------------------------------------------------------
+# Main
+# --------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description="Compare phase acquisition methods on the model.")
+    parser.add_argument("--seeds", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--methods", nargs="*", default=list(METHODS))
+    parser.add_argument("--headroom", action="store_true",
+                        help="feed unclipped samples, wider than the 12-bit input")
+    arguments = parser.parse_args()
+
+    channels = start_sweep(arguments.seeds) + long_walks(arguments.seeds) + workload()
+    channels = [dataclasses.replace(channel, headroom=arguments.headroom) for channel in channels]
+    jobs = [(method, channel, model.TC_RESET, channel.name == "wrap walk")
+            for method in arguments.methods for channel in channels]
+    totals = {}
+    with ProcessPoolExecutor(arguments.jobs) as pool:
+        for method_name, case_name, errors, pairs, slips in pool.map(run_channel, jobs):
+            total = totals.setdefault((method_name, case_name), [0, 0, 0, 0])
+            total[0] += errors[0]
+            total[1] += errors[1]
+            total[2] += pairs
+            total[3] += slips
+
+    print(f"{'method':<16} {'case':<14} {'errors A':>9} {'errors B':>9} {'pairs':>7} {'per 1000 A':>11} {'per 1000 B':>11} {'slips':>6} {'cycles':>7}")
+    for (method_name, case_name), (errors_a, errors_b, pairs, slips) in totals.items():
+        cycles = METHODS[method_name][1]
+        print(f"{method_name:<16} {case_name:<14} {errors_a:>9} {errors_b:>9} {pairs:>7}"
+              f" {1000 * errors_a / pairs:>11.2f} {1000 * errors_b / pairs:>11.2f} {slips:>6} {cycles:>7}")
+
+
+if __name__ == "__main__":
+    main()

@@ -16,6 +16,16 @@ The table below lists the cases.
 | `tc2` | 4 | 2 | as `smoke` |
 | `outer` | 32 | 8 | points to +-21, and every eighth pair of each stream on the outer level of one axis, 6% hot |
 | `fill` | 65 | 2 | uniform random samples |
+| `sweep` | 16 | 4 | as `smoke`, with stream A's phase rising from 0 to 11.25 degrees over the run and stream B's falling from 11.25 to 0, so that block j starts 0.75j degrees from its start value |
+| `sweep_inner` | 16 | 4 | as `sweep`, with points to +-21 on each axis |
+| `walk` | 16 | 4 | as `smoke`, with stream A drifting from 0.5 degrees by 0.045 degrees a pair and stream B from 80 degrees by -0.045, across three hypothesis boundaries each |
+| `walk_inner` | 16 | 4 | as `walk`, with points to +-21 on each axis |
+
+In `sweep` and `walk` the full-scale corner points are clipped at the
+12-bit input once a stream's phase passes about 1.9 degrees from a
+quarter turn (doc/plan.rst, section 2.6). The `_inner` cases keep every
+point inside the input range up to 40 degrees, so they measure the
+tracker alone.
 
 In `outer`, each round of eight blocks sits on one hypothesis pair, and
 the receive-side hypothesis steps by one from round to round (3 to 6),
