@@ -65,17 +65,13 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke+truth",
       "+test=workload",
       "+test=backpressure +seed=1",
       "+test=burst",
-      "+test=reset_clk +seed=2",
-      "+test=reset_apb +seed=3",
-      "+test=reset_both +seed=4",
-      "+test=mbist",
+      "+test=reset_clk+reset_apb+reset_both +seed=2",
+      "+test=mbist+mbist_traffic +seed=5",
       "+test=mbist_fault +fault=3.trellis2.77",
-      "+test=mbist_traffic +seed=5",
-      "+test=truth",
       "+test=outer"
     ]
   },

@@ -54,17 +54,13 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_engine0",
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke+truth",
       "+test=workload",
       "+test=backpressure +seed=1",
       "+test=burst",
-      "+test=reset_clk +seed=2",
-      "+test=reset_apb +seed=3",
-      "+test=reset_both +seed=4",
-      "+test=mbist",
+      "+test=reset_clk+reset_apb+reset_both +seed=2",
+      "+test=mbist+mbist_traffic +seed=5",
       "+test=mbist_fault +fault=0.trellis0.5+2.queue.40+3.trellis2.77+4.reorder.63+6.trellis1.9+7.trellis3.0",
-      "+test=mbist_traffic +seed=5",
-      "+test=truth",
       "+test=outer"
     ]
   },

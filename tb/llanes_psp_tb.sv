@@ -114,6 +114,7 @@ module llanes_psp_tb;
   // ------------------------------------------------------------------------
   // Run state
   // ------------------------------------------------------------------------
+  string        run_name       = "";
   string        test_name      = "";
   string        case_dir       = "tests/cases";
   real          period_ns      = 1.25;
@@ -166,12 +167,12 @@ module llanes_psp_tb;
 
   task automatic finish_run();
     $display("%s: %0d cycles, %0d input beats, %0d output beats, %0d errors",
-             test_name, cycle, in_next, out_next, errors);
+             run_name, cycle, in_next, out_next, errors);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $display("BENCH FAIL %s: %0d errors", run_name, errors);
     $finish;
   endtask
 
@@ -319,7 +320,7 @@ module llanes_psp_tb;
     end
 
     if (watchdog > 0 && cycle > watchdog) begin
-      fail($sformatf("watchdog after %0d cycles", watchdog));
+      fail($sformatf("watchdog at cycle %0d", watchdog));
       finish_run();
     end
     if (errors > ERROR_LIMIT)
@@ -534,6 +535,23 @@ module llanes_psp_tb;
     if (!hold_clk_reset)
       rst_n = 1'b1;
     wait_pclk(2);
+  endtask
+
+  // Traffic and checks as at the start of a run. The previous test of the
+  // run has taken all its output, and the next one starts from power-on.
+  task automatic clear_traffic();
+    input_enable      = 1'b0;
+    input_limit       = 0;
+    input_gap         = 0;
+    ready_mode        = READY_HIGH;
+    output_limit      = 0;
+    exact_check       = 1'b1;
+    decision_check    = 1'b0;
+    hold_check        = 1'b1;
+    decision_errors_a = 0;
+    decision_errors_b = 0;
+    decision_pairs    = 0;
+    psp_fault_pkg::disarm();
   endtask
 
   task automatic set_traffic(input int beats, input int gap, input ready_mode_t mode);
@@ -758,7 +776,7 @@ module llanes_psp_tb;
     bit          completed;
 
     load_case("smoke", 1'b0);
-    watchdog = 4000 + 8 * in_beats.size();
+    watchdog = cycle + 4000 + 8 * in_beats.size();
     power_on(1'b0);
 
     // Registers after reset
@@ -792,7 +810,7 @@ module llanes_psp_tb;
     real rate;
 
     load_case("workload", 1'b1);
-    watchdog = 4000 + 8 * in_beats.size();
+    watchdog = cycle + 4000 + 8 * in_beats.size();
     power_on(1'b0);
     configure_tc();
 
@@ -851,7 +869,7 @@ module llanes_psp_tb;
 
     load_case("outer", 1'b0);
     blocks   = out_beats.size() / BLOCK_BEATS;
-    watchdog = 4000 + SLOW_CYCLES * blocks;
+    watchdog = cycle + 4000 + SLOW_CYCLES * blocks;
     power_on(1'b0);
     configure_tc();
 
@@ -884,7 +902,7 @@ module llanes_psp_tb;
               READY_LOW, READY_TOGGLE, READY_RANDOM, READY_LOW};
 
     load_case("random", 1'b0);
-    watchdog = 12000 + 30 * in_beats.size();
+    watchdog = cycle + 12000 + 30 * in_beats.size();
     power_on(1'b0);
     configure_tc();
     set_traffic(in_beats.size(), 30, READY_RANDOM);
@@ -912,7 +930,7 @@ module llanes_psp_tb;
         end
         ready_mode = READY_HIGH;
       end
-      wait_output(watchdog);
+      wait_output(watchdog - cycle);
     join
   endtask
 
@@ -924,7 +942,7 @@ module llanes_psp_tb;
   // would overwrite one before it is read.
   task automatic test_burst();
     load_case("fill", 1'b0);
-    watchdog = 8000 + 12 * in_beats.size();
+    watchdog = cycle + 8000 + 12 * in_beats.size();
     if (in_beats.size() - BLOCK_BEATS <= FULL_BEATS + SKID_BEATS)
       fail($sformatf("%0d input beats cannot fill the block", in_beats.size()));
 
@@ -955,7 +973,7 @@ module llanes_psp_tb;
         $display("%s: out_ready high from cycle %0d, %0d input and %0d output beats taken",
                  test_name, cycle, in_next, out_next);
       end
-      wait_output(watchdog);
+      wait_output(watchdog - cycle);
     join
   endtask
 
@@ -963,7 +981,7 @@ module llanes_psp_tb;
     logic [31:0] status;
 
     load_case("tc2", 1'b0);
-    watchdog = 12000 + 16 * in_beats.size();
+    watchdog = cycle + 12000 + 16 * in_beats.size();
     power_on(1'b0);
     configure_tc();
     set_traffic(in_beats.size(), 0, READY_HIGH);
@@ -1007,7 +1025,7 @@ module llanes_psp_tb;
     logic [31:0] tc;
 
     load_case("smoke", 1'b0);
-    watchdog = 8000 + 8 * in_beats.size();
+    watchdog = cycle + 8000 + 8 * in_beats.size();
     power_on(1'b0);
 
     // Accesses held after they complete
@@ -1039,7 +1057,7 @@ module llanes_psp_tb;
     logic [31:0] status;
 
     load_case("smoke", 1'b0);
-    watchdog = 40000;
+    watchdog = cycle + 40000;
     power_on(1'b0);
 
     // Random traffic and APB activity first
@@ -1098,7 +1116,7 @@ module llanes_psp_tb;
 
   task automatic test_mbist();
     load_case("smoke", 1'b0);
-    watchdog = 12000 + 8 * in_beats.size();
+    watchdog = cycle + 12000 + 8 * in_beats.size();
     power_on(1'b0);
     apb_expect(ADDR_STATUS, '0);
 
@@ -1169,7 +1187,7 @@ module llanes_psp_tb;
       end
     end
 
-    watchdog = 10000 + MBIST_LIMIT;
+    watchdog = cycle + 10000 + MBIST_LIMIT;
     power_on(1'b0);
     run_mbist(expected, 1'b0, 1'b0);
     check_background_order();
@@ -1224,7 +1242,7 @@ module llanes_psp_tb;
 
   task automatic test_mbist_traffic();
     load_case("smoke", 1'b0);
-    watchdog = 12000 + 16 * in_beats.size();
+    watchdog = cycle + 12000 + 16 * in_beats.size();
     power_on(1'b0);
     configure_tc();
     set_traffic(in_beats.size(), 0, READY_HIGH);
@@ -1238,23 +1256,7 @@ module llanes_psp_tb;
   // ------------------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------------------
-  initial begin
-    string       fault;
-    int unsigned seed;
-
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("cases=%s", case_dir));
-    void'($value$plusargs("period_ns=%f", period_ns));
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
-    if (random_state == 0)
-      random_state = 1;
-    clk_period = period_ns * 1.0ns;
-
-    fault = "3.trellis2.77";
-    void'($value$plusargs("fault=%s", fault));
-
+  task automatic run_test(input string fault);
     if (test_name == "smoke")
       test_smoke();
     else if (test_name == "workload")
@@ -1281,6 +1283,39 @@ module llanes_psp_tb;
       test_mbist_traffic();
     else
       fail($sformatf("unknown test '%s'", test_name));
+  endtask
+
+  initial begin
+    string       fault;
+    int unsigned seed;
+    int          start;
+
+    void'($value$plusargs("test=%s", run_name));
+    void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (random_state == 0)
+      random_state = 1;
+    clk_period = period_ns * 1.0ns;
+
+    fault = "3.trellis2.77";
+    void'($value$plusargs("fault=%s", fault));
+
+    // Tests joined by + share one run, for example smoke+truth, because
+    // the sign-off command takes at most twelve runs. Each test starts
+    // from its own power-on.
+    start = 0;
+    for (int index = 0; index <= run_name.len(); index++) begin
+      if (index == run_name.len() || run_name[index] == "+") begin
+        test_name = run_name.substr(start, index - 1);
+        clear_traffic();
+        run_test(fault);
+        $display("%s: ends at cycle %0d, %0d errors in the run so far", test_name, cycle, errors);
+        start = index + 1;
+      end
+    end
 
     finish_run();
   end
