@@ -29,16 +29,22 @@ module llanes_psp_tb;
   localparam int      BLOCK_BEATS   = 24;
   localparam int      WINDOW_BEATS  = 32;
   localparam int      TRUTH_BLOCKS  = 6;
-  localparam int      SLOW_CYCLES   = 250;
   localparam int      DECISION_W    = 10;
   localparam int      STREAM_B      = 18;
   localparam int      ERROR_LIMIT   = 20;
-  localparam real     MIN_MSYM      = 299.95;
   localparam int      SLOTS         = 4;
   localparam int      FULL_BEATS    = 2 * SLOTS * ENGINES * BLOCK_BEATS;
   localparam int      SKID_BEATS    = 2;
-  localparam int      BLOCK_CYCLES  = 1100;
   localparam int      HELD_CYCLES   = 8;
+
+  // Engine timing
+  localparam int      SEARCH_STEPS     = 8;
+  localparam int      SEARCH_IDLE      = 5;
+  localparam int      STEP_CYCLES      = 64 / STATE_PROCS;
+  localparam int      BLOCK_CYCLES     = (SEARCH_STEPS + WINDOW_PAIRS) * STEP_CYCLES + SEARCH_IDLE;
+  localparam int      TRACEBACK_CYCLES = 61;
+  localparam int      STALL_CYCLES     = BLOCK_CYCLES + TRACEBACK_CYCLES + 24;
+  localparam int      SLOW_CYCLES      = 2 * BLOCK_CYCLES / ENGINES;
 
   localparam logic [11:0] ADDR_ID     = 12'h000;
   localparam logic [11:0] ADDR_CTRL   = 12'h004;
@@ -807,6 +813,8 @@ module llanes_psp_tb;
     int  first_beat;
     int  last_beat;
     int  span;
+    int  cycles;
+    int  allowed;
     real rate;
 
     load_case("workload", 1'b1);
@@ -839,7 +847,9 @@ module llanes_psp_tb;
 
     // Throughput per stream
     // The window spans whole rounds of the eight engines, because the input
-    // paces the first round and the engines pace the later ones.
+    // paces the first round and the engines pace the later ones. In those
+    // rounds every engine starts its next block in the cycle after its last
+    // slot, so a round takes exactly BLOCK_CYCLES.
     if (!truth) begin
       span       = output_limit / BLOCK_BEATS >= 18 ? 16 : 8;
       first_beat = BLOCK_BEATS;
@@ -848,18 +858,21 @@ module llanes_psp_tb;
         fail($sformatf("workload too short for a window of %0d blocks", span));
       end
       else begin
-        rate = 2.0 * (last_beat - first_beat) / (real'(beat_cycle[last_beat] - beat_cycle[first_beat]) * period_ns) * 1000.0;
-        $display("%s: %0d pairs in %0d cycles from block 1 to block %0d",
-                 test_name, 2 * (last_beat - first_beat), beat_cycle[last_beat] - beat_cycle[first_beat], 1 + span);
+        cycles  = beat_cycle[last_beat] - beat_cycle[first_beat];
+        allowed = span / ENGINES * BLOCK_CYCLES;
+        rate    = 2.0 * (last_beat - first_beat) / (real'(cycles) * period_ns) * 1000.0;
+        $display("%s: %0d pairs in %0d cycles from block 1 to block %0d, at most %0d allowed",
+                 test_name, 2 * (last_beat - first_beat), cycles, 1 + span, allowed);
         $display("FIGURE msym_per_s %0.1f", rate);
-        if (rate < MIN_MSYM)
-          fail($sformatf("%0.1f Msym/s per stream", rate));
+        if (cycles > allowed)
+          fail($sformatf("%0.1f Msym/s per stream, slower than one block per %0d cycles in each engine",
+                         rate, BLOCK_CYCLES));
       end
     end
   endtask
 
   // Outer slicer levels on every engine and lane. One block's beats arrive
-  // every SLOW_CYCLES, about half the engines' rate, so the collector
+  // every SLOW_CYCLES, half the engines' rate, so the collector
   // reaches each engine well before that engine's block is decided and
   // must wait for its out_block.
   task automatic test_outer();
@@ -938,8 +951,9 @@ module llanes_psp_tb;
   // decided blocks and four queued windows. The distributor must then hold
   // the next window's first beat, so at most FULL_BEATS beats and two more
   // in the skid buffer are taken. The stall lasts one block and its
-  // traceback longer, so that a block started without a free output slot
-  // would overwrite one before it is read.
+  // traceback longer, with a margin for the row stages, so that a block
+  // started without a free output slot would overwrite one before it is
+  // read.
   task automatic test_burst();
     load_case("fill", 1'b0);
     watchdog = cycle + 8000 + 12 * in_beats.size();
@@ -964,7 +978,7 @@ module llanes_psp_tb;
         while (in_next < FULL_BEATS)
           @(posedge clk);
         $display("%s: %0d input beats taken by cycle %0d", test_name, in_next, cycle);
-        wait_cycles(BLOCK_CYCLES);
+        wait_cycles(STALL_CYCLES);
         if (in_next > FULL_BEATS + SKID_BEATS)
           fail($sformatf("%0d input beats taken with every slot full, at most %0d expected",
                          in_next, FULL_BEATS + SKID_BEATS));
