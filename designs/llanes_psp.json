@@ -72,7 +72,11 @@
       "+test=reset_clk+reset_apb+reset_both +seed=2",
       "+test=mbist+mbist_traffic +seed=5",
       "+test=mbist_fault +fault=3.trellis2.77",
-      "+test=outer"
+      "+test=outer",
+      "+test=sweep",
+      "+test=sweep_inner",
+      "+test=walk",
+      "+test=walk_inner"
     ]
   },
   "spec": "doc/plan.rst",

@@ -61,7 +61,11 @@
       "+test=reset_clk+reset_apb+reset_both +seed=2",
       "+test=mbist+mbist_traffic +seed=5",
       "+test=mbist_fault +fault=0.trellis0.5+2.queue.40+3.trellis2.77+4.reorder.63+6.trellis1.9+7.trellis3.0",
-      "+test=outer"
+      "+test=outer",
+      "+test=sweep",
+      "+test=sweep_inner",
+      "+test=walk",
+      "+test=walk_inner"
     ]
   },
   "spec": "doc/plan.rst",

@@ -809,7 +809,12 @@ module llanes_psp_tb;
     wait_output(3000 + 8 * in_beats.size());
   endtask
 
-  task automatic test_workload(input bit truth);
+  // A case at full input pressure, judged by its decisions against the
+  // transmitted symbols. A count of blocks above 0 sends only that many,
+  // too few for a throughput window. The truth run leaves out the exact
+  // check, so that it judges the decisions alone while the model and the
+  // RTL change together.
+  task automatic test_case(input string name, input int blocks, input bit exact);
     int  first_beat;
     int  last_beat;
     int  span;
@@ -817,58 +822,54 @@ module llanes_psp_tb;
     int  allowed;
     real rate;
 
-    load_case("workload", 1'b1);
+    load_case(name, 1'b1);
     watchdog = cycle + 4000 + 8 * in_beats.size();
     power_on(1'b0);
     configure_tc();
 
-    // The first six blocks alone are judged by the transmitted decisions
-    exact_check    = !truth;
+    exact_check    = exact;
     decision_check = 1'b1;
-    if (truth)
-      set_traffic((TRUTH_BLOCKS - 1) * BLOCK_BEATS + WINDOW_BEATS, 0, READY_HIGH);
+    if (blocks > 0)
+      set_traffic((blocks - 1) * BLOCK_BEATS + WINDOW_BEATS, 0, READY_HIGH);
     else
       set_traffic(in_beats.size(), 0, READY_HIGH);
     wait_output(3000 + 8 * in_beats.size());
 
     // Decisions against the transmitted symbols
-    // The workload's phase walk leaves the tracking range after block 8,
-    // so only the truth run, which stays inside it, is held to the limit.
     $display("%s: decision errors %0d (stream A) and %0d (stream B) in %0d pairs",
              test_name, decision_errors_a, decision_errors_b, decision_pairs);
-    if (truth) begin
-      if (decision_errors_a * 1000 > decision_pairs || decision_errors_b * 1000 > decision_pairs)
-        fail("more than 1 decision error in 1,000 pairs");
-    end
-    else begin
-      $display("FIGURE decision_errors_a %0d", decision_errors_a);
-      $display("FIGURE decision_errors_b %0d", decision_errors_b);
-    end
+    $display("FIGURE decision_errors_a %0d", decision_errors_a);
+    $display("FIGURE decision_errors_b %0d", decision_errors_b);
+    if (decision_errors_a * 1000 > decision_pairs)
+      fail($sformatf("stream A: %0d decision errors in %0d pairs, more than 1 in 1,000",
+                     decision_errors_a, decision_pairs));
+    if (decision_errors_b * 1000 > decision_pairs)
+      fail($sformatf("stream B: %0d decision errors in %0d pairs, more than 1 in 1,000",
+                     decision_errors_b, decision_pairs));
+    if (blocks > 0)
+      return;
 
     // Throughput per stream
     // The window spans whole rounds of the eight engines, because the input
     // paces the first round and the engines pace the later ones. In those
     // rounds every engine starts its next block in the cycle after its last
     // slot, so a round takes exactly BLOCK_CYCLES.
-    if (!truth) begin
-      span       = output_limit / BLOCK_BEATS >= 18 ? 16 : 8;
-      first_beat = BLOCK_BEATS;
-      last_beat  = BLOCK_BEATS * (1 + span);
-      if (last_beat >= beat_cycle.size() || beat_cycle[first_beat] < 0 || beat_cycle[last_beat] < 0) begin
-        fail($sformatf("workload too short for a window of %0d blocks", span));
-      end
-      else begin
-        cycles  = beat_cycle[last_beat] - beat_cycle[first_beat];
-        allowed = span / ENGINES * BLOCK_CYCLES;
-        rate    = 2.0 * (last_beat - first_beat) / (real'(cycles) * period_ns) * 1000.0;
-        $display("%s: %0d pairs in %0d cycles from block 1 to block %0d, at most %0d allowed",
-                 test_name, 2 * (last_beat - first_beat), cycles, 1 + span, allowed);
-        $display("FIGURE msym_per_s %0.1f", rate);
-        if (cycles > allowed)
-          fail($sformatf("%0.1f Msym/s per stream, slower than one block per %0d cycles in each engine",
-                         rate, BLOCK_CYCLES));
-      end
+    span       = output_limit / BLOCK_BEATS >= 18 ? 16 : 8;
+    first_beat = BLOCK_BEATS;
+    last_beat  = BLOCK_BEATS * (1 + span);
+    if (last_beat >= beat_cycle.size() || beat_cycle[first_beat] < 0 || beat_cycle[last_beat] < 0) begin
+      fail($sformatf("%s too short for a window of %0d blocks", name, span));
+      return;
     end
+    cycles  = beat_cycle[last_beat] - beat_cycle[first_beat];
+    allowed = span / ENGINES * BLOCK_CYCLES;
+    rate    = 2.0 * (last_beat - first_beat) / (real'(cycles) * period_ns) * 1000.0;
+    $display("%s: %0d pairs in %0d cycles from block 1 to block %0d, at most %0d allowed",
+             test_name, 2 * (last_beat - first_beat), cycles, 1 + span, allowed);
+    $display("FIGURE msym_per_s %0.1f", rate);
+    if (cycles > allowed)
+      fail($sformatf("%0.1f Msym/s per stream, slower than one block per %0d cycles in each engine",
+                     rate, BLOCK_CYCLES));
   endtask
 
   // Outer slicer levels on every engine and lane. One block's beats arrive
@@ -1274,9 +1275,11 @@ module llanes_psp_tb;
     if (test_name == "smoke")
       test_smoke();
     else if (test_name == "workload")
-      test_workload(1'b0);
+      test_case("workload", 0, 1'b1);
     else if (test_name == "truth")
-      test_workload(1'b1);
+      test_case("workload", TRUTH_BLOCKS, 1'b0);
+    else if (test_name == "sweep" || test_name == "sweep_inner" || test_name == "walk" || test_name == "walk_inner")
+      test_case(test_name, 0, 1'b1);
     else if (test_name == "backpressure")
       test_backpressure();
     else if (test_name == "outer")
