@@ -95,7 +95,7 @@
   },
   "goal": {
     "figure": "bench_msym_per_s",
-    "claimed": 300
+    "claimed": 265.5
   },
   "lineage": {
     "kind": "own",
