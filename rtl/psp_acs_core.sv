@@ -29,40 +29,57 @@ module psp_acs_core (
   // ------------------------------------------------------------------------
   // A block is taken in slot 13 of step 63, three cycles ahead of its slot 0.
   // Between blocks the counter parks on that slot, so a block taken from idle
-  // has the same lead-in as one taken back to back.
+  // has the same lead-in as one taken back to back. A block runs search
+  // steps 0 to 7, slots 0 to 4 of search step 8 as idle cycles, and then
+  // steps 0 to 63.
   logic       live_q;
   logic       queued_q;
+  logic       search_q;
   logic [5:0] step_q;
   logic [3:0] slot_q;
+  logic       idle;
+  logic       search_end;
   logic       decision;
   logic       last_slot;
   logic       take;
   logic       park;
   logic       advance;
+  logic       search_d;
   logic [5:0] step_d;
   logic [3:0] slot_d;
 
-  assign decision  = (step_q == 6'd63) & (slot_q == 4'd13);
-  assign last_slot = (step_q == 6'd63) & (slot_q == 4'd15);
-  assign take      = decision & blk_ready;
-  assign park      = last_slot & ~queued_q;
-  assign advance   = ~decision | live_q | blk_ready;
+  assign idle       = search_q & step_q[3];
+  assign search_end = idle & (slot_q == 4'd4);
+  assign decision   = ~search_q & (step_q == 6'd63) & (slot_q == 4'd13);
+  assign last_slot  = ~search_q & (step_q == 6'd63) & (slot_q == 4'd15);
+  assign take       = decision & blk_ready;
+  assign park       = last_slot & ~queued_q;
+  assign advance    = ~decision | live_q | blk_ready;
 
   // Next slot, also used for the metric file's read selects
   always_comb begin
-    if (rst)
+    search_d = search_q;
+    if (rst) begin
+      search_d       = 1'b0;
       {step_d, slot_d} = {6'd63, 4'd13};
-    else if (park)
+    end else if (park) begin
       {step_d, slot_d} = {step_q, 4'd13};
-    else if (advance)
+    end else if (search_end) begin
+      search_d       = 1'b0;
+      {step_d, slot_d} = 10'd0;
+    end else if (advance) begin
+      if (last_slot)
+        search_d = 1'b1;
       {step_d, slot_d} = {step_q, slot_q} + 10'd1;
-    else
+    end else begin
       {step_d, slot_d} = {step_q, slot_q};
+    end
   end
 
   always_ff @(posedge clk) begin
-    step_q <= step_d;
-    slot_q <= slot_d;
+    search_q <= search_d;
+    step_q   <= step_d;
+    slot_q   <= slot_d;
   end
 
   always_ff @(posedge clk) begin
@@ -83,9 +100,18 @@ module psp_acs_core (
 
   // Block start and pair reads. Position t+1 is read in slot 15 of step t,
   // so its data arrives two cycles later, with slot 0 of step t+1 in stage 2.
+  // Position 0 of step 0 is read in the last idle cycle.
   logic       blk_start_q;
   logic       pair_rd_q;
   logic [5:0] pair_pos_q;
+  logic       read_next;
+
+  always_comb begin
+    if (search_q)
+      read_next = idle ? (slot_q == 4'd3) : (slot_q == 4'd14) & (step_q != 6'd7);
+    else
+      read_next = (slot_q == 4'd14) & (step_q == 6'd63 ? queued_q : live_q);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -94,8 +120,8 @@ module psp_acs_core (
       pair_pos_q  <= 6'd0;
     end else begin
       blk_start_q <= take;
-      pair_rd_q   <= (slot_q == 4'd14) & (step_q == 6'd63 ? queued_q : live_q);
-      pair_pos_q  <= step_q + 6'd1;
+      pair_rd_q   <= read_next;
+      pair_pos_q  <= idle ? 6'd0 : step_q + 6'd1;
     end
   end
 
@@ -107,18 +133,21 @@ module psp_acs_core (
   // Control pipeline
   // ------------------------------------------------------------------------
   logic [6:2]      valid_q;
+  logic [6:2]      search_pipe_q;
   logic [6:2][3:0] slot_pipe_q;
   logic [6:2][5:0] step_pipe_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid_q     <= '0;
-      slot_pipe_q <= '0;
-      step_pipe_q <= '0;
+      valid_q       <= '0;
+      search_pipe_q <= '0;
+      slot_pipe_q   <= '0;
+      step_pipe_q   <= '0;
     end else begin
-      valid_q     <= {valid_q[5:2], live_q};
-      slot_pipe_q <= {slot_pipe_q[5:2], slot_q};
-      step_pipe_q <= {step_pipe_q[5:2], step_q};
+      valid_q       <= {valid_q[5:2], live_q & ~idle};
+      search_pipe_q <= {search_pipe_q[5:2], search_q};
+      slot_pipe_q   <= {slot_pipe_q[5:2], slot_q};
+      step_pipe_q   <= {step_pipe_q[5:2], step_q};
     end
   end
 
@@ -128,10 +157,12 @@ module psp_acs_core (
   logic [2:0]                   read_row;
   logic [2:0][7:0][STATE_W-1:0] read_rows;
   logic [3:0][2*FINE_W-1:0]     own_fine;
+  logic                         first_step;
   logic [2:0][5:0][STATE_W-1:0] window_d;
   logic [2:0][5:0][STATE_W-1:0] window_q;
 
-  assign read_row = row_of_slot(slot_q[3:1]);
+  assign read_row   = row_of_slot(slot_q[3:1]);
+  assign first_step = ~search_q & (step_q == 6'd0);
 
   // Window columns b0-1 to b0+4
   for (genvar r = 0; r < 3; r++) begin : g_window_row
@@ -155,11 +186,30 @@ module psp_acs_core (
     if (rst)
       pair_first_q <= 1'b0;
     else
-      pair_first_q <= live_q & (slot_q == 4'd0);
+      pair_first_q <= live_q & ~idle & (slot_q == 4'd0);
   end
+
+  // Seeds from the search minimum, fA in the upper half
+  logic [2:0]              seed_column_q;
+  logic [2:0]              seed_row_q;
+  logic [2*FINE_W-1:0]     seed;
+
+  assign seed = {{3{seed_column_q[2]}}, seed_column_q[1:0], 2'd0,
+                 {3{seed_row_q[2]}}, seed_row_q[1:0], 2'd0};
 
   for (genvar lane = 0; lane < STATE_PROCS; lane++) begin : g_lane
     logic [8:0][STATE_W-1:0] predecessor;
+    logic [2*FINE_W-1:0]     phase_fine;
+
+    // A search step tests 32a + 4b on stream A and 32b + 4a on stream B
+    always_comb begin
+      if (search_q)
+        phase_fine = {2'd0, slot_q[0], 2'(lane), 2'd0, 2'd0, read_row, 2'd0};
+      else if (first_step)
+        phase_fine = seed;
+      else
+        phase_fine = own_fine[lane];
+    end
 
     // Predecessor k = 3 (da + 1) + (db + 1)
     for (genvar k = 0; k < 9; k++) begin : g_pred
@@ -171,7 +221,10 @@ module psp_acs_core (
       .cfg_tc      (cfg_tc),
       .row         (read_row),
       .column      ({slot_q[0], 2'(lane)}),
-      .own_fine    (own_fine[lane]),
+      .own_fine    (phase_fine),
+      .search      (search_q),
+      .first_step  (first_step),
+      .seed        (seed),
       .pair_first  (pair_first_q),
       .pair_data   (pair_data),
       .predecessor (predecessor),
@@ -219,7 +272,7 @@ module psp_acs_core (
       tm_sel_q  <= 2'd0;
       tm_addr_q <= 8'd0;
     end else begin
-      tm_we_q   <= valid_q[4] & (step_pipe_q[4] >= 6'd8);
+      tm_we_q   <= valid_q[4] & ~search_pipe_q[4] & (step_pipe_q[4] >= 6'd8);
       tm_sel_q  <= slot_pipe_q[4][1:0];
       tm_addr_q <= {kept_step, slot_pipe_q[4][3:2]};
     end
@@ -267,7 +320,7 @@ module psp_acs_core (
   logic [5:0]      best_state_q;
   logic            blk_done_q;
 
-  assign final_step = valid_q[6] & (step_pipe_q[6] == 6'd63);
+  assign final_step = valid_q[6] & ~search_pipe_q[6] & (step_pipe_q[6] == 6'd63);
   assign improve    = final_step & ((slot_pipe_q[6] == 4'd0) | (lane_metric < best_metric_q));
 
   always_ff @(posedge clk) begin
@@ -288,5 +341,79 @@ module psp_acs_core (
 
   assign best_state = best_state_q;
   assign blk_done   = blk_done_q;
+
+  // ------------------------------------------------------------------------
+  // Search minimum of search step 7, stage 6
+  // ------------------------------------------------------------------------
+  logic [3:0][FINE_W-1:0] final_sum_a_q;
+  logic [3:0][FINE_W-1:0] final_sum_b_q;
+
+  for (genvar lane = 0; lane < STATE_PROCS; lane++) begin : g_sum
+    always_ff @(posedge clk) begin
+      final_sum_a_q[lane] <= new_state[lane][2*FINE_W-1 -: FINE_W];
+      final_sum_b_q[lane] <= new_state[lane][FINE_W-1:0];
+    end
+  end
+
+  // Lane minima, ties to the lower lane
+  logic              pick_upper_a;
+  logic              pick_lower_pair_a;
+  logic              pick_upper_pair_a;
+  logic [FINE_W-1:0] lower_sum_a;
+  logic [FINE_W-1:0] upper_sum_a;
+  logic [FINE_W-1:0] lane_sum_a;
+  logic [1:0]        lane_index_a;
+  logic              pick_upper_b;
+  logic              pick_lower_pair_b;
+  logic              pick_upper_pair_b;
+  logic [FINE_W-1:0] lower_sum_b;
+  logic [FINE_W-1:0] upper_sum_b;
+  logic [FINE_W-1:0] lane_sum_b;
+
+  assign pick_lower_pair_a = final_sum_a_q[1] < final_sum_a_q[0];
+  assign pick_upper_pair_a = final_sum_a_q[3] < final_sum_a_q[2];
+  assign lower_sum_a       = final_sum_a_q[{1'b0, pick_lower_pair_a}];
+  assign upper_sum_a       = final_sum_a_q[{1'b1, pick_upper_pair_a}];
+  assign pick_upper_a      = upper_sum_a < lower_sum_a;
+  assign lane_sum_a        = pick_upper_a ? upper_sum_a : lower_sum_a;
+  assign lane_index_a      = pick_upper_a ? {1'b1, pick_upper_pair_a} : {1'b0, pick_lower_pair_a};
+
+  assign pick_lower_pair_b = final_sum_b_q[1] < final_sum_b_q[0];
+  assign pick_upper_pair_b = final_sum_b_q[3] < final_sum_b_q[2];
+  assign lower_sum_b       = final_sum_b_q[{1'b0, pick_lower_pair_b}];
+  assign upper_sum_b       = final_sum_b_q[{1'b1, pick_upper_pair_b}];
+  assign pick_upper_b      = upper_sum_b < lower_sum_b;
+  assign lane_sum_b        = pick_upper_b ? upper_sum_b : lower_sum_b;
+
+  // Running minima, ties to the earlier slot. Stream A keeps the column
+  // of its state and stream B the row, which fix the seeds.
+  logic              search_final;
+  logic              improve_a;
+  logic              improve_b;
+  logic [FINE_W-1:0] best_sum_a_q;
+  logic [FINE_W-1:0] best_sum_b_q;
+
+  assign search_final = valid_q[6] & search_pipe_q[6] & (step_pipe_q[6] == 6'd7);
+  assign improve_a    = search_final & ((slot_pipe_q[6] == 4'd0) | (lane_sum_a < best_sum_a_q));
+  assign improve_b    = search_final & ((slot_pipe_q[6] == 4'd0) | (lane_sum_b < best_sum_b_q));
+
+  always_ff @(posedge clk) begin
+    if (improve_a)
+      best_sum_a_q <= lane_sum_a;
+    if (improve_b)
+      best_sum_b_q <= lane_sum_b;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seed_column_q <= 3'd0;
+      seed_row_q    <= 3'd0;
+    end else begin
+      if (improve_a)
+        seed_column_q <= {slot_pipe_q[6][0], lane_index_a};
+      if (improve_b)
+        seed_row_q <= row_of_slot(slot_pipe_q[6][3:1]);
+    end
+  end
 
 endmodule

@@ -8,6 +8,9 @@ module psp_state_proc (
   input  logic [2:0]       row,
   input  logic [2:0]       column,
   input  logic [13:0]      own_fine,
+  input  logic             search,
+  input  logic             first_step,
+  input  logic [13:0]      seed,
   input  logic             pair_first,
   input  logic [47:0]      pair_data,
   input  logic [8:0][25:0] predecessor,
@@ -84,6 +87,15 @@ module psp_state_proc (
         end
       endcase
     end
+  end
+
+  // Search and first-step flags, stages 2 to 5
+  logic [5:2] search_q;
+  logic [4:2] first_q;
+
+  always_ff @(posedge clk) begin
+    search_q <= {search_q[4:2], search};
+    first_q  <= {first_q[3:2], first_step};
   end
 
   // ------------------------------------------------------------------------
@@ -292,8 +304,21 @@ module psp_state_proc (
     for (int stream = 0; stream < 2; stream++)
       cross_s5[stream] <= cross_product[stream];
     winner_metric_s5 <= winner_metric_s4;
-    fine_sum_a_s5    <= winner_fine_a_s4 + own_fine_a_s4;
-    fine_sum_b_s5    <= winner_fine_b_s4 + own_fine_b_s4;
+  end
+
+  // A search step carries its own sums, and step 0 takes twice the seed,
+  // because the winner and the state itself both start from it.
+  always_ff @(posedge clk) begin
+    if (search_q[4]) begin
+      fine_sum_a_s5 <= {1'b0, own_fine_a_s4};
+      fine_sum_b_s5 <= {1'b0, own_fine_b_s4};
+    end else if (first_q[4]) begin
+      fine_sum_a_s5 <= {seed[13:7], 1'b0};
+      fine_sum_b_s5 <= {seed[6:0], 1'b0};
+    end else begin
+      fine_sum_a_s5 <= winner_fine_a_s4 + own_fine_a_s4;
+      fine_sum_b_s5 <= winner_fine_b_s4 + own_fine_b_s4;
+    end
   end
 
   assign entry = entry_s5;
@@ -322,6 +347,14 @@ module psp_state_proc (
     .new_fine      (new_fine_b)
   );
 
-  assign new_state = {new_metric, new_fine_a, new_fine_b};
+  // Search sums
+  logic [6:0] sum_a;
+  logic [6:0] sum_b;
+
+  assign sum_a = fine_sum_a_s5[6:0] + {3'd0, entry_s5[27:24]};
+  assign sum_b = fine_sum_b_s5[6:0] + {3'd0, entry_s5[31:28]};
+
+  assign new_state = search_q[5] ? {new_metric, sum_a, sum_b}
+                                 : {new_metric, new_fine_a, new_fine_b};
 
 endmodule
