@@ -278,17 +278,17 @@ phase plus the estimation error, so a block acquires from any phase. The
 trellis then follows the phase across hypothesis boundaries and across
 the quarter-turn wrap. The table below gives the model's decision errors
 over the cases of ``runs/tracking_study.rst`` (40 dB SNR, a walk of 0.05
-degrees a symbol on each oscillator, TC 4). A stream's phase sweep starts
+degrees a symbol on each oscillator, TC 4, eight seeds). A stream's phase sweep starts
 every block at a new offset across one hypothesis step, and the long walk
 drifts by 0.03 degrees a pair across three boundaries.
 
 ==========================  ===========================  ===========================
 Case                        Errors per 1,000 pairs, 1.0  Errors per 1,000 pairs
 ==========================  ===========================  ===========================
-Start sweep, unclipped      181 and 181                  0.46 and 0.11
-Long walk, unclipped        243 and 122                  0 and 0.43
-Start sweep, 12-bit input   233 and 248                  30.7 and 30.4
-Long walk, 12-bit input     363 and 324                  119 and 198
+Start sweep, unclipped      190.6 and 184.0              0.46 and 0.11
+Long walk, unclipped        228.7 and 164.3              0 and 0.43
+Start sweep, 12-bit input   233.4 and 248.1              30.7 and 30.4
+Long walk, 12-bit input     362.6 and 323.9              119.3 and 198.1
 ==========================  ===========================  ===========================
 
 The input format limits the decisions, not the tracker. The constellation

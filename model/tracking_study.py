@@ -4,6 +4,7 @@
 # ==========================================================================
 
 import argparse
+from pathlib import Path
 import dataclasses
 import math
 from concurrent.futures import ProcessPoolExecutor
@@ -67,58 +68,45 @@ def channel_pairs(channel):
 # Methods
 # --------------------------------------------------------------------------
 # Each method returns the 48 decided pairs of one window.
-def phase_search(pairs, sums=False):
-    """Seeds of streams A and B from the minimum summed terms over 64 test phases."""
+def phase_search(symbols, sums=False):
+    """The model's phase search on unpacked, possibly unclipped, symbols."""
     sums_a = [0] * model.STATES
     sums_b = [0] * model.STATES
-    for pair in pairs:
-        symbols = pair
-        for test in range(model.STATES):
-            sums_a[test] += model.slice_symbol(*model.derotate(symbols[0], symbols[1], 4 * test)).term
-            sums_b[test] += model.slice_symbol(*model.derotate(symbols[2], symbols[3], 4 * test)).term
-    # state (a, b) tests 32a + 4b on stream A and 32b + 4a on stream B
-    best_a = min(model.VISIT_ORDER, key=lambda state: sums_a[state])
-    best_b = min(model.VISIT_ORDER, key=lambda state: sums_b[8 * (state & 7) + (state >> 3)])
-    seed_a = (4 * (best_a & 7) + 16) % 32 - 16
-    seed_b = (4 * (best_b >> 3) + 16) % 32 - 16
+    for a_i, a_q, b_i, b_q in symbols:
+        for state in range(model.STATES):
+            phase_a, phase_b = model.test_phases(state)
+            sums_a[state] += model.slice_symbol(*model.derotate(a_i, a_q, phase_a)).term
+            sums_b[state] += model.slice_symbol(*model.derotate(b_i, b_q, phase_b)).term
+    best_a = min(model.VISIT_ORDER, key=sums_a.__getitem__)
+    best_b = min(model.VISIT_ORDER, key=sums_b.__getitem__)
+    seed_a = model.seed(model.test_phases(best_a)[0])
+    seed_b = model.seed(model.test_phases(best_b)[1])
     if sums:
-        # summed terms at each state's phases after seeding
-        pm = [sums_a[((32 * (state >> 3) + seed_a) // 4) % 64] + sums_b[((32 * (state & 7) + seed_b) // 4) % 64]
+        # each state's own sums at its phases after seeding
+        phase_state_a = {model.test_phases(state)[0]: state for state in range(model.STATES)}
+        phase_state_b = {model.test_phases(state)[1]: state for state in range(model.STATES)}
+        pm = [sums_a[phase_state_a[(32 * (state >> 3) + seed_a) % 256]]
+              + sums_b[phase_state_b[(32 * (state & 7) + seed_b) % 256]]
               for state in range(model.STATES)]
         return seed_a, seed_b, pm
     return seed_a, seed_b
-
-
-def method_search_metrics(window, tc):
-    seed_a, seed_b, pm = phase_search(window[:model.WARMUP], sums=True)
-    metrics = model.Metrics(pm, [seed_a] * model.STATES, [seed_b] * model.STATES)
-    return run_trellis(window, tc, metrics, model.WARMUP).decided
 
 
 def method_release_1_0(window, tc):
     return run_trellis(window, tc, model.Metrics(), 0).decided
 
 
-def method_search(window, tc):
+def method_search_from_step_8(window, tc):
     seed_a, seed_b = phase_search(window[:model.WARMUP])
     metrics = model.Metrics([0] * model.STATES, [seed_a] * model.STATES, [seed_b] * model.STATES)
     return run_trellis(window, tc, metrics, model.WARMUP).decided
 
 
-def method_search_limit(window, tc, limit=16):
-    seed_a, seed_b = phase_search(window[:model.WARMUP])
-    metrics = model.Metrics([0] * model.STATES, [seed_a] * model.STATES, [seed_b] * model.STATES)
-    return run_trellis(window, tc, metrics, model.WARMUP, limit).decided
-
-
-def method_search_limit_20(window, tc):
-    return method_search_limit(window, tc, 20)
-
-
-def method_search_seven(window, tc):
-    seed_a, seed_b = phase_search(window[:model.WARMUP - 1])
-    metrics = model.Metrics([0] * model.STATES, [seed_a] * model.STATES, [seed_b] * model.STATES)
-    return run_trellis(window, tc, metrics, model.WARMUP - 1).decided
+def method_search_metrics(window, tc):
+    # as steps 8 on, with each state's path metric started from its sums
+    seed_a, seed_b, pm = phase_search(window[:model.WARMUP], sums=True)
+    metrics = model.Metrics(pm, [seed_a] * model.STATES, [seed_b] * model.STATES)
+    return run_trellis(window, tc, metrics, model.WARMUP).decided
 
 
 def method_search_then_full_trellis(window, tc):
@@ -163,13 +151,10 @@ def trellis_step(symbols, metrics, tc):
     return model.StepResult([result.entry.pack() for result in states], new_metrics, states)
 
 
-def run_trellis(window, tc, metrics, first_step, fine_limit=None):
+def run_trellis(window, tc, metrics, first_step):
     entries = [None] * first_step
     for pair in window[first_step:]:
         result = trellis_step(pair, metrics, tc)
-        if fine_limit is not None:
-            for values in (result.metrics.fine_a, result.metrics.fine_b):
-                values[:] = [max(-fine_limit, min(fine_limit, value)) for value in values]
         entries.append(result.entries)
         metrics = result.metrics
     start = model.best_state(metrics.pm)
@@ -177,16 +162,15 @@ def run_trellis(window, tc, metrics, first_step, fine_limit=None):
     return model.BlockResult(entries, start, path, decided, metrics)
 
 
+CHOSEN = "search, 64 steps"
+
 METHODS = {
-    "release-1.0":       (method_release_1_0,              1024, "none"),
-    "search":            (method_search,                   1024, "phase-search sums and minimum"),
-    "search, f<=16":     (method_search_limit,             1024, "as search, and a limit on the update"),
-    "search, f<=20":     (method_search_limit_20,          1024, "as search, and a limit on the update"),
-    "search+metrics":    (method_search_metrics,           1024, "as search, and metrics from the sums"),
-    "search 7+1":        (method_search_seven,             1024, "as search"),
-    "search+trellis":    (method_search_then_full_trellis, 1152, "as search, and 8 more steps"),
-    "spread":            (method_spread_start,             1024, "none"),
-    "warm-up gain 1":    (method_warmup_gain_one,          1024, "one adder a stream and lane"),
+    "release 1.0":       (method_release_1_0,              1024),
+    "search, 64 steps":  (method_search_then_full_trellis, 1157),
+    "search, steps 8+":  (method_search_from_step_8,       1029),
+    "search, metrics":   (method_search_metrics,           1029),
+    "spread start":      (method_spread_start,             1024),
+    "warm-up gain 1":    (method_warmup_gain_one,          1024),
 }
 
 
@@ -221,6 +205,14 @@ def run_channel(job):
     method_name, channel, tc, rotations = job
     method = METHODS[method_name][0]
     pairs, indices = channel_pairs(channel)
+
+    # the chosen method must be the model's own block on the 12-bit input
+    if method_name == CHOSEN and not channel.headroom:
+        window = model.block_window(pairs, 0)
+        packed = [model.pack_pair(*symbols) for symbols in window]
+        if method(window, tc) != model.run_block(packed, tc).decided:
+            raise AssertionError(f"{CHOSEN} differs from the model on {channel.name}")
+
     errors = [0, 0]
     slips = 0
     previous = None
@@ -261,8 +253,29 @@ def long_walks(seeds):
     return channels
 
 
-def workload():
-    return [Channel("workload-like", 24, 0.25, -0.25, seed=7000 + seed) for seed in range(4)]
+def near_zero(seeds):
+    return [Channel("near zero", 24, 0.25, -0.25, seed=7000 + seed) for seed in range(seeds)]
+
+
+BENCH_CASES = ("workload", "sweep", "sweep_inner", "walk", "walk_inner", "outer", "tc2")
+
+
+def run_case(job):
+    method_name, case_name = job
+    method = METHODS[method_name][0]
+    directory = Path(__file__).resolve().parents[1] / "tests" / "cases"
+    pairs = [model.unpack_pair(word) for word in model.split_beats(model.read_hex(directory / f"{case_name}.in.hex"))]
+    truth = model.split_beats(model.read_hex(directory / f"{case_name}.tx.hex"), model.OPAIR_BITS)
+    tc = int((directory / f"{case_name}.cfg").read_text().split()[1])
+    errors = [0, 0]
+    for block in range(model.block_count(len(pairs))):
+        decided = method(model.block_window(pairs, block), tc)
+        for position, word in enumerate(decided):
+            sent = model.unpack_output_pair(truth[model.KEPT * block + position])
+            got = model.unpack_output_pair(word)
+            errors[0] += got[0] != sent[0]
+            errors[1] += got[2] != sent[2]
+    return method_name, case_name, errors, len(truth), 0
 
 
 # --------------------------------------------------------------------------
@@ -273,17 +286,21 @@ def main():
     parser.add_argument("--seeds", type=int, default=4)
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--methods", nargs="*", default=list(METHODS))
+    parser.add_argument("--cases", action="store_true", help="also run the bench's committed cases")
     parser.add_argument("--headroom", action="store_true",
                         help="feed unclipped samples, wider than the 12-bit input")
     arguments = parser.parse_args()
 
-    channels = start_sweep(arguments.seeds) + long_walks(arguments.seeds) + workload()
+    channels = start_sweep(arguments.seeds) + long_walks(arguments.seeds) + near_zero(arguments.seeds)
     channels = [dataclasses.replace(channel, headroom=arguments.headroom) for channel in channels]
     jobs = [(method, channel, model.TC_RESET, channel.name == "wrap walk")
             for method in arguments.methods for channel in channels]
     totals = {}
     with ProcessPoolExecutor(arguments.jobs) as pool:
-        for method_name, case_name, errors, pairs, slips in pool.map(run_channel, jobs):
+        results = list(pool.map(run_channel, jobs))
+        if arguments.cases:
+            results += list(pool.map(run_case, [(method, case) for method in arguments.methods for case in BENCH_CASES]))
+        for method_name, case_name, errors, pairs, slips in results:
             total = totals.setdefault((method_name, case_name), [0, 0, 0, 0])
             total[0] += errors[0]
             total[1] += errors[1]
