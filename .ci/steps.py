@@ -27,6 +27,7 @@ CHAINS = {
     "checks": [
         ("lock",                    "signoff lock"),
         ("model",                   "make model-test"),
+        ("decision errors, listed misses", "make decision-check-listed test-decision-check"),
         ("bench psp_engine",        "make bench-engine"),
         ("bench llanes_psp",        "make bench-top"),
         ("GDS writer and bus ports, cases", "make test-write-gds test-bus-ports"),

@@ -53,6 +53,8 @@ while ``in_valid`` is low or high, and the source may drop ``in_valid``
 at any time. The formats of a symbol pair and an output pair are given
 in the specification, sections 2.1 and 2.5.
 
+With ``out_ready`` held high, the block sustains 265.5 Msym/s per stream,
+one input beat in about six ``clk`` cycles (specification, section 4.6).
 The latency from an input pair to its output pair depends on the block
 in flight and is not specified. The order of output pairs is the order
 of input pairs. A beat offered while ``in_ready`` is low is not taken.

@@ -16,6 +16,31 @@ model-test:
 cases:
 	python3 model/gen_cases.py
 
+# Decision errors of the tracking cases against the transmitted symbols.
+# The bench checks that RTL and netlists give the model's output beat for
+# beat, so the model's files carry the design's errors.
+DECISION_CASES := build/decision_cases
+
+.PHONY: decision-check decision-check-listed test-decision-check
+
+decision-check:
+	python3 verify/decision_check.py
+
+decision-check-listed:
+	python3 verify/decision_check.py --pending signoff/pending
+
+# One flipped decision in an error-free case must be a miss
+test-decision-check:
+	@mkdir -p $(DECISION_CASES)
+	@cp tests/cases/sweep_inner.out.hex tests/cases/sweep_inner.tx.hex $(DECISION_CASES)/
+	@python3 -c 'import sys; p = sys.argv[1]; lines = open(p).read().split(); lines[4] = "%018x" % (int(lines[4], 16) ^ 1); open(p, "w").write("\n".join(lines) + "\n")' \
+	  $(DECISION_CASES)/sweep_inner.tx.hex
+	@python3 verify/decision_check.py --cases $(DECISION_CASES) sweep_inner > $(DECISION_CASES)/flipped.txt; \
+	  test $$? -eq 1 && grep -q "sweep_inner .* MISS" $(DECISION_CASES)/flipped.txt
+	@! python3 verify/decision_check.py --cases $(DECISION_CASES) workload > $(DECISION_CASES)/missing.txt
+	@grep -q "cannot be read" $(DECISION_CASES)/missing.txt
+	@echo "decision check: every bad input failed"
+
 # --------------------------------------------------------------------------
 # Bench, and mutants over every module, through the sign-off command
 # --------------------------------------------------------------------------
