@@ -66,16 +66,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=smoke+truth",
-      "+test=workload",
+      "+test=workload +report_only",
       "+test=backpressure +seed=1",
       "+test=burst",
       "+test=reset_clk+reset_apb+reset_both +seed=2",
       "+test=mbist+mbist_traffic +seed=5",
       "+test=mbist_fault +fault=3.trellis2.77",
       "+test=outer",
-      "+test=sweep",
+      "+test=sweep +report_only",
       "+test=sweep_inner",
-      "+test=walk",
+      "+test=walk +report_only",
       "+test=walk_inner"
     ]
   },

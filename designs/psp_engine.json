@@ -55,16 +55,16 @@
     "instance": "dut.u_engine0",
     "plusargs": [
       "+test=smoke+truth",
-      "+test=workload",
+      "+test=workload +report_only",
       "+test=backpressure +seed=1",
       "+test=burst",
       "+test=reset_clk+reset_apb+reset_both +seed=2",
       "+test=mbist+mbist_traffic +seed=5",
       "+test=mbist_fault +fault=0.trellis0.5+2.queue.40+3.trellis2.77+4.reorder.63+6.trellis1.9+7.trellis3.0",
       "+test=outer",
-      "+test=sweep",
+      "+test=sweep +report_only",
       "+test=sweep_inner",
-      "+test=walk",
+      "+test=walk +report_only",
       "+test=walk_inner"
     ]
   },

@@ -304,12 +304,19 @@ cases below.
        hypothesis misdecides outer points during warm-up, and the
        decision-directed update then locks falsely. In ``workload`` the
        random walk passes 2.5 degrees at block 9, and 13% (A) and 6% (B)
-       of its decisions differ from the transmitted symbols (blocks 0
-       to 8 have none).
-     - None in this version of the design. The tracking range is stated in
-       the specification (section 2.6).
-     - The ``workload`` run reports the decision errors as a figure,
-       and the ``truth`` run checks blocks inside the range.
-     - Open. The ``workload`` run reads 149 (A) and 69 (B) decision
-       errors against the transmitted symbols (signoff-clean-6,
-       750e89e).
+       of its decisions differ from the transmitted symbols. Release
+       1.0's algorithm gives 176 and 138 errors in 768 pairs on
+       ``sweep_inner`` and 202 and 116 on ``walk_inner``.
+     - A phase search over the warm-up pairs seeds every state's fine
+       estimates before the 64 steps (specification, section 2.3.1), at
+       265.5 Msym/s per stream. Input clipping of rotated full-scale
+       corner points, which no tracker can undo, is stated in section
+       2.6.
+     - The bench runs ``sweep``, ``sweep_inner``, ``walk``,
+       ``walk_inner`` and ``workload`` against the model beat for beat,
+       and ``make decision-check`` holds them to one error in 1,000
+       pairs (``runs/tracking_study.rst``).
+     - Open. ``sweep_inner`` and ``walk_inner`` have no error.
+       ``workload`` (5 and 0 in 1,152), ``sweep`` (43 and 19 in 768)
+       and ``walk`` (114 and 132 in 768) miss from input clipping and
+       are listed in ``signoff/pending`` (model, 6532495).

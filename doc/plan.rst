@@ -129,28 +129,31 @@ block reads another block's metrics.
 ~~~~~~~~~~~~~~~~~~
 
 Before its 64 steps, a block searches the phase of each stream over its
-eight warm-up pairs. Each state ``s = 8a + b`` tests one phase of each
-stream, so the 64 states together test a quarter turn in steps of 4/1024
-turn (1.41 degrees):
+eight warm-up pairs. In a search step the state processor of state
+``s = 8a + b`` replaces ``fA`` by ``4b`` and ``fB`` by ``4a``, so that it
+de-rotates at the phases
 
 ::
 
-   TA(s) = 32 a + 4 b
-   TB(s) = 32 b + 4 a
+   TA(s) = hA(s) + 4 b = 32 a + 4 b
+   TB(s) = hB(s) + 4 a = 32 b + 4 a
 
-For each state, the search de-rotates window positions 0 to 7 by these
-phases and slices them exactly as a step does (section 2.4), and sums the
-metric terms of each stream:
+and the 64 states together test a quarter turn in steps of 4/1024 turn
+(1.41 degrees) on each stream. Each window position ``t`` = 0 to 7 is
+de-rotated and sliced as in a step (section 2.4), and the slicer errors
+``eI``, ``eQ`` give a search distance finer than the metric term:
 
 ::
 
-   SA(s) = sum over t = 0..7 of mA(t, TA(s))      (7 bits, at most 120)
-   SB(s) = sum over t = 0..7 of mB(t, TB(s))
+   d    = min(511, (eI^2 + eQ^2) >> 3)          (9 bits)
+   SA(s) = sum over t = 0..7 of dA(t, TA(s))    (12 bits, unsigned)
+   SB(s) = sum over t = 0..7 of dB(t, TB(s))
 
+The sums never exceed 8 x 511 = 4,088 and are added without saturation.
 The search picks, for each stream, the state with the smallest sum. Among
 equal sums the state visited first in the step order of section 4.2 wins.
-With ``sA_state = (aA, bA)`` and ``sB_state = (aB, bB)`` the picked
-states, the seeds are the picked phases' offsets from the nearest
+With ``(aA, bA)`` the state picked for stream A and ``(aB, bB)`` that for
+stream B, the seeds are the picked phases' offsets from the nearest
 hypothesis:
 
 ::
@@ -158,11 +161,13 @@ hypothesis:
    sA = ((4 bA + 16) mod 32) - 16
    sB = ((4 aB + 16) mod 32) - 16
 
-Both lie in -16 to 12. A hypothesis plus its seed is therefore a tested
-phase, and the eight hypotheses of a stream, moved by its seed, cover the
-picked phase and its seven quarter-turn neighbours. The search resolves
-the phase only modulo 11.25 degrees. The choice of hypothesis is left to
-the trellis, as before.
+Both lie in -16 to 12. The metric term and the search distance do not
+change under a quarter turn of the de-rotation, because the slicer's
+levels are symmetric. A hypothesis plus its seed is therefore a tested
+phase modulo a quarter turn, and the eight hypotheses of a stream, moved
+by its seed, lie at the picked phase and at the phases 11.25, 22.5, ...
+78.75 degrees from it. The search resolves the phase only modulo 11.25
+degrees. The choice of hypothesis is left to the trellis, as before.
 
 2.4 Step
 --------
@@ -273,17 +278,19 @@ Bits       Field
 2.6 Tracking range
 ------------------
 
-The phase search seeds every block within 0.7 degrees of each stream's
-phase plus the estimation error, so a block acquires from any phase. The
-trellis then follows the phase across hypothesis boundaries and across
-the quarter-turn wrap. The table below gives the model's decision errors
-over the cases of ``runs/tracking_study.rst`` (40 dB SNR, a walk of 0.05
-degrees a symbol on each oscillator, TC 4, eight seeds). A stream's phase sweep starts
-every block at a new offset across one hypothesis step, and the long walk
-drifts by 0.03 degrees a pair across three boundaries.
+The phase search seeds every block near each stream's phase, so a block
+acquires from any phase, and the trellis then follows the phase across
+hypothesis boundaries and across the quarter-turn wrap. The table below
+gives the model's decision errors per 1,000 pairs on stream A and stream
+B, without and with the search, over the channels of
+``runs/tracking_study.rst``. They run at 40 dB SNR and TC 4, with each
+oscillator walking by 0.05 degrees a symbol (rms), eight random channels
+a case. The start sweep starts its blocks across one hypothesis step, and
+the long walk adds a drift of 0.03 degrees a pair that crosses three
+boundaries.
 
 ==========================  ===========================  ===========================
-Case                        Errors per 1,000 pairs, 1.0  Errors per 1,000 pairs
+Case                        Without the search (1.0)     With the search
 ==========================  ===========================  ===========================
 Start sweep, unclipped      190.6 and 184.0              0.46 and 0.11
 Long walk, unclipped        228.7 and 164.3              0 and 0.43
@@ -296,15 +303,9 @@ spans plus and minus 31 units of the 32 that a 12-bit sample with 6
 fractional bits holds, so a full-scale corner point rotated by more than
 about 1.9 degrees from a multiple of a quarter turn is clipped at the
 input and misdecided. At 5 degrees about 4% of all symbols are clipped in
-this way. Points up to plus and minus 21 units are never clipped below 40
-degrees, and are decided at the error floor at every phase (cases
-``sweep_inner`` and ``walk_inner``).
-
-The search weighs eight symbols per stream. A symbol beyond the outer
-level, whose term is large at the true phase, can move the pick by a
-hypothesis step or more when the block carries only inner points, as in
-the ``outer`` case (112 and 31 errors in 1,536 pairs, against 3 and 2
-without the search).
+this way. Points up to plus and minus 21 units lie within 29.7 units of
+the origin and are never clipped, and the bench cases ``sweep_inner`` and
+``walk_inner`` are decided without an error.
 
 3. Clocks, Resets and Modes
 ===========================
@@ -427,14 +428,17 @@ steps follow each other with no idle cycle. Step ``t`` reads bank
 A block runs eight search steps, five idle cycles and then its 64 steps,
 1,157 cycles in all, and the next block follows with no idle cycle.
 Search step ``t`` takes window position ``t`` in the same slot order. Its
-state processors de-rotate by ``TA`` and ``TB`` in place of the fine
-estimates, and write ``SA`` and ``SB`` in place of ``fA`` and ``fB``,
-adding the two terms to the sums that they read from the other bank
-(zero at search step 0). The path metrics that search steps write are
-never read. Search step 7 feeds its sums to a running minimum per stream
-beside the best-state compare. Its last slot's result is registered five
-cycles after the slot, which sets the idle cycles, so the seeds are ready
-for slot 0 of step 0.
+state processors take ``4b`` and ``4a`` in place of the fine estimates,
+add each stream's search distance to the state's sums read from the
+other bank (zero at search step 0), and write ``SA`` to the state's
+``PM`` field and ``SB`` to the low 12 bits of its ``fA`` and ``fB``
+fields. Nothing that a search step writes is read by a step, since step
+0 reads the forced values of section 2.3. Search step 7 feeds its sums to
+a running minimum per stream beside the best-state compare. Its last
+slot's result is registered five cycles after the slot, which sets the
+idle cycles, so the seeds are ready for slot 0 of step 0. The idle
+cycles lie between the search and the first step. Steps follow each
+other with none.
 
 4.3 Trellis memory
 ------------------
@@ -485,10 +489,10 @@ stream is ``8 x 800 MHz x 48 / (72 ceil(64/P) + 5)``.
 =====  ================  ==================  =================
 P      Cycles per step   Cycles per block    Msym/s per stream
 =====  ================  ==================  =================
-3      22                1,589               193
-4      16                1,157               265
-5      13                941                 326
-6      11                797                 385
+3      22                1,589               193.3
+4      16                1,157               265.5
+5      13                941                 326.5
+6      11                797                 385.4
 =====  ================  ==================  =================
 
 The phase search costs 133 cycles a block, and the rate at ``P = 4``

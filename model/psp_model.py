@@ -33,7 +33,8 @@ LANES          = 4
 
 SEARCH_STEPS   = 8
 TEST_STEP      = 4
-SUM_BITS       = 7
+SUM_BITS       = 12
+SEARCH_TERM    = 511
 SEARCH_GAP     = 5
 BLOCK_CYCLES   = SLOTS * (SEARCH_STEPS + STEPS) + SEARCH_GAP
 
@@ -301,16 +302,22 @@ def seed(offset):
     return (offset % 32 + 16) % 32 - 16
 
 
+def search_term(v_i, v_q):
+    """Slicer distance of the search, finer than the metric term."""
+    result = slice_symbol(v_i, v_q)
+    return min(SEARCH_TERM, (result.error_i ** 2 + result.error_q ** 2) >> 3)
+
+
 def phase_search(pairs):
-    """Seeds of fA and fB from the summed terms of the warm-up pairs at 64 test phases."""
+    """Seeds of fA and fB from the summed distances of the warm-up pairs at 64 test phases."""
     sums_a = [0] * STATES
     sums_b = [0] * STATES
     for pair in pairs:
         a_i, a_q, b_i, b_q = unpack_pair(pair)
         for state in range(STATES):
             phase_a, phase_b = test_phases(state)
-            sums_a[state] += slice_symbol(*derotate(a_i, a_q, phase_a)).term
-            sums_b[state] += slice_symbol(*derotate(b_i, b_q, phase_b)).term
+            sums_a[state] += search_term(*derotate(a_i, a_q, phase_a))
+            sums_b[state] += search_term(*derotate(b_i, b_q, phase_b))
     if max(sums_a + sums_b) >> SUM_BITS:
         raise OverflowError("a search sum exceeds its bits")
 

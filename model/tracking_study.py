@@ -75,8 +75,8 @@ def phase_search(symbols, sums=False):
     for a_i, a_q, b_i, b_q in symbols:
         for state in range(model.STATES):
             phase_a, phase_b = model.test_phases(state)
-            sums_a[state] += model.slice_symbol(*model.derotate(a_i, a_q, phase_a)).term
-            sums_b[state] += model.slice_symbol(*model.derotate(b_i, b_q, phase_b)).term
+            sums_a[state] += model.search_term(*model.derotate(a_i, a_q, phase_a))
+            sums_b[state] += model.search_term(*model.derotate(b_i, b_q, phase_b))
     best_a = min(model.VISIT_ORDER, key=sums_a.__getitem__)
     best_b = min(model.VISIT_ORDER, key=sums_b.__getitem__)
     seed_a = model.seed(model.test_phases(best_a)[0])

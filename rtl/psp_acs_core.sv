@@ -345,30 +345,32 @@ module psp_acs_core (
   // ------------------------------------------------------------------------
   // Search minimum of search step 7, stage 6
   // ------------------------------------------------------------------------
-  logic [3:0][FINE_W-1:0] final_sum_a_q;
-  logic [3:0][FINE_W-1:0] final_sum_b_q;
+  localparam int SUM_W = 12;
+
+  logic [3:0][SUM_W-1:0] final_sum_a_q;
+  logic [3:0][SUM_W-1:0] final_sum_b_q;
 
   for (genvar lane = 0; lane < STATE_PROCS; lane++) begin : g_sum
     always_ff @(posedge clk) begin
-      final_sum_a_q[lane] <= new_state[lane][2*FINE_W-1 -: FINE_W];
-      final_sum_b_q[lane] <= new_state[lane][FINE_W-1:0];
+      final_sum_a_q[lane] <= new_state[lane][STATE_W-1 -: SUM_W];
+      final_sum_b_q[lane] <= new_state[lane][SUM_W-1:0];
     end
   end
 
   // Lane minima, ties to the lower lane
-  logic              pick_upper_a;
-  logic              pick_lower_pair_a;
-  logic              pick_upper_pair_a;
-  logic [FINE_W-1:0] lower_sum_a;
-  logic [FINE_W-1:0] upper_sum_a;
-  logic [FINE_W-1:0] lane_sum_a;
-  logic [1:0]        lane_index_a;
-  logic              pick_upper_b;
-  logic              pick_lower_pair_b;
-  logic              pick_upper_pair_b;
-  logic [FINE_W-1:0] lower_sum_b;
-  logic [FINE_W-1:0] upper_sum_b;
-  logic [FINE_W-1:0] lane_sum_b;
+  logic             pick_upper_a;
+  logic             pick_lower_pair_a;
+  logic             pick_upper_pair_a;
+  logic [SUM_W-1:0] lower_sum_a;
+  logic [SUM_W-1:0] upper_sum_a;
+  logic [SUM_W-1:0] lane_sum_a;
+  logic [1:0]       lane_index_a;
+  logic             pick_upper_b;
+  logic             pick_lower_pair_b;
+  logic             pick_upper_pair_b;
+  logic [SUM_W-1:0] lower_sum_b;
+  logic [SUM_W-1:0] upper_sum_b;
+  logic [SUM_W-1:0] lane_sum_b;
 
   assign pick_lower_pair_a = final_sum_a_q[1] < final_sum_a_q[0];
   assign pick_upper_pair_a = final_sum_a_q[3] < final_sum_a_q[2];
@@ -387,11 +389,11 @@ module psp_acs_core (
 
   // Running minima, ties to the earlier slot. Stream A keeps the column
   // of its state and stream B the row, which fix the seeds.
-  logic              search_final;
-  logic              improve_a;
-  logic              improve_b;
-  logic [FINE_W-1:0] best_sum_a_q;
-  logic [FINE_W-1:0] best_sum_b_q;
+  logic             search_final;
+  logic             improve_a;
+  logic             improve_b;
+  logic [SUM_W-1:0] best_sum_a_q;
+  logic [SUM_W-1:0] best_sum_b_q;
 
   assign search_final = valid_q[6] & search_pipe_q[6] & (step_pipe_q[6] == 6'd7);
   assign improve_a    = search_final & ((slot_pipe_q[6] == 4'd0) | (lane_sum_a < best_sum_a_q));

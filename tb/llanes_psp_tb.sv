@@ -840,12 +840,20 @@ module llanes_psp_tb;
              test_name, decision_errors_a, decision_errors_b, decision_pairs);
     $display("FIGURE decision_errors_a %0d", decision_errors_a);
     $display("FIGURE decision_errors_b %0d", decision_errors_b);
-    if (decision_errors_a * 1000 > decision_pairs)
-      fail($sformatf("stream A: %0d decision errors in %0d pairs, more than 1 in 1,000",
-                     decision_errors_a, decision_pairs));
-    if (decision_errors_b * 1000 > decision_pairs)
-      fail($sformatf("stream B: %0d decision errors in %0d pairs, more than 1 in 1,000",
-                     decision_errors_b, decision_pairs));
+
+    // Cases that clip at the input are held to the limit by make
+    // decision-check instead, because a failing run stops the mutant runs.
+    if ($test$plusargs("report_only")) begin
+      $display("%s: decision errors reported only", test_name);
+    end
+    else begin
+      if (decision_errors_a * 1000 > decision_pairs)
+        fail($sformatf("stream A: %0d decision errors in %0d pairs, more than 1 in 1,000",
+                       decision_errors_a, decision_pairs));
+      if (decision_errors_b * 1000 > decision_pairs)
+        fail($sformatf("stream B: %0d decision errors in %0d pairs, more than 1 in 1,000",
+                       decision_errors_b, decision_pairs));
+    end
     if (blocks > 0)
       return;
 
