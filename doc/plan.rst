@@ -141,15 +141,15 @@ de-rotates at the phases
 and the 64 states together test a quarter turn in steps of 4/1024 turn
 (1.41 degrees) on each stream. Each window position ``t`` = 0 to 7 is
 de-rotated and sliced as in a step (section 2.4), and the slicer errors
-``eI``, ``eQ`` give a search distance finer than the metric term:
+``eI``, ``eQ`` give a search distance twice as fine as the metric term:
 
 ::
 
-   d    = min(511, (eI^2 + eQ^2) >> 3)          (9 bits)
-   SA(s) = sum over t = 0..7 of dA(t, TA(s))    (12 bits, unsigned)
+   d     = min(15, (eI^2 + eQ^2) >> 8)          (4 bits)
+   SA(s) = sum over t = 0..7 of dA(t, TA(s))    (7 bits, unsigned)
    SB(s) = sum over t = 0..7 of dB(t, TB(s))
 
-The sums never exceed 8 x 511 = 4,088 and are added without saturation.
+The sums never exceed 8 x 15 = 120 and are added without saturation.
 The search picks, for each stream, the state with the smallest sum. Among
 equal sums the state visited first in the step order of section 4.2 wins.
 With ``(aA, bA)`` the state picked for stream A and ``(aB, bB)`` that for
@@ -430,9 +430,8 @@ A block runs eight search steps, five idle cycles and then its 64 steps,
 Search step ``t`` takes window position ``t`` in the same slot order. Its
 state processors take ``4b`` and ``4a`` in place of the fine estimates,
 add each stream's search distance to the state's sums read from the
-other bank (zero at search step 0), and write ``SA`` to the state's
-``PM`` field and ``SB`` to the low 12 bits of its ``fA`` and ``fB``
-fields. Nothing that a search step writes is read by a step, since step
+other bank (zero at search step 0), and write ``SA`` and ``SB`` as
+unsigned values to the state's ``fA`` and ``fB`` fields. Nothing that a search step writes is read by a step, since step
 0 reads the forced values of section 2.3. Search step 7 feeds its sums to
 a running minimum per stream beside the best-state compare. Its last
 slot's result is registered five cycles after the slot, which sets the

@@ -33,8 +33,8 @@ LANES          = 4
 
 SEARCH_STEPS   = 8
 TEST_STEP      = 4
-SUM_BITS       = 12
-SEARCH_TERM    = 511
+SUM_BITS       = 7
+SEARCH_TERM    = 15
 SEARCH_GAP     = 5
 BLOCK_CYCLES   = SLOTS * (SEARCH_STEPS + STEPS) + SEARCH_GAP
 
@@ -305,7 +305,7 @@ def seed(offset):
 def search_term(v_i, v_q):
     """Slicer distance of the search, finer than the metric term."""
     result = slice_symbol(v_i, v_q)
-    return min(SEARCH_TERM, (result.error_i ** 2 + result.error_q ** 2) >> 3)
+    return min(SEARCH_TERM, (result.error_i ** 2 + result.error_q ** 2) >> 8)
 
 
 def phase_search(pairs):

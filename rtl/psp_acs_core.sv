@@ -345,14 +345,14 @@ module psp_acs_core (
   // ------------------------------------------------------------------------
   // Search minimum of search step 7, stage 6
   // ------------------------------------------------------------------------
-  localparam int SUM_W = 12;
+  localparam int SUM_W = FINE_W;
 
   logic [3:0][SUM_W-1:0] final_sum_a_q;
   logic [3:0][SUM_W-1:0] final_sum_b_q;
 
   for (genvar lane = 0; lane < STATE_PROCS; lane++) begin : g_sum
     always_ff @(posedge clk) begin
-      final_sum_a_q[lane] <= new_state[lane][STATE_W-1 -: SUM_W];
+      final_sum_a_q[lane] <= new_state[lane][2*FINE_W-1 -: SUM_W];
       final_sum_b_q[lane] <= new_state[lane][SUM_W-1:0];
     end
   end

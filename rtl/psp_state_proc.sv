@@ -179,7 +179,6 @@ module psp_state_proc (
   logic        [3:0]  group_index_s3  [3];
   logic        [6:0]  group_fine_a_s3 [3];
   logic        [6:0]  group_fine_b_s3 [3];
-  logic        [11:0] own_metric_s3;
   logic        [6:0]  own_fine_a_s3;
   logic        [6:0]  own_fine_b_s3;
 
@@ -194,7 +193,6 @@ module psp_state_proc (
       group_fine_a_s3[g] <= fine_a[3 * g + 32'(pick_group[g])];
       group_fine_b_s3[g] <= fine_b[3 * g + 32'(pick_group[g])];
     end
-    own_metric_s3 <= path_metric[4];
     own_fine_a_s3 <= fine_a[4];
     own_fine_b_s3 <= fine_b[4];
   end
@@ -248,7 +246,6 @@ module psp_state_proc (
   logic        [3:0]  winner_index_s4;
   logic signed [6:0]  winner_fine_a_s4;
   logic signed [6:0]  winner_fine_b_s4;
-  logic        [11:0] own_metric_s4;
   logic signed [6:0]  own_fine_a_s4;
   logic signed [6:0]  own_fine_b_s4;
 
@@ -265,7 +262,6 @@ module psp_state_proc (
     winner_index_s4  <= group_index_s3[pick_row];
     winner_fine_a_s4 <= group_fine_a_s3[pick_row];
     winner_fine_b_s4 <= group_fine_b_s3[pick_row];
-    own_metric_s4    <= own_metric_s3;
     own_fine_a_s4    <= own_fine_a_s3;
     own_fine_b_s4    <= own_fine_b_s3;
   end
@@ -274,7 +270,7 @@ module psp_state_proc (
   // Stage 4: metric terms, cross products
   // ------------------------------------------------------------------------
   logic        [3:0]  term  [2];
-  logic        [8:0]  search_term [2];
+  logic        [3:0]  search_term [2];
   logic signed [19:0] cross_product [2];
 
   for (genvar stream = 0; stream < 2; stream++) begin : g_term
@@ -287,8 +283,9 @@ module psp_state_proc (
 
     assign term[stream] = (scaled > 8'd15) ? 4'd15 : scaled[3:0];
 
-    // The search sums a finer distance, so that its sums seldom tie
-    assign search_term[stream] = (energy[16:12] != 5'd0) ? 9'd511 : energy[11:3];
+    // The search sums a distance twice as fine, which a symbol beyond the
+    // outer level moves less against the sums of the wrong phases
+    assign search_term[stream] = (energy[16:12] != 5'd0) ? 4'd15 : energy[11:8];
 
     // Decision points 2i - 31. Inverting the index gives the negated point,
     // so the cross product is a plain sum of two products.
@@ -314,11 +311,9 @@ module psp_state_proc (
     winner_metric_s5 <= winner_metric_s4;
   end
 
-  logic [11:0] own_metric_s5;
-  logic [8:0]  search_term_s5 [2];
+  logic [3:0] search_term_s5 [2];
 
   always_ff @(posedge clk) begin
-    own_metric_s5     <= own_metric_s4;
     search_term_s5[0] <= search_term[0];
     search_term_s5[1] <= search_term[1];
   end
@@ -364,15 +359,14 @@ module psp_state_proc (
     .new_fine      (new_fine_b)
   );
 
-  // Search sums, stream A in the metric field and stream B in the fine
-  // estimate fields
-  logic [11:0] sum_a;
-  logic [11:0] sum_b;
+  // Search sums in the fine estimate fields
+  logic [6:0] sum_a;
+  logic [6:0] sum_b;
 
-  assign sum_a = own_metric_s5 + {3'd0, search_term_s5[0]};
-  assign sum_b = {fine_sum_a_s5[4:0], fine_sum_b_s5[6:0]} + {3'd0, search_term_s5[1]};
+  assign sum_a = fine_sum_a_s5[6:0] + {3'd0, search_term_s5[0]};
+  assign sum_b = fine_sum_b_s5[6:0] + {3'd0, search_term_s5[1]};
 
-  assign new_state = search_q[5] ? {sum_a, 2'd0, sum_b}
+  assign new_state = search_q[5] ? {new_metric, sum_a, sum_b}
                                  : {new_metric, new_fine_a, new_fine_b};
 
 endmodule
