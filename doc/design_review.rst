@@ -317,6 +317,100 @@ cases below.
        and ``make decision-check`` holds them to one error in 1,000
        pairs (``runs/tracking_study.rst``).
      - Open. ``sweep_inner`` and ``walk_inner`` have no error.
-       ``workload`` (5 and 0 in 1,152), ``sweep`` (43 and 19 in 768)
-       and ``walk`` (114 and 132 in 768) miss from input clipping and
-       are listed in ``signoff/pending`` (model, 6532495).
+       ``workload`` (5 and 0 in 1,152), ``sweep`` (49 and 19 in 768)
+       and ``walk`` (114 and 121 in 768) miss from input clipping and
+       are listed in ``signoff/pending`` (bench on RTL and model,
+       a726934).
+
+5. Review of the Phase Search
+=============================
+
+The phase search (specification, sections 2.3.1, 2.6, 4.2, 4.3 and 4.6)
+was reviewed against the requirements and the specification alone, by a
+reader who had no part in it. The findings and their disposition are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 24 24 20 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - high
+     - A block takes 8 x 16 + 5 + 1,024 = 1,157 cycles, so ``P = 4``
+       gives 265.5 Msym/s per stream against the 300 of requirement 1,
+       and ``P = 3`` gives 193.3 against the 218 at which requirement 2
+       accepts it. The five idle cycles lie between the search and step
+       0.
+     - None in the design. A search unit of its own per engine (one
+       rotator and slicer per stream fed from the queue, 512 cycles a
+       window) would keep 1,024 cycles a block, at an estimated 6,000
+       to 9,000 more cells an engine, which would take the die over the
+       die-area goal. The change spends cycles instead, which keeps the
+       rate above the 218 Msym/s of the limits. ``P = 3`` is no longer
+       an option, and the specification says so (section 4.6).
+     - The bench's ``workload`` throughput check, exact to the cycle.
+     - Open. 265.5 Msym/s per stream on RTL (``workload``, a726934).
+   * - P2
+     - medium
+     - The 4-bit metric term is 0 for errors under 22.6 LSB, so the
+       sums of many test phases tie and the first state visited wins,
+       which biases the seed toward 0. Section 2.6 claimed a seed within
+       0.7 degrees.
+     - The search sums a distance twice as fine (section 2.3.1), and
+       section 2.6 no longer states a bound on the seed.
+     - The bench cases against the model, and the tracking study.
+     - Ties remain possible for errors under 16 LSB. The decisions of
+       every case are those of a 9-bit distance in the model
+       (a726934).
+   * - P3
+     - medium
+     - One symbol beyond the outer level, whose term is large at the
+       true phase, can move the pick by a hypothesis step. ``outer``
+       gave 112 and 31 errors in 1,536 pairs, against 3 and 2 on
+       release 1.0.
+     - The finer distance of P2. Zeroing the outward error at the outer
+       levels also fixed ``outer`` but cost errors in the unclipped
+       start sweep, and was not taken.
+     - ``outer`` against the model, beat for beat.
+     - Closed. ``outer`` has 3 and 2 errors, as on release 1.0
+       (a726934).
+   * - P4
+     - medium
+     - Section 2.6 did not say which column was with the search, spoke
+       of an undefined estimation error and gave the walk in two units.
+     - Section 2.6 rewritten with labelled columns and the channel
+       stated once.
+     - Reading.
+     - Closed.
+   * - P5
+     - low
+     - Section 4.2 said that search steps de-rotate by ``TA`` and ``TB``
+       in place of the fine estimates, which read literally adds the
+       hypothesis twice.
+     - Section 4.2 states that ``fA`` and ``fB`` are replaced by ``4b``
+       and ``4a``.
+     - The bench cases against the model.
+     - Closed.
+   * - P6
+     - low
+     - The sums are kept in the signed fine fields. Read as signed, a sum
+       of 100 is -28 and would win the compare.
+     - The sums are specified as unsigned and compared unsigned.
+     - The bench cases against the model.
+     - Closed.
+   * - P7
+     - low
+     - Section 2.3.1 said that the hypotheses moved by the seed cover the
+       picked phase's quarter-turn neighbours, where they lie 11.25
+       degrees apart, and that a hypothesis plus its seed is a tested
+       phase, which holds only modulo a quarter turn.
+     - The wording is corrected, and the quarter-turn symmetry of the
+       term is stated.
+     - Reading.
+     - Closed.

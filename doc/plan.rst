@@ -294,8 +294,8 @@ Case                        Without the search (1.0)     With the search
 ==========================  ===========================  ===========================
 Start sweep, unclipped      190.6 and 184.0              0.46 and 0.11
 Long walk, unclipped        228.7 and 164.3              0 and 0.43
-Start sweep, 12-bit input   233.4 and 248.1              30.7 and 30.4
-Long walk, 12-bit input     362.6 and 323.9              119.3 and 198.1
+Start sweep, 12-bit input   233.4 and 248.1              30.4 and 30.4
+Long walk, 12-bit input     362.6 and 323.9              119.3 and 192.7
 ==========================  ===========================  ===========================
 
 The input format limits the decisions, not the tracker. The constellation

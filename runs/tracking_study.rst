@@ -26,18 +26,19 @@ phase search, from the model (``model/tracking_study.py --cases``).
 Case            Pairs   1.0, errors A and B           Phase search, errors A and B
 ==============  ======  ============================  ============================
 ``workload``    1,152   149 and 69                    5 and 0
-``sweep``       768     159 and 188                   43 and 19
+``sweep``       768     159 and 188                   49 and 19
 ``sweep_inner`` 768     176 and 138                   0 and 0
-``walk``        768     377 and 317                   114 and 132
+``walk``        768     377 and 317                   114 and 121
 ``walk_inner``  768     202 and 116                   0 and 0
-``outer``       1,536   3 and 2                       112 and 31
+``outer``       1,536   3 and 2                       3 and 2
 ``tc2``         192     2 and 0                       2 and 0
 ==============  ======  ============================  ============================
 
 2. Study
 ========
 
-``model/tracking_study.py --seeds 8`` (run tracking-study-1) runs five
+``model/tracking_study.py --seeds 8`` (run tracking-study-2, a726934, output in
+``runs/tracking-study-2.txt``) runs five
 methods on channels of its own at 40 dB SNR and a walk of 0.05 degrees a
 symbol on each oscillator, and 1.0's algorithm beside them. The start
 sweep runs 16 start values from 0 to 11.25 degrees in 0.75-degree steps,
@@ -70,16 +71,16 @@ The table below gives errors per 1,000 pairs, stream A and stream B.
 Method                Sweep, 12 bit  Walk, 12 bit   Sweep, wide    Walk, wide     Wrap, wide     Near zero
 ====================  =============  =============  =============  =============  =============  =============
 release 1.0           233.4, 248.1   362.6, 323.9   190.6, 184.0   228.7, 164.3   242.4, 168.4   5.75, 29.7
-search, 64 steps      30.7, 30.4     119.3, 198.1   0.46, 0.11     0, 0.43        0, 0           0.54, 0.33
-search, steps 8+      31.4, 29.0     120.0, 183.5   2.31, 0.11     0.11, 0.33     0.22, 0        0.54, 0.33
-search, metrics       30.0, 29.0     117.4, 184.4   1.38, 0.11     0, 0.33        0, 0           0.54, 0.33
+search, 64 steps      30.4, 30.4     119.3, 192.7   0.46, 0.11     0, 0.43        0, 0           0.54, 0.33
+search, steps 8+      30.8, 29.1     120.0, 184.0   2.31, 0.11     0.11, 0.33     0.22, 0        0.54, 0.33
+search, metrics       29.4, 29.1     117.4, 185.2   1.38, 0.11     0, 0.33        0, 0           0.54, 0.33
 spread start          198.4, 214.2   294.7, 309.7   146.3, 162.9   230.6, 132.2   101.0, 89.4    234.9, 239.3
 warm-up gain 1        164.4, 167.2   285.1, 285.6   121.1, 129.2   156.7, 108.6   145.8, 86.5    7.16, 47.0
 ====================  =============  =============  =============  =============  =============  =============
 
 Near zero is on the 12-bit input. Every search method has two slips a
 wrap walk, one for each stream, where its phase crosses the wrap. The
-wrap walk on the 12-bit input gave 56.4 and 67.0 for the chosen method.
+wrap walk on the 12-bit input gave 52.1 and 66.8 for the chosen method.
 
 3. Choice
 =========
@@ -97,9 +98,9 @@ chosen for its figures. It is specified in the plan's sections 2.3.1 and
 its own copy of the method decides exactly as the model on the 12-bit
 input.
 
-The engine synthesized to 63,476 cells with the search against 63,517 in
-clean-1, so the added logic lies within the run-to-run change of
-synthesis.
+The engine synthesized to 63,214 cells with the search (a726934)
+against 63,517 in clean-1, so the added logic lies within the change
+that any edit makes to synthesis.
 
 4. What limits it
 =================
@@ -114,9 +115,12 @@ and their inner variants, whose points never clip below 40 degrees, do
 not. The fix lies in the input format (one more integer bit at the
 front end's output), which this change leaves as specified.
 
-The search weighs eight symbols a stream. In ``outer`` every eighth pair
-puts a symbol 6% beyond the outer level, whose term at the true phase is
-8, and its other points reach only 21 units, so some blocks pick a wrong
-phase (112 and 31 errors in 1,536 pairs, 3 and 2 on 1.0). Searching 16
-pairs in a trial of the model brought this to 38 and 2, at 128 more
-cycles a block. That trial is not part of the design.
+The search first summed the 4-bit metric term. That term is 0 for
+errors under 22.6 LSB, so many test phases tied, and in ``outer``, whose
+points reach only 21 units and where every eighth pair puts a symbol 6%
+beyond the outer level, some blocks picked a wrong phase (112 and 31
+errors in 1,536 pairs, against 3 and 2 on 1.0). The search now sums
+``min(15, (eI^2 + eQ^2) >> 8)``, twice as fine, and ``outer`` is back to 3
+and 2 (a726934). A 9-bit distance summed in 12 bits gave the same
+decisions on every case in a trial of the model, but grew the engine by
+868 cells and took its die to 32,901 um2, over the die-area goal.
