@@ -7,6 +7,14 @@ THREADS      ?= 8
 
 export PLATFORM_DIR THREADS
 
+# Detailed routing gives a different route at each thread count, and every
+# later stage follows that route. The flow stages of each level therefore
+# run at a count fixed here, which each stage's stamp holds, and THREADS
+# serves only the views and the checks. The engine's records were made at
+# 12 threads and the top's at 10.
+ENGINE_THREADS := 12
+TOP_THREADS    := 10
+
 .PHONY: all synth floorplan place \
         engine-synth engine-floorplan engine-pdn engine-scan engine-gp engine-stitch engine-place \
         engine-cts engine-grt engine-route engine-eco engine-final \
@@ -35,7 +43,8 @@ endif
 # The SDC sources its neighbours, so every engine SDC counts as an input.
 ENGINE_SDC_FILES := $(ENGINE_SDC) $(sort $(wildcard constraints/psp_engine_*.sdc constraints/psp_common.sdc))
 
-ENGINE_ENV := DESIGN=psp_engine OUT_DIR=$(ENGINE) SDC=$(ENGINE_SDC)
+ENGINE_ENV := DESIGN=psp_engine OUT_DIR=$(ENGINE) SDC=$(ENGINE_SDC) \
+              THREADS=$(ENGINE_THREADS) YOSYS_MAX_THREADS=$(ENGINE_THREADS)
 
 # run_stage: tool command, log name. The stage's time goes to times.txt.
 define run_stage
@@ -52,49 +61,49 @@ OPENROAD := openroad -no_splash -exit
 # Stage stamps
 # --------------------------------------------------------------------------
 $(STAMPS)/synth.sha: FORCE
-	@flow/stamp.sh $@ $(ENGINE_RTL) flow/synth.tcl
+	@flow/stamp.sh $@ threads=$(ENGINE_THREADS) $(ENGINE_RTL) flow/synth.tcl
 
 $(STAMPS)/floorplan.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/floorplan.tcl flow/pin_order.tcl
+	@flow/stamp.sh $@ threads=$(ENGINE_THREADS) flow/platform.tcl flow/floorplan.tcl flow/pin_order.tcl
 
 $(STAMPS)/pdn.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/pdn.tcl
+	@flow/stamp.sh $@ threads=$(ENGINE_THREADS) flow/platform.tcl flow/pdn.tcl
 
 $(STAMPS)/scan.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/scan_swap.tcl
+	@flow/stamp.sh $@ threads=$(ENGINE_THREADS) flow/platform.tcl flow/scan_swap.tcl
 
 $(STAMPS)/gp.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/global_place.tcl $(ENGINE_SDC_FILES)
+	@flow/stamp.sh $@ threads=$(ENGINE_THREADS) flow/platform.tcl flow/global_place.tcl $(ENGINE_SDC_FILES)
 
 $(STAMPS)/stitch.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/scan_stitch.tcl rtl/psp_pkg.sv
+	@flow/stamp.sh $@ threads=$(ENGINE_THREADS) flow/platform.tcl flow/scan_stitch.tcl rtl/psp_pkg.sv
 
 $(STAMPS)/place.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/place.tcl $(ENGINE_SDC_FILES)
+	@flow/stamp.sh $@ threads=$(ENGINE_THREADS) flow/platform.tcl flow/place.tcl $(ENGINE_SDC_FILES)
 
 $(STAMPS)/cts.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/cts.tcl $(ENGINE_SDC_FILES)
+	@flow/stamp.sh $@ threads=$(ENGINE_THREADS) flow/platform.tcl flow/cts.tcl $(ENGINE_SDC_FILES)
 
 $(STAMPS)/grt.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/route.tcl $(ENGINE_SDC_FILES)
+	@flow/stamp.sh $@ threads=$(ENGINE_THREADS) flow/platform.tcl flow/route.tcl $(ENGINE_SDC_FILES)
 
 $(STAMPS)/drt.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/detail_route.tcl
+	@flow/stamp.sh $@ threads=$(ENGINE_THREADS) flow/platform.tcl flow/detail_route.tcl
 
 $(STAMPS)/slew.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/eco_extract.tcl flow/eco_slew.tcl $(ENGINE_SDC_FILES)
+	@flow/stamp.sh $@ threads=$(ENGINE_THREADS) flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/eco_extract.tcl flow/eco_slew.tcl $(ENGINE_SDC_FILES)
 
 $(STAMPS)/eco_route.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/eco_route.tcl
+	@flow/stamp.sh $@ threads=$(ENGINE_THREADS) flow/platform.tcl flow/eco_route.tcl
 
 $(STAMPS)/eco.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/eco_extract.tcl flow/eco.tcl $(ENGINE_SDC_FILES)
+	@flow/stamp.sh $@ threads=$(ENGINE_THREADS) flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/eco_extract.tcl flow/eco.tcl $(ENGINE_SDC_FILES)
 
 $(STAMPS)/final.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/final.tcl flow/final_timing.tcl flow/ports.tcl $(ENGINE_SDC_FILES)
+	@flow/stamp.sh $@ threads=$(ENGINE_THREADS) flow/platform.tcl flow/checks.tcl flow/final.tcl flow/final_timing.tcl flow/ports.tcl $(ENGINE_SDC_FILES)
 
 $(STAMPS)/func.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/timing_func.tcl $(ENGINE_SDC_FILES)
+	@flow/stamp.sh $@ threads=$(ENGINE_THREADS) flow/platform.tcl flow/timing_func.tcl $(ENGINE_SDC_FILES)
 
 # --------------------------------------------------------------------------
 # Stages

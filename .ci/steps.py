@@ -18,8 +18,8 @@ import time
 # chain has passed.
 CHAINS = {
     "flow": [
-        ("engine placement",        "make engine-place"),
-        ("early psp_engine",        "make early-engine"),
+        ("engine placement",        "make engine-place {stages}"),
+        ("early psp_engine",        "make early-engine {stages}"),
     ],
     "mutants": [
         ("mutants llanes_psp",      "make mutants-top"),
@@ -31,17 +31,17 @@ CHAINS = {
         ("bench llanes_psp",        "make bench-top"),
         ("GDS writer and bus ports, cases", "make test-write-gds test-bus-ports"),
         ("SRAM map and its cases",  "make sram-map-check test-sram-map-check"),
-        ("floorplan check",         "make check-floorplan", "engine placement"),
-        ("floorplan check, bad",    "make test-check-floorplan"),
+        ("floorplan check",         "make check-floorplan {stages}", "engine placement"),
+        ("floorplan check, bad",    "make test-check-floorplan {stages}"),
     ],
     # CI builds the engine through placement only, so the top's early run
     # reads views of the placed engine. The three views are one-thread
     # sessions, as many at once as the chain has threads.
     "top": [
-        ("top synthesis",           "make top-synth"),
-        ("engine views",            "make -j{threads} engine-views THREADS=1 ENGINE_VIEW_DB=build/psp_engine/3_place.odb",
+        ("top synthesis",           "make top-synth {stages}"),
+        ("engine views",            "make -j{threads} engine-views THREADS=1 ENGINE_VIEW_DB=build/psp_engine/3_place.odb {stages}",
                                     "engine placement"),
-        ("early llanes_psp",        "make early-top ENGINE_VIEW_DB=build/psp_engine/3_place.odb"),
+        ("early llanes_psp",        "make early-top ENGINE_VIEW_DB=build/psp_engine/3_place.odb {stages}"),
     ],
 }
 
@@ -55,6 +55,11 @@ CHAINS = {
 # Yosys sizes its thread pool from the machine unless capped. Global
 # placement kept fewer than two cores busy at four threads, while the
 # mutants scale with their jobs, so the mutants get the larger share.
+#
+# The flow stages take their count from ENGINE_THREADS and TOP_THREADS
+# alone, and each stage's stamp holds it. Every step that reads a stage
+# therefore passes the same counts, the flow chain's for the engine and
+# the top chain's for the top, to avoid building a stage again.
 BUDGETS = {
     15: {"flow": 4, "mutants": 8, "checks": 1, "top": 2},
     8:  {"flow": 3, "mutants": 3, "checks": 1, "top": 1},
@@ -79,7 +84,7 @@ def record(name, code, seconds):
             print(f"{name}: {verdict}, {seconds:.0f} s", flush=True)
 
 
-def run_chain(chain, steps, threads):
+def run_chain(chain, steps, threads, stages):
     environment = os.environ | {"THREADS": str(threads), "SIGNOFF_JOBS": str(threads),
                                 "OMP_NUM_THREADS": str(threads), "YOSYS_MAX_THREADS": str(threads)}
     try:
@@ -89,7 +94,7 @@ def run_chain(chain, steps, threads):
                     log.write(f"{name}: {after[0]} did not pass\n")
                     break
                 start = time.time()
-                code = subprocess.run(command.format(threads=threads), shell=True, env=environment,
+                code = subprocess.run(command.format(threads=threads, stages=stages), shell=True, env=environment,
                                       stdout=log, stderr=subprocess.STDOUT).returncode
                 record(name, code, time.time() - start)
                 outcomes[name].set(code == 0)
@@ -134,7 +139,8 @@ def main():
             outcomes[name] = Outcome()
     print("threads: " + ", ".join(f"{chain} {count}" for chain, count in threads.items()), flush=True)
 
-    chains = [threading.Thread(target=run_chain, args=(chain, steps, threads[chain]))
+    stages = f"ENGINE_THREADS={threads['flow']} TOP_THREADS={threads['top']}"
+    chains = [threading.Thread(target=run_chain, args=(chain, steps, threads[chain], stages))
               for chain, steps in CHAINS.items()]
     for chain in chains:
         chain.start()

@@ -19,7 +19,8 @@ endif
 # The SDC sources its neighbours, so every top SDC counts as an input.
 TOP_SDC_FILES := $(TOP_SDC) $(sort $(wildcard constraints/llanes_psp_*.sdc constraints/psp_common.sdc))
 
-TOP_ENV := DESIGN=llanes_psp OUT_DIR=$(TOP) SDC=$(TOP_SDC) ENGINE_DIR=$(ENGINE)
+TOP_ENV := DESIGN=llanes_psp OUT_DIR=$(TOP) SDC=$(TOP_SDC) ENGINE_DIR=$(ENGINE) \
+           THREADS=$(TOP_THREADS) YOSYS_MAX_THREADS=$(TOP_THREADS)
 
 # run_top_stage: tool command, log name. The stage's time goes to times.txt.
 define run_top_stage
@@ -39,7 +40,7 @@ ENGINE_VIEW_DB ?= $(ENGINE)/6_final.odb
 ENGINE_VIEWS   := $(ENGINE)/psp_engine.lef $(ENGINE)/psp_engine_slow.lib $(ENGINE)/psp_engine_typical.lib \
                   $(ENGINE)/psp_engine_fast.lib
 
-VIEW_ENV := DESIGN=psp_engine OUT_DIR=$(ENGINE) SDC=$(ENGINE_SDC) VIEW_DB=$(ENGINE_VIEW_DB)
+VIEW_ENV := DESIGN=psp_engine OUT_DIR=$(ENGINE) SDC=$(ENGINE_SDC) VIEW_DB=$(ENGINE_VIEW_DB) THREADS=$(THREADS)
 
 $(TOP_STAMPS)/views.sha: FORCE
 	@flow/stamp.sh $@ flow/platform.tcl flow/abstract.tcl flow/abstract_buses.py $(ENGINE_SDC_FILES)
@@ -63,52 +64,52 @@ engine-views: $(ENGINE_VIEWS)
 # Stage stamps
 # --------------------------------------------------------------------------
 $(TOP_STAMPS)/synth.sha: FORCE
-	@flow/stamp.sh $@ $(TOP_RTL) flow/top_synth.tcl
+	@flow/stamp.sh $@ threads=$(TOP_THREADS) $(TOP_RTL) flow/top_synth.tcl
 
 $(TOP_STAMPS)/floorplan.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/top_floorplan.tcl flow/top_pin_order.tcl
+	@flow/stamp.sh $@ threads=$(TOP_THREADS) flow/platform.tcl flow/top_floorplan.tcl flow/top_pin_order.tcl
 
 $(TOP_STAMPS)/pdn.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/top_pdn.tcl
+	@flow/stamp.sh $@ threads=$(TOP_THREADS) flow/platform.tcl flow/top_pdn.tcl
 
 $(TOP_STAMPS)/scan.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/top_scan.tcl
+	@flow/stamp.sh $@ threads=$(TOP_THREADS) flow/platform.tcl flow/top_scan.tcl
 
 $(TOP_STAMPS)/gp.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/top_global_place.tcl $(TOP_SDC_FILES)
+	@flow/stamp.sh $@ threads=$(TOP_THREADS) flow/platform.tcl flow/top_global_place.tcl $(TOP_SDC_FILES)
 
 $(TOP_STAMPS)/stitch.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/top_scan_stitch.tcl rtl/psp_pkg.sv
+	@flow/stamp.sh $@ threads=$(TOP_THREADS) flow/platform.tcl flow/top_scan_stitch.tcl rtl/psp_pkg.sv
 
 $(TOP_STAMPS)/place.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/top_place.tcl $(TOP_SDC_FILES)
+	@flow/stamp.sh $@ threads=$(TOP_THREADS) flow/platform.tcl flow/top_place.tcl $(TOP_SDC_FILES)
 
 # The engine's views enter the stamps from the clock tree on, so that
 # the routed engine's views rerun every later stage when their content
 # changes, and never on a mere rewrite.
 $(TOP_STAMPS)/cts.sha: $(ENGINE_VIEWS) FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/top_cts.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
+	@flow/stamp.sh $@ threads=$(TOP_THREADS) flow/platform.tcl flow/checks.tcl flow/top_cts.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
 $(TOP_STAMPS)/grt.sha: $(ENGINE_VIEWS) FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/top_route.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
+	@flow/stamp.sh $@ threads=$(TOP_THREADS) flow/platform.tcl flow/checks.tcl flow/top_route.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
 $(TOP_STAMPS)/route.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/top_route.tcl
+	@flow/stamp.sh $@ threads=$(TOP_THREADS) flow/platform.tcl flow/top_route.tcl
 
 $(TOP_STAMPS)/eco.sha: $(ENGINE_VIEWS) FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_repair.tcl flow/top_eco.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
+	@flow/stamp.sh $@ threads=$(TOP_THREADS) flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_repair.tcl flow/top_eco.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
 $(TOP_STAMPS)/eco_hold.sha: $(ENGINE_VIEWS) FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_repair.tcl flow/top_eco_hold.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
+	@flow/stamp.sh $@ threads=$(TOP_THREADS) flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_repair.tcl flow/top_eco_hold.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
 $(TOP_STAMPS)/eco_swap.sha: $(ENGINE_VIEWS) FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_repair.tcl flow/eco_extract.tcl flow/top_eco_swap.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
+	@flow/stamp.sh $@ threads=$(TOP_THREADS) flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_repair.tcl flow/eco_extract.tcl flow/top_eco_swap.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
 $(TOP_STAMPS)/eco_route.sha: FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/top_eco_route.tcl
+	@flow/stamp.sh $@ threads=$(TOP_THREADS) flow/platform.tcl flow/top_eco_route.tcl
 
 $(TOP_STAMPS)/final.sha: $(ENGINE_VIEWS) FORCE
-	@flow/stamp.sh $@ flow/platform.tcl flow/checks.tcl flow/top_final.tcl flow/top_final_timing.tcl flow/ports.tcl flow/names.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
+	@flow/stamp.sh $@ threads=$(TOP_THREADS) flow/platform.tcl flow/checks.tcl flow/top_final.tcl flow/top_final_timing.tcl flow/ports.tcl flow/names.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
 $(TOP_STAMPS)/gds.sha: FORCE
 	@flow/stamp.sh $@ flow/write_gds.py

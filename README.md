@@ -205,7 +205,7 @@ driven by make, with every checkpoint in `build/`.
 | `make engine-place` | placed engine `build/psp_engine/3_place.odb`, with scan chains |
 | `make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the engine's clock tree, global and detailed routing, slew repair on the extracted route with a second detailed route, hold ECO, fill, netlist, DEF and SPEF |
 | `make top-final`, `top-gds`, `engine-gds` | the top's clock tree, routing, two ECO rounds with their routes, setup swaps on the extracted route, fill, and the GDS of both levels |
-| `make signoff` | both levels to GDS, `signoff run` on each (the engine's beside the top's flow), the project's own checks, then the hand-off views; the project's checks run four at a time (`SIGNOFF_SCRIPT_JOBS`); the top's sign-off starts once the engine's has ended; the clean build ran `make signoff THREADS=10 SIGNOFF_ENGINE_JOBS=14 SIGNOFF_TOP_JOBS=12 SIGNOFF_FLAGS=--record` |
+| `make signoff` | both levels to GDS, `signoff run` on each (the engine's beside the top's flow), the project's own checks, then the hand-off views; the project's checks run four at a time (`SIGNOFF_SCRIPT_JOBS`); the top's sign-off starts once the engine's has ended; the clean build ran `make signoff SIGNOFF_ENGINE_JOBS=14 SIGNOFF_TOP_JOBS=12 SIGNOFF_FLAGS=--record` |
 | `make xcheck`, `scan-sim-engine`, `scan-sim-top`, `flat-timing`, `clock-report`, `check-targets`, `sram-map-check` | the project's own checks, each with a `test-` target that feeds it bad inputs |
 | `make views` | GDS, LEF, Liberty and SPEF at three corners, netlist and mode SDCs of both levels in `build/views/`, with `manifest.tsv` |
 | `make sram-map`, `scan-map`, `integration-tables` | the generated `doc/sram_bist_map.rst`, `doc/scan_chains.rst` and the measured tables of `doc/integration.rst` |
@@ -214,6 +214,13 @@ driven by make, with every checkpoint in `build/`.
 | `make bench` | the testbench on the RTL through the sign-off command, both levels |
 | `make model-test` | the reference model's own tests |
 | `make ci` | what CI runs (`.ci/run`) |
+
+Every flow stage runs at the thread count that the Makefile fixes for
+its level, 12 for the engine and 10 for the top, because detailed routing
+gives a different route at another count. `THREADS` sets only the views
+and the checks. The count is part of each stage's stamp, so a build at
+another count (`ENGINE_THREADS=6` on the command line) is a build of its
+own and rebuilds every stage.
 
 The tools needed are Yosys with `read_slang`, OpenROAD, Verilator,
 Icarus Verilog, Python 3 with NumPy and pytest, KLayout, the ASAP7
