@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco_extract.tcl : parasitics of the routed engine, for an ECO round
+# eco_extract.tcl : parasitics of a routed level, for an ECO round
 # ==========================================================================
 # Extraction drops the router's patch wires from the database in memory,
 # so it runs in a session that writes no database, and the ECO round
