@@ -590,5 +590,5 @@ release-top-1       ``signoff run signoff/llanes_psp.toml       **SIGNOFF PASS**
                                                                 faults
 ==================  ==========================================  ==========================================
 
-750e89e is tagged ``v1.0``. The first engine release run (on 4e6af3c,
+Release 1.0 is commit 750e89e. The first engine release run (on 4e6af3c,
 beside signoff-clean-4's flat timing) was stopped and is not counted.

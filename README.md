@@ -24,8 +24,8 @@ reset, flat timing in `func`, `mbist`, `shift` and capture at both
 corners (all eight sessions), the clock report, check-targets, the
 capture check, the SRAM map check and the equivalence proofs. The make
 exited 0. `signoff run --release` then passed at both levels on that
-build (release-engine-2, release-top-1), and 750e89e is tagged `v1.0`
-(section Release).
+build (release-engine-2, release-top-1), and release 1.0 is commit
+750e89e (section Release).
 
 The run before it, on 0ca0697 (signoff-clean-5), failed the top's
 `levels` check. make had run the two levels' sign-off side by side, and
@@ -179,8 +179,8 @@ None of them is committed.
 
 ## Release
 
-Release 1.0 is the tag `v1.0` on 750e89e, the commit of the clean
-`make signoff` (signoff-clean-6) whose figures the table above gives.
+Release 1.0 is commit 750e89e, the commit of the clean `make signoff`
+(signoff-clean-6) whose figures the table above gives.
 `signoff run --release` passed on that build at both levels, with
 figures within 2% of `runs/signoff.csv`:
 
