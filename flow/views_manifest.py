@@ -41,8 +41,15 @@ def condition(level, path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
+    parser.add_argument("--commit", required=True)
     parser.add_argument("views", nargs="+")
     arguments = parser.parse_args()
+
+    # A view whose stamps still match is kept from an earlier run, but its
+    # inputs are those of this checkout, so every row names this commit.
+    commit = arguments.commit
+    if not re.fullmatch(r"[0-9a-f]{40}(-dirty)?", commit):
+        fail(f"--commit '{commit}' is not a commit")
 
     rows = []
     for name in arguments.views:
@@ -50,12 +57,6 @@ def main():
         if not path.is_file() or path.stat().st_size == 0:
             fail(f"cannot read {path}")
         level = path.parent.name
-        commit_file = path.parent / "commits" / path.name
-        if not commit_file.is_file():
-            fail(f"{path} has no record of its commit in {commit_file}")
-        commit = commit_file.read_text().strip()
-        if not re.fullmatch(r"[0-9a-f]{40}(-dirty)?", commit):
-            fail(f"{commit_file} holds '{commit}', not a commit")
         kind, value = condition(level, path)
         rows.append((path.name, level, f"{kind} {value}".strip() if kind else value, commit, digest(path)))
 

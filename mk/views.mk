@@ -30,15 +30,13 @@ VIEW_SDCS_llanes_psp  := $(TOP_SDC_FILES)
 VIEW_BLOCK_llanes_psp := $(VIEWS_OUT)/psp_engine/psp_engine_%.lib
 VIEW_BLOCK_LIBS       := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/psp_engine/psp_engine_$(corner).lib)
 
-# views_stage: level, tool command, log name, outputs. Each output gets a
-# record of the commit that it was written from.
+# views_stage: level, tool command, log name.
 define views_stage
-	@mkdir -p $(VIEWS_OUT)/$(1)/logs $(VIEWS_OUT)/$(1)/commits
+	@mkdir -p $(VIEWS_OUT)/$(1)/logs
 	@echo "views $(1): $(3)"
 	@DESIGN=$(1) OUT_DIR=$(VIEWS_OUT)/$(1) VIEW_DB=$(VIEW_DB_$(1)) \
 	  $(if $(VIEW_BLOCK_$(1)),BLOCK_LIB=$(VIEW_BLOCK_$(1))) $(2) > $(VIEWS_OUT)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -n 30 $(VIEWS_OUT)/$(1)/logs/$(3).log; exit 1; }
-	@for view in $(4); do echo "$(VIEW_COMMIT)" > $(VIEWS_OUT)/$(1)/commits/$$(basename $$view); done
 endef
 
 VIEW_DB_psp_engine  := $(VIEWS_ENGINE_DB)
@@ -71,22 +69,21 @@ $(VIEWS_OUT)/stamps/$(1)_scripts.sha: FORCE
 VIEW_STAMPS_$(1) := $(VIEWS_OUT)/stamps/$(1)_db.sha $(VIEWS_OUT)/stamps/$(1)_scripts.sha
 
 $(VIEWS_OUT)/$(1)/$(1).gds: $(VIEWS_OUT)/stamps/$(1)_gds.sha
-	@mkdir -p $(VIEWS_OUT)/$(1)/commits
+	@mkdir -p $(VIEWS_OUT)/$(1)
 	cp $(VIEW_GDS_$(1)) $$@
-	@echo "$$(VIEW_COMMIT)" > $(VIEWS_OUT)/$(1)/commits/$(1).gds
 
 # The slow session also writes the LEF.
 $(VIEWS_OUT)/$(1)/$(1).lef $(VIEWS_OUT)/$(1)/$(1)_slow.lib &: $$(VIEW_STAMPS_$(1))
-	$$(call views_stage,$(1),SDC=$(VIEW_SDC_$(1)) CORNER=slow $(OPENROAD) flow/abstract.tcl,abstract_slow,$(1).lef $(1)_slow.lib)
+	$$(call views_stage,$(1),SDC=$(VIEW_SDC_$(1)) CORNER=slow $(OPENROAD) flow/abstract.tcl,abstract_slow)
 
 $(VIEWS_OUT)/$(1)/$(1)_%.lib: $$(VIEW_STAMPS_$(1))
-	$$(call views_stage,$(1),SDC=$(VIEW_SDC_$(1)) CORNER=$$* $(OPENROAD) flow/abstract.tcl,abstract_$$*,$$@)
+	$$(call views_stage,$(1),SDC=$(VIEW_SDC_$(1)) CORNER=$$* $(OPENROAD) flow/abstract.tcl,abstract_$$*)
 
 $(VIEWS_OUT)/$(1)/$(1).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(1)/$(1)_$(corner).spef) &: $$(VIEW_STAMPS_$(1))
-	$$(call views_stage,$(1),STEP=netlist $(OPENROAD) flow/views.tcl,netlist,$(1).v $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).spef))
+	$$(call views_stage,$(1),STEP=netlist $(OPENROAD) flow/views.tcl,netlist)
 
 $(VIEWS_OUT)/$(1)/$(1)_%.sdc: $$(VIEW_STAMPS_$(1))
-	$$(call views_stage,$(1),STEP=sdc MODE=$$* SDC=constraints/$(1)_$$*.sdc $(OPENROAD) flow/views.tcl,sdc_$$*,$$@)
+	$$(call views_stage,$(1),STEP=sdc MODE=$$* SDC=constraints/$(1)_$$*.sdc $(OPENROAD) flow/views.tcl,sdc_$$*)
 endef
 
 $(eval $(call view_rules,psp_engine))
@@ -99,4 +96,4 @@ views-engine: $(VIEWS_psp_engine)
 views-top:    $(VIEWS_llanes_psp)
 
 views: $(VIEWS_psp_engine) $(VIEWS_llanes_psp)
-	python3 flow/views_manifest.py --out $(VIEWS_OUT)/manifest.tsv $^
+	python3 flow/views_manifest.py --commit "$(VIEW_COMMIT)" --out $(VIEWS_OUT)/manifest.tsv $^
