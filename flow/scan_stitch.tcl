@@ -52,11 +52,46 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # --------------------------------------------------------------------------
+# Clock gates ahead of each flop
+# --------------------------------------------------------------------------
+# clock_gates: the clock gates between the clock port and a clock net.
+proc clock_gates {net} {
+  set gates 0
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      incr gates
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $gates
+}
+
+set gates_of_net [dict create]
+foreach member $flops {
+  set net [[[lindex $member 0] findITerm CLK] getNet]
+  if {![dict exists $gates_of_net $net]} {
+    dict set gates_of_net $net [clock_gates $net]
+  }
+}
+
+# --------------------------------------------------------------------------
 # Stitching
 # --------------------------------------------------------------------------
 # The RTL ties scan_out low. The last flop of each chain takes the tie's
 # place at the input of the buffers that drive the port.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set hold_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
+set hold_cells  {}
 set core [$block getCoreArea]
 
 set chain_map [open $out_dir/scan_chains.tsv w]
@@ -85,8 +120,29 @@ foreach members $chains {
   $buffer setLocation [$core xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
 
+  set previous_gates ""
   foreach member $members {
-    set flop [lindex $member 0]
+    set flop  [lindex $member 0]
+    set gates [dict get $gates_of_net [[$flop findITerm CLK] getNet]]
+
+    # A link into a flop behind more clock gates than the flop before it
+    # gets a delay cell on its scan branch. The gate's delay is balanced
+    # only by the tree, and one such link kept +2 ps of hold at FF after
+    # routing, with no cell that the hold ECO could swap.
+    if {$previous_gates ne "" && $gates > $previous_gates} {
+      set name  "scan_hold_${chain}_[llength $hold_cells]"
+      set delay [odb::dbInst_create $block $hold_master $name]
+      set branch [odb::dbNet_create $block $name]
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $branch
+      set box [$flop getBBox]
+      $delay setLocation [$box xMin] [$box yMin]
+      $delay setPlacementStatus PLACED
+      lappend hold_cells $name
+      set net $branch
+    }
+    set previous_gates $gates
+
     [$flop findITerm SI] connect $net
     set net [[$flop findITerm QN] getNet]
     if {$net eq "NULL"} {
@@ -136,5 +192,6 @@ foreach members $chains {
   incr chain
 }
 close $chain_map
+puts "scan links given a delay cell: [llength $hold_cells]"
 
 write_db $out_dir/3_2_place_scan.odb
