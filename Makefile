@@ -90,12 +90,6 @@ $(STAMPS)/grt.sha: FORCE
 $(STAMPS)/drt.sha: FORCE
 	@flow/stamp.sh $@ threads=$(ENGINE_THREADS) flow/platform.tcl flow/detail_route.tcl
 
-$(STAMPS)/slew.sha: FORCE
-	@flow/stamp.sh $@ threads=$(ENGINE_THREADS) flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/eco_extract.tcl flow/eco_slew.tcl $(ENGINE_SDC_FILES)
-
-$(STAMPS)/eco_route.sha: FORCE
-	@flow/stamp.sh $@ threads=$(ENGINE_THREADS) flow/platform.tcl flow/eco_route.tcl
-
 $(STAMPS)/eco.sha: FORCE
 	@flow/stamp.sh $@ threads=$(ENGINE_THREADS) flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/eco_extract.tcl flow/eco.tcl $(ENGINE_SDC_FILES)
 
@@ -138,17 +132,9 @@ $(ENGINE)/5_1_grt.odb: $(ENGINE)/4_cts.odb $(STAMPS)/grt.sha
 $(ENGINE)/5_2_route.odb: $(ENGINE)/5_1_grt.odb $(STAMPS)/drt.sha
 	$(call run_stage,$(OPENROAD) flow/detail_route.tcl,5_2_route)
 
-# Slew repair on the extracted route, and a new detailed route
-$(ENGINE)/5_2_slew_grt.odb: $(ENGINE)/5_2_route.odb $(STAMPS)/slew.sha
-	$(call run_stage,ECO_IN=5_2_route $(OPENROAD) flow/eco_extract.tcl,5_2_slew_extract)
-	$(call run_stage,$(OPENROAD) flow/eco_slew.tcl,5_2_slew)
-
-$(ENGINE)/5_2_slew_route.odb: $(ENGINE)/5_2_slew_grt.odb $(STAMPS)/eco_route.sha
-	$(call run_stage,$(OPENROAD) flow/eco_route.tcl,5_2_slew_route)
-
-$(ENGINE)/5_3_eco.odb: $(ENGINE)/5_2_slew_route.odb $(STAMPS)/eco.sha
-	$(call run_stage,ECO_IN=5_2_slew_route $(OPENROAD) flow/eco_extract.tcl,5_3_eco_extract)
-	$(call run_stage,ECO_IN=5_2_slew_route $(OPENROAD) flow/eco.tcl,5_3_eco)
+$(ENGINE)/5_3_eco.odb: $(ENGINE)/5_2_route.odb $(STAMPS)/eco.sha
+	$(call run_stage,ECO_IN=5_2_route $(OPENROAD) flow/eco_extract.tcl,5_3_eco_extract)
+	$(call run_stage,ECO_IN=5_2_route $(OPENROAD) flow/eco.tcl,5_3_eco)
 
 $(ENGINE)/6_final.odb: $(ENGINE)/5_3_eco.odb $(STAMPS)/final.sha
 	$(call run_stage,$(OPENROAD) flow/final.tcl,6_final)

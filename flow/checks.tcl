@@ -1,5 +1,5 @@
 # ==========================================================================
-# checks.tcl : stop a stage on constraint, macro or supply faults
+# checks.tcl : stop a stage on constraint, macro, supply or slew faults
 # ==========================================================================
 
 # read_sdc prints nothing for a clean file, so any message it gives, such
@@ -67,5 +67,19 @@ proc require_supplies {} {
         error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
       }
     }
+  }
+}
+
+# require_slew_limits: stop when a pin's slew in the scene is over its
+# limit (320 ps at SS, the kit's and sign-off's limit).
+proc require_slew_limits {scene} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -scenes $scene -violators
+  set text [sta::redirect_string_end]
+  set violators [regexp -all -inline -line {^\S+\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text]
+  if {[llength $violators] > 0} {
+    puts -nonewline $text
+    set first [regsub -all {\s+} [lindex $violators 0] " "]
+    error "slew in $scene: [llength $violators] pins over the limit, first $first"
   }
 }

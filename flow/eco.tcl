@@ -45,6 +45,7 @@ read_sdc_strict $::env(SDC)
 set_propagated_clock [all_clocks]
 
 require_annotated
+require_slew_limits slow
 
 # Hold at the top is timed flat, where the engine's own paths read 4 to 6
 # ps worse than alone, so the engine keeps 8 ps. A swap must leave every

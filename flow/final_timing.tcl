@@ -49,6 +49,7 @@ report_worst_slack -max >> $report
 report_tns >> $report
 report_worst_slack -min >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_check_types -max_slew -scenes slow >> $report
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
   -format end >> $report
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
@@ -57,3 +58,5 @@ report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 >
 report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1 >> $report
 report_clock_skew -setup -scenes slow >> $report
 report_clock_skew -hold -scenes fast >> $report
+
+require_slew_limits slow

@@ -19,7 +19,7 @@ estimate_parasitics -placement
 # --------------------------------------------------------------------------
 # Electrical repair
 # --------------------------------------------------------------------------
-repair_design
+repair_design -slew_margin $repair_slew_margin
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 

@@ -55,6 +55,11 @@ set repair_dont_use {
   DFF* SDF* ICG* DHL* DLL*
 }
 
+# The repairs before routing aim 20% under the slew limit. On the clean
+# build, pins that they had seen under 320 ps on estimated wires read up
+# to 347 ps once the route was extracted.
+set repair_slew_margin 20
+
 # --------------------------------------------------------------------------
 # Routing layers
 # --------------------------------------------------------------------------

@@ -38,7 +38,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 # --------------------------------------------------------------------------
 # Repair on routed estimates
 # --------------------------------------------------------------------------
-repair_design
+repair_design -slew_margin $repair_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/5_1_congestion_design.rpt

@@ -203,7 +203,7 @@ driven by make, with every checkpoint in `build/`.
 |---|---|
 | `make engine-synth` | engine netlist `build/psp_engine/1_synth.v` |
 | `make engine-place` | placed engine `build/psp_engine/3_place.odb`, with scan chains |
-| `make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the engine's clock tree, global and detailed routing, slew repair on the extracted route with a second detailed route, hold ECO, fill, netlist, DEF and SPEF |
+| `make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the engine's clock tree, global and detailed routing (one detailed route, with repairs before routing that aim 20% under the slew limit), hold ECO by Vt swaps on the extracted route, fill, netlist, DEF and SPEF; the ECO and final stages stop on any pin over 320 ps at SS |
 | `make top-final`, `top-gds`, `engine-gds` | the top's clock tree, routing, two ECO rounds with their routes, setup swaps on the extracted route, fill, and the GDS of both levels |
 | `make signoff` | both levels to GDS, `signoff run` on each (the engine's beside the top's flow), the project's own checks, then the hand-off views; the project's checks run four at a time (`SIGNOFF_SCRIPT_JOBS`); the top's sign-off starts once the engine's has ended; the clean build ran `make signoff SIGNOFF_ENGINE_JOBS=14 SIGNOFF_TOP_JOBS=12 SIGNOFF_FLAGS=--record` |
 | `make xcheck`, `scan-sim-engine`, `scan-sim-top`, `flat-timing`, `clock-report`, `check-targets`, `sram-map-check` | the project's own checks, each with a `test-` target that feeds it bad inputs |
