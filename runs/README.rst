@@ -742,3 +742,69 @@ folder gives the cause and fix of each run that decided something.
      -
      -
      - ``closure.rst`` §6.8
+   * - ci-9
+     - both levels
+     - 99b7a8c
+     - ``.ci/run`` on a clean clone with an empty ``HOME``, ``CI_CORES=8``, 778 s, 14 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tracking-study-2
+     - model
+     - a726934
+     - ``model/tracking_study.py --seeds 8 --cases`` and ``--headroom``: five acquisition methods and release 1.0 on start sweeps, long and wrap walks and the bench cases; the chosen search meets one error in 1,000 pairs on every unclipped channel and on no clipped full-scale one
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``tracking_study.rst``, ``tracking-study-2.txt``
+   * - bench-probe
+     - psp_engine
+     - d378183, with a run that fails added
+     - ``signoff run signoff/psp_engine.toml --only bench,mutants -j 2``: mutants ERROR, "with no mutant on, run test=workload ... does not pass"; a failing bench run stops the mutant analysis, so the tracking limit moved to ``make decision-check``
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``tracking_study.rst``
+   * - place-search-1
+     - psp_engine
+     - d378183
+     - ``make engine-place THREADS=4``: first placement with the phase search (metric-term sums); worst paths are the rotators' stage 2, as before
+     - -3.7
+     - -0.022
+     - not run
+     - not routed
+     - not routed
+     -
+     -
+   * - place-search-2
+     - psp_engine
+     - a726934
+     - ``make engine-place THREADS=4``: 63,214 cells after synthesis, die 164.646 x 197.640 um (32,541 um2); worst path ``u_core.g_lane[2].u_proc.rotated_i_s3[0][26]``, within 5% of the period
+     - -5.0
+     - -0.032
+     - not run
+     - not routed
+     - not routed
+     - 9,634 (53.0%)
+     -
+   * - signoff-clean-7
+     - both levels
+     - 9f2c5aa
+     - ``make signoff SIGNOFF_ENGINE_JOBS=14 SIGNOFF_TOP_JOBS=12 SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder, started 02:02; release 1.1 candidate
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -15,49 +15,57 @@ in `doc/interface.rst`, the integration notes are in
 
 ## Status
 
-Llanes-PSP is signed off on its clean build and released as 1.0.
-`make signoff` on 750e89e (run signoff-clean-6, `runs/README.rst`)
-ended **SIGNOFF PASS** at both levels: `psp_engine` with 28 checks
-passed, `llanes_psp` with 29. Every project check in the same make
-passed: the scan shift through every chain, the four-state run after
-reset, flat timing in `func`, `mbist`, `shift` and capture at both
-corners (all eight sessions), the clock report, check-targets, the
-capture check, the SRAM map check and the equivalence proofs. The make
-exited 0. `signoff run --release` then passed at both levels on that
-build (release-engine-2, release-top-1), and release 1.0 is commit
-750e89e (section Release).
+Release 1.1 adds a phase search to every block (review S3). A block now
+searches 64 test phases per stream over its eight warm-up pairs, seeds
+the fine estimates of all 64 states, and then runs its 64 steps, so it
+acquires from any phase where release 1.0 locked falsely beyond about 2
+degrees. A block takes 1,157 cycles, and the block sustains 265.5 Msym/s
+per stream where 1.0 gave 300 (specification, sections 2.3.1, 2.6 and
+4.6; `runs/tracking_study.rst`).
 
-The run before it, on 0ca0697 (signoff-clean-5), failed the top's
-`levels` check. make had run the two levels' sign-off side by side, and
-the top's power check ended before the engine's run had written its
-report. 750e89e starts the top's sign-off once the engine's has ended
-(`runs/closure.rst` §6.8).
+The RTL, model, bench and flow of release 1.1 are at 9f2c5aa. Release
+1.1 is not signed off yet. Its clean `make signoff` (signoff-clean-7) was
+started on a clean clone of 9f2c5aa with an empty build folder and had
+not ended when this README was written; the table below gives what has
+been measured on the new design so far, and every other figure belongs
+to release 1.0. Open items:
 
-Both levels were built by `make` from an empty build folder on committed
-scripts. The engine and the top's stages up to its route come from
-clean-1 (scripts of 24ad955, 0d4c17b, 66c558b and 581b558, unchanged
-since). The top's ECO rounds come from clean-2 (33662fc), and its setup
-swap stage and final database from 71f39e1. The content stamps show no
-stage built from scripts that differ from 750e89e's (`runs/closure.rst`
-§6.6 to §6.8).
+- The decision-error limit of one in 1,000 pairs is missed by the
+  full-scale `workload`, `sweep` and `walk` cases (5 and 0 errors in
+  1,152 pairs, 49 and 19 in 768, 114 and 121 in 768), because a
+  full-scale corner point rotated by more than about 1.9 degrees is
+  clipped at the 12-bit input and misdecided, whatever the phase
+  estimate. The cases whose points stay inside the input range have no
+  error. The miss is listed in `signoff/pending` and `make
+  decision-check` reports it.
+- The phase search costs 133 cycles a block, so the rate is 265.5
+  Msym/s per stream against the 300 of the requirements, above the 218
+  that the limits hold (review P1).
 
-The top's first clean build missed setup by 32.1 ps at SS. The cause was
-the first ECO round's hold delay cells, which sat on the `in_valid` and
-`out_ready` paths where those meet the data's hold paths in the
-load-enable mux. The 5% OCV derate without reconvergence credit against
-the port reference took the rest of the margin. The delay cells now go on
-each hold path's own branch, and a swap stage on the extracted ECO route
-guards setup (`runs/closure.rst` §6.5 and §6.6).
-
-The engine lands at 54.9% utilization on a die of 32,530 um2. That is
-inside the die-area goal of 31,700 to 32,600 um2 and inside the project
-check's band of one point about 54%, but 0.9 points over 54% rather than
-within half a point. Its cells grew 12.5% from the scan netlist to the
-routed engine, where the outline assumed the 10.2% measured on
-rebuild-2. At exactly 54%, this cell area would need a die of about
-33,000 um2, which is over the goal (`runs/closure.rst` §6.1).
+Release 1.0 is commit 750e89e. Its `make signoff` (signoff-clean-6)
+ended **SIGNOFF PASS** at both levels with every project check passing,
+and `signoff run --release` passed at both levels (section Release).
 
 ## Targets and results
+
+### Release 1.1 so far
+
+The figures below were measured on the release 1.1 design. Sign-off
+figures come from `signoff run --only lock,design,bench,coverage` on
+9f2c5aa in the development checkout, decision errors from `make
+decision-check`, and flow figures from the stage's own reports.
+
+| Target | Requirement | Measured | Commit, run |
+|---|---|---|---|
+| Throughput per stream | at least 218 Msym/s | 265.5 Msym/s (`workload`, exactly one block per 1,157 cycles an engine) | 9f2c5aa, sign-off `bench`, both levels |
+| Bench runs on RTL, both levels | all pass | engine 15 of 15 items, top 16 of 16, every case beat for beat against the model | 9f2c5aa, sign-off `bench` |
+| Coverage, lines and branches | 90% | engine 98.8% and 99.1%, top 99.1% and 99.1% | 9f2c5aa, sign-off `coverage` |
+| Decision errors, tracking cases | at most 1 in 1,000 pairs a stream | `sweep_inner` 0 and 0, `walk_inner` 0 and 0 in 768; `workload` 5 and 0 in 1,152, `sweep` 49 and 19, `walk` 114 and 121 in 768 (listed misses, input clipping) | 9f2c5aa, `make decision-check` |
+| Engine cells after synthesis | at most 78,000 | 63,214 | a726934, `make engine-synth` (place-search-2) |
+| Engine die from the floorplan | 31,700 to 32,600 um2 | 164.646 x 197.640 um, 32,541 um2 | a726934, `make engine-floorplan` (place-search-2) |
+| Engine worst slack after placement, slow corner | within 5% of the period (62.5 ps) | -5.0 ps, on a rotator's stage 2 | a726934, `make engine-place THREADS=4` (place-search-2) |
+
+### Release 1.0
 
 Every figure below comes from the clean build and names the commit of
 its scripts and the run. Sign-off figures come from `signoff run` in
@@ -103,10 +111,12 @@ a 10% derate and is an estimate.
 The first estimate of the plan is given beside the measured counts.
 The engine is 2.4 times that estimate, because the estimate did not
 size the arithmetic of the state processors. `P` is 4: `P = 3` would
-save about 11,000 cells an engine, but its 218.2 Msym/s per stream lies
-0.1% above the required 218 Msym/s and its trellis words would have to
-be gathered over SRAM words (`runs/engine_synthesis.rst`). Nothing was
-added or removed to meet the estimate.
+save about 11,000 cells an engine, but with the phase search it gives
+193.3 Msym/s per stream, under the required 218 Msym/s, and its trellis
+words would have to be gathered over SRAM words
+(`runs/engine_synthesis.rst`). Nothing was added or removed to meet the
+estimate. The counts below are release 1.0's; release 1.1's engine
+synthesizes to 63,214 cells (a726934).
 
 | Level | First estimate | Synthesized | Placed, final |
 |---|---|---|---|
@@ -119,11 +129,23 @@ the final databases of clean-1's engine and clean-2's top.
 
 ## Known weaknesses
 
-- Tracking range (review S3). A block whose residual phase starts more
-  than about 2 degrees from a hypothesis can lock falsely. The `workload`
-  run, whose random walk passes 2.5 degrees at block 9, reports 149
-  decision errors on stream A and 69 on stream B against the transmitted
-  symbols (sign-off `bench` at both levels, 750e89e, signoff-clean-6).
+- Tracking range and input clipping (review S3). Release 1.1's phase
+  search removes the false lock of 1.0, whose `workload` run read 149 and
+  69 decision errors (signoff-clean-6). Full-scale corner points rotated
+  by more than about 1.9 degrees from a quarter turn are still clipped at
+  the 12-bit input and misdecided, so `workload`, `sweep` and `walk` miss
+  one error in 1,000 pairs (Status). One more integer bit at the front
+  end's output would remove the clipping. The input format is left as
+  specified.
+- Throughput. The search takes 133 cycles a block, and the rate falls
+  from 300 to 265.5 Msym/s per stream (review P1). `P = 3` would now give
+  193.3 Msym/s and is no longer an option. A search unit of its own per
+  engine would keep 300 Msym/s at an estimated 6,000 to 9,000 more cells
+  an engine, over the die-area goal.
+- Ties in the search. The search distance is 0 for slicer errors under
+  16 LSB, so test phases can tie, and the first state visited wins
+  (review P2). The cases keep the figures of a 9-bit distance in the
+  model.
 - Mutants shown equivalent rather than caught. `make mutant-equiv`
   proves the slicer bound (top survivor 3), the ACS `final_step` and the
   metric-file reset enable (engine survivor 99) equivalent to the RTL
@@ -138,9 +160,12 @@ the final databases of clean-1's engine and clean-2's top.
 - Every timing figure that includes an SRAM rests on the SRAMs'
   typical-only view with a 10% derate, and every power and IR figure on
   their stated power, so they are estimates.
-- Hold margins are small. One scan link inside the engine
-  (`u_core.u_metric_file.g_bank[0].g_group[0].state_q[85]/SI`) keeps
+- Hold margins are small. In release 1.0 one scan link inside the engine
+  (`u_core.u_metric_file.g_bank[0].g_group[0].state_q[85]/SI`) kept
   +4.41 ps at FF, under the 8 ps that the engine keeps for flat timing.
+  Release 1.1's stitching puts a delay cell on every scan link into a
+  flop behind more clock gates than the flop before it; its effect is
+  measured only once signoff-clean-7 has routed the engine.
   At the top, sign-off reads +15.2 ps at FF on a scan chain head. Flat
   timing of both levels reads hold down to +1.9 ps at FF on the paths from
   the engines' output registers to row 3's stage registers, where the
@@ -179,6 +204,10 @@ None of them is committed.
 
 ## Release
 
+Release 1.1 is not made: it waits for its clean `make signoff`
+(signoff-clean-7, on 9f2c5aa) and `signoff run --release` at both
+levels on that build. Release 1.0 stays buildable from its commit.
+
 Release 1.0 is commit 750e89e, the commit of the clean `make signoff`
 (signoff-clean-6) whose figures the table above gives.
 `signoff run --release` passed on that build at both levels, with
@@ -191,7 +220,7 @@ figures within 2% of `runs/signoff.csv`:
 
 The verdict lines are in `runs/release-1.0.txt`. The hand-off views of
 the release were built by `make views` at 750e89e (manifest
-`build/views/manifest.tsv`). Nothing is pending in `signoff/pending`.
+`build/views/manifest.tsv`). Nothing was pending in `signoff/pending` at release 1.0.
 The known weaknesses above stay with the release.
 
 ## Building
