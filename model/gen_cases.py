@@ -109,18 +109,23 @@ def joint_phase(rng, count, start_degrees=PHASE_START_DEGREES):
     return transmit + receive, transmit - receive
 
 
+def received(rng, points, phase_a, phase_b):
+    """Rotated points with noise at the bench's SNR, quantized to the input."""
+    sigma = math.sqrt(SYMBOL_ENERGY / (2.0 * 10.0 ** (SNR_DB / 10.0)))
+    noise = rng.normal(0.0, sigma, size=(len(points), 4))
+
+    symbol_a = (points[:, 0] + 1j * points[:, 1]) * np.exp(1j * phase_a)
+    symbol_b = (points[:, 2] + 1j * points[:, 3]) * np.exp(1j * phase_b)
+    samples = np.stack((symbol_a.real, symbol_a.imag, symbol_b.real, symbol_b.imag), axis=1) + noise
+    return quantize(samples)
+
+
 def qam_stream(rng, count):
     indices = rng.integers(0, 32, size=(count, 4))
     points = 2 * indices - 31
     phase_a, phase_b = joint_phase(rng, count)
 
-    sigma = math.sqrt(SYMBOL_ENERGY / (2.0 * 10.0 ** (SNR_DB / 10.0)))
-    noise = rng.normal(0.0, sigma, size=(count, 4))
-
-    symbol_a = (points[:, 0] + 1j * points[:, 1]) * np.exp(1j * phase_a)
-    symbol_b = (points[:, 2] + 1j * points[:, 3]) * np.exp(1j * phase_b)
-    received = np.stack((symbol_a.real, symbol_a.imag, symbol_b.real, symbol_b.imag), axis=1) + noise
-    return quantize(received), indices
+    return received(rng, points, phase_a, phase_b), indices
 
 
 def tracked_stream(rng, count, name, inner):
@@ -135,13 +140,7 @@ def tracked_stream(rng, count, name, inner):
     phase_a = walk_a + np.radians(start_a + slope_a * position)
     phase_b = walk_b + np.radians(start_b + slope_b * position)
 
-    sigma = math.sqrt(SYMBOL_ENERGY / (2.0 * 10.0 ** (SNR_DB / 10.0)))
-    noise = rng.normal(0.0, sigma, size=(count, 4))
-
-    symbol_a = (points[:, 0] + 1j * points[:, 1]) * np.exp(1j * phase_a)
-    symbol_b = (points[:, 2] + 1j * points[:, 3]) * np.exp(1j * phase_b)
-    received = np.stack((symbol_a.real, symbol_a.imag, symbol_b.real, symbol_b.imag), axis=1) + noise
-    return quantize(received), indices
+    return received(rng, points, phase_a, phase_b), indices
 
 
 def random_stream(rng, count):
@@ -176,13 +175,7 @@ def outer_stream(rng, count):
     phase_a = np.radians(HYPOTHESIS_DEGREES * (5 - rounds) + OUTER_RESIDUAL)
     phase_b = np.radians(HYPOTHESIS_DEGREES * (3 + rounds) - OUTER_RESIDUAL)
 
-    sigma = math.sqrt(SYMBOL_ENERGY / (2.0 * 10.0 ** (SNR_DB / 10.0)))
-    noise = rng.normal(0.0, sigma, size=(count, 4))
-
-    symbol_a = (points[:, 0] + 1j * points[:, 1]) * np.exp(1j * phase_a)
-    symbol_b = (points[:, 2] + 1j * points[:, 3]) * np.exp(1j * phase_b)
-    received = np.stack((symbol_a.real, symbol_a.imag, symbol_b.real, symbol_b.imag), axis=1) + noise
-    return quantize(received), indices
+    return received(rng, points, phase_a, phase_b), indices
 
 
 # --------------------------------------------------------------------------
