@@ -48,6 +48,12 @@ repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10
 set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}]
+
+# Setup repair removes buffers and resizes drivers, which can undo the slew
+# repair above. With the phase search it left 35 pins of the metric file
+# at up to 332 ps behind an AO21x2 that drove 32 flops, so slew is
+# repaired again on the same estimates.
+repair_design -slew_margin $repair_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/5_1_congestion_timing.rpt
