@@ -800,11 +800,22 @@ folder gives the cause and fix of each run that decided something.
    * - signoff-clean-7
      - both levels
      - 9f2c5aa
-     - ``make signoff SIGNOFF_ENGINE_JOBS=14 SIGNOFF_TOP_JOBS=12 SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder, started 02:02; release 1.1 candidate
+     - ``make signoff SIGNOFF_ENGINE_JOBS=14 SIGNOFF_TOP_JOBS=12 SIGNOFF_FLAGS=--record`` on a clean clone with an empty build folder; engine placed at -3.7 ps (53.1%, 311 scan links with a delay cell), clock tree -0.17 ps and +8.95 ps; global route -0.11 ps and +9.22 ps but 35 metric-file pins at up to 332 ps of slew, so stopped before its detailed route
+     - -0.11
+     - -0.000
+     - +9.22
+     - 0
+     - not routed
+     -
+     - ``closure.rst`` §7.1
+   * - signoff-clean-8
+     - both levels
+     - 96a5892
+     - the same command on a clean clone with an empty build folder, with slew repaired again after the global-route stage's timing repairs; release 1.1 candidate
      -
      -
      -
      -
      -
      -
-     -
+     - ``closure.rst`` §7

@@ -592,3 +592,38 @@ release-top-1       ``signoff run signoff/llanes_psp.toml       **SIGNOFF PASS**
 
 Release 1.0 is commit 750e89e. The first engine release run (on 4e6af3c,
 beside signoff-clean-4's flat timing) was stopped and is not counted.
+
+7. Release 1.1 build
+====================
+
+7.1 Slew after the global route (signoff-clean-7)
+--------------------------------------------------
+
+``make signoff`` ran on a clean clone of 9f2c5aa, the first commit with
+the phase search and the fixed thread counts, from an empty build
+folder. The engine's stages read as follows.
+
+==============  ==========  ============================================
+Stage           Time (s)    Figures
+==============  ==========  ============================================
+Synthesis       82          63,214 cells
+Placement       685         -3.7 ps, 53.1%, 311 scan links with a delay cell
+Clock tree      452         setup -0.17 ps, hold +8.95 ps
+Global route    about 900   setup -0.11 ps, hold +9.22 ps, 35 pins over the slew limit
+==============  ==========  ============================================
+
+The global route's own report listed 35 metric-file D pins over the
+320 ps limit::
+
+   u_core.u_metric_file.g_bank[1].g_group[12].state_q[86]$_DFF_P_/D  320.00  331.72  -11.72 (VIOLATED)
+   u_core.u_metric_file.g_bank[0].g_group[14].state_q[86]$_DFF_P_/D  320.00  331.69  -11.69 (VIOLATED)
+
+The net is ``u_core.g_lane[3].u_proc.new_state[8]``, 32 flops of both
+banks driven by one ``AO21x2_ASAP7_75t_SL``, the new search-sum select.
+The stage's slew repair had found 24 violations and fixed them, and the
+setup repair that followed removed 7 buffers and resized 1,462 cells,
+which undid part of it. Since the detailed route can only add wire, and
+the ECO stage stops on any pin over the limit, the run was stopped before
+its detailed route. The global-route stage now repairs slew again after
+its timing repairs (96a5892), and the clean run started again from an
+empty build folder on that commit (signoff-clean-8).
