@@ -609,7 +609,7 @@ Stage           Time (s)    Figures
 Synthesis       82          63,214 cells
 Placement       685         -3.7 ps, 53.1%, 311 scan links with a delay cell
 Clock tree      452         setup -0.17 ps, hold +8.95 ps
-Global route    about 900   setup -0.11 ps, hold +9.22 ps, 35 pins over the slew limit
+Global route    1,028       setup -0.11 ps, hold +9.22 ps, 35 pins over the slew limit
 ==============  ==========  ============================================
 
 The global route's own report listed 35 metric-file D pins over the
