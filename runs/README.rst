@@ -811,7 +811,29 @@ folder gives the cause and fix of each run that decided something.
    * - signoff-clean-8
      - both levels
      - 96a5892
-     - the same command on a clean clone with an empty build folder, with slew repaired again after the global-route stage's timing repairs; release 1.1 candidate
+     - the same command on a clean clone with an empty build folder, with slew repaired again after the global-route stage's timing repairs: global route +0.15 ps and +9.22 ps, no pin over the slew limit; stopped in its detailed route, once a routed engine had shown the scan delay cells' nets unannotated in the ECO stage
+     - +0.15
+     - 0.000
+     - +9.22
+     - 0
+     - not routed
+     -
+     - ``closure.rst`` §7.2
+   * - flow-check-eco
+     - psp_engine
+     - c6ccc0f's ECO scripts on a routed engine of release 1.0's RTL (the flow branch's validation build), scan delay nets renamed
+     - ``flow/eco_extract.tcl`` and ``flow/eco.tcl`` in a scratch folder: 0 unannotated drivers, no pin over 320 ps at SS; routed and extracted +20.51 ps (SS) and -6.79 ps (FF, a metric-file scan input), after 138 swaps +20.51 ps and +5.07 ps
+     - +20.5
+     - 0.000
+     - +5.1 (fast)
+     -
+     -
+     -
+     - ``closure.rst`` §7.2
+   * - signoff-clean-9
+     - both levels
+     - c6ccc0f
+     - the same command on a clean clone with an empty build folder, started 03:33; release 1.1 candidate
      -
      -
      -

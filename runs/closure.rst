@@ -627,3 +627,35 @@ the ECO stage stops on any pin over the limit, the run was stopped before
 its detailed route. The global-route stage now repairs slew again after
 its timing repairs (96a5892), and the clean run started again from an
 empty build folder on that commit (signoff-clean-8).
+
+7.2 Scan delay nets unannotated (signoff-clean-8)
+--------------------------------------------------
+
+signoff-clean-8 (96a5892) ended its global route at +0.15 ps of setup
+and +9.22 ps of hold, with no pin over the slew limit. Meanwhile the
+flow's validation build, on release 1.0's RTL and the same scripts,
+stopped in its ECO stage::
+
+   Error: eco.tcl, 47 parasitics: scan_hold_0_0/Y is not annotated
+
+The stitching gave each scan delay cell's output net the cell's own
+name. The SPEF holds the net with its wires, but the timer did not match
+it to the net. With the 272 nets renamed in a copy of that routed
+engine, the extraction and the ECO stage ran through: no unannotated
+driver and no pin over 320 ps at SS. The ECO read the routed engine as
+follows.
+
+==================  ============  ============
+Corner and check    Routed        After swaps
+==================  ============  ============
+SS setup            +20.51 ps     +20.51 ps
+SS hold             +6.10 ps      +26.12 ps
+FF hold             -6.79 ps      +5.07 ps
+==================  ============  ============
+
+The worst hold endpoints before the swaps are scan inputs of metric-file
+flops (``g_bank[1].g_group[6].state_q[21]/SI``), so the delay cells on
+the links into flops behind more clock gates do not cover every short
+scan link. c6ccc0f names the nets apart, signoff-clean-8 was stopped in
+its detailed route, and the clean run started again on c6ccc0f
+(signoff-clean-9).
