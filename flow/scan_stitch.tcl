@@ -132,7 +132,7 @@ foreach members $chains {
     if {$previous_gates ne "" && $gates > $previous_gates} {
       set name  "scan_hold_${chain}_[llength $hold_cells]"
       set delay [odb::dbInst_create $block $hold_master $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block "${name}_out"]
       [$delay findITerm A] connect $net
       [$delay findITerm Y] connect $branch
       set box [$flop getBBox]
