@@ -55,9 +55,11 @@ set repair_dont_use {
   DFF* SDF* ICG* DHL* DLL*
 }
 
-# The repairs before routing aim 20% under the slew limit. On the clean
-# build, pins that they had seen under 320 ps on estimated wires read up
-# to 347 ps once the route was extracted.
+# The engine's repairs before routing aim 20% under the slew limit, since
+# pins seen under 320 ps on estimated wires read up to 347 ps once routed
+# and extracted. The margin is no bound (one net of 32 loads read 3.4
+# times its estimate), so the ECO and final stages check the extracted
+# slews.
 set repair_slew_margin 20
 
 # --------------------------------------------------------------------------
