@@ -742,3 +742,25 @@ folder gives the cause and fix of each run that decided something.
      -
      -
      - ``closure.rst`` §6.8
+   * - flowfix-1
+     - psp_engine
+     - 38f0d10 to detailed route, 4f300f2 for the ECO and final stages
+     - ``make engine-final ENGINE_THREADS=6`` from an empty build folder: one detailed route (4,796 s, 8 passes, 26.0 GB) and no slew ECO; the first ECO stage stopped on 265 scan delay nets left unannotated by names shared with their cells, and the ECO and final stages ran again on the routed database with those nets renamed: 138 Vt swaps, worst slew 302.8 ps at SS
+     - +20.51
+     - 0.000
+     - +5.07 (fast)
+     - 0
+     - 0 (router)
+     - 10,193 (54.8%)
+     - ``closure.rst`` §7
+   * - drt-repeat-1
+     - psp_engine
+     - 38f0d10
+     - ``flow/detail_route.tcl`` again at 6 threads on flowfix-1's ``5_1_grt.odb`` and guides (5,704 s): the same log, wire length, markers, ``5_2_route.odb`` and DEF, byte for byte
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - ``closure.rst`` §7.1

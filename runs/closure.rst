@@ -592,3 +592,172 @@ release-top-1       ``signoff run signoff/llanes_psp.toml       **SIGNOFF PASS**
 
 Release 1.0 is commit 750e89e. The first engine release run (on 4e6af3c,
 beside signoff-clean-4's flat timing) was stopped and is not counted.
+
+7. One detailed route per engine build (flowfix-1)
+==================================================
+
+The engine's flow was changed in four places, and one engine build
+(flowfix-1) was run on the result in an empty build folder, at 6
+threads (``make engine-final ENGINE_THREADS=6``), with the RTL of
+24ad955. Every stage up to detailed routing ran on the scripts of
+38f0d10. Its first ECO stage then failed (§7.3), and the ECO and final
+stages of 4f300f2 were run on the routed database with the 272 nets
+that 4f300f2 renames already renamed, in ``build/flowfix-eco``.
+
+7.1 Thread counts
+-----------------
+
+``set_thread_count`` took the make variable ``THREADS``, and no stage
+stamp held it. A ``make signoff THREADS=10`` on a clean build therefore
+did not repeat a build made at 12 threads from detailed routing on,
+while the stamps of the build made at 12 still matched. Each level's
+flow stages now run at a count fixed in the Makefile (``ENGINE_THREADS``
+12, ``TOP_THREADS`` 10, the counts of clean-1 and clean-2), and every
+stage stamp holds it (7379ff2). ``THREADS`` reaches only the views and
+the project's checks, and an environment variable of the same name
+cannot change the count. A build at another count, such as flowfix-1,
+names it on the command line and is a build of its own. CI passes its
+chain counts the same way, to every step that reads a stage.
+
+Detailed routing was run a second time at 6 threads from flowfix-1's
+``5_1_grt.odb`` and guides (drt-repeat-1, in ``build/drt-repeat``, 5,704
+s against 4,796 s, on a machine shared with another flow run). The two
+routes are the same, as the table below shows.
+
+=====================================  ==================================
+Figure                                 flowfix-1 and drt-repeat-1
+=====================================  ==================================
+Markers, ``5_2_route_drc.rpt``         0, both reports empty
+Wire length, vias                      483,403 um, 782,884
+Log, timing and memory lines aside     557 lines, no difference
+``5_2_route.odb``, SHA-256             ``1f07ce04...``, equal
+DEF written from it, SHA-256           ``75040954...``, equal
+=====================================  ==================================
+
+Detailed routing therefore repeats at a fixed count of 6. The count of
+12 was not tried, because these runs were held to 6 threads.
+
+7.2 Slew before routing
+-----------------------
+
+The slew ECO of slew-1 (§6.3) buffered the nets whose extracted slew
+passed 85% of the 320 ps limit, then routed the whole engine again from
+its guides. Its cause lay before routing, where placement and route
+repair had seen those nets under the limit on estimated wires. Both
+``repair_design`` calls before routing (placement and global route) now
+aim 20% under the limit (``repair_slew_margin`` in
+``flow/platform.tcl``), the slew ECO and its route are gone, and
+``flow/eco.tcl`` and ``flow/final_timing.tcl`` stop when a pin at SS is
+over its limit (``require_slew_limits``, 38f0d10). The clock tree stage
+has no ``repair_design``, and its ``repair_timing`` takes no slew
+margin.
+
+On flowfix-1 the global route's repair found 107 pins over 256 ps and
+put 205 buffers on 104 nets. The table below compares the slew at SS on
+global-route estimates after that repair with the slew on the extracted
+route (``5_2_route.spef``, before the hold swaps), over the 3,000 worst
+pins of each.
+
+==========================================  ================  ================
+Figure (slew at SS)                         Global route      Extracted route
+==========================================  ================  ================
+Worst pin                                   225.8 ps          303.0 ps
+Pins over 320 ps                            0                 0
+Pins over 272 ps (the ECO's old threshold)  0                 91
+``state_q[87]`` D pins (32 loads)           89.6 ps, 16.9 fF  303.0 ps, 35.8 fF
+==========================================  ================  ================
+
+On the 668 pins in both lists, the extracted slew is 1.12 times the
+estimate at the median and 1.47 times at most. The worst extracted pins
+lie outside the estimate's list. They are the D inputs of
+``state_q[87]`` in all 32 metric groups, on one net driven by an
+``OA21x2`` (SLVT). Extraction gives that net 2.1 times the capacitance
+of the estimate and 82.5 ps of wire delay, so the far pin reads 3.4
+times its estimated slew. The 20% margin therefore does not bound the
+extracted slew of such a broadcast net. It held here with 17 ps to
+spare, and a later build whose route passes the limit will stop at the
+ECO stage instead of signing off.
+
+7.3 Scan links into gated clocks
+--------------------------------
+
+The link into ``u_core.u_metric_file.g_bank[0].g_group[0].state_q[85]/SI``
+comes from ``row_hot_q[14]``, whose clock is ``clk`` itself, while
+``state_q[85]`` sits behind its group's clock gate. On flowfix-1 the
+capture clock arrives 46.8 ps after the launch clock at FF. The
+stitching stage now counts the clock gates ahead of every scan flop
+and puts an ``HB1xp67`` on the scan branch of every link into a flop
+behind more gates than the flop before it (fdc0627). Each cell sits on
+the SI branch alone, so the functional loads of the launching flop's
+output keep their timing. On this placement 272 of the 7,339 links
+qualify, 187 of them into metric groups and 85 into the collars' bypass
+clocks, for 16 um2 of cells. Every other link goes into a flop behind
+as many gates as the flop before it, or fewer.
+
+The first ECO stage stopped on the extracted route::
+
+   Error: eco.tcl, 47 parasitics: scan_hold_0_0/Y is not annotated
+
+Each delay cell and its output net had the same name, and the SPEF
+name map then pointed 265 of the nets' pins at the instance. 4f300f2
+names the net ``scan_hold_<chain>_<index>_out``.
+
+The table below gives the hold at FF on the final extraction.
+
+============================================================  ==========
+Endpoint (hold at FF, final)                                  Slack
+============================================================  ==========
+``g_bank[0].g_group[0].state_q[85]/SI`` (through its delay)   +16.22 ps
+``u_capture.in_data_q[60]/SI``, chain 2's head from scan_in   +5.07 ps
+``g_bank[1].g_group[13].state_q[26]/SI``, from group 2        +6.58 ps
+``g_bank[1].g_group[13].state_q[59]/SI`` (through its delay)  +6.62 ps
+Next worst endpoint                                           +8.07 ps
+============================================================  ==========
+
+The link into ``state_q[85]`` went from +4.41 ps (slew-1) to +16.22 ps,
+of which the new cell gives 12.4 ps. Three scan inputs remain under the
+ECO's 8 ps margin (the ECO stage counted two, before fill and the final
+extraction). The head of chain 2 is timed from the port's input delay.
+The link into ``state_q[26]`` joins two metric groups, each behind its
+own gate, which the rule leaves alone because 3,119 links are of that
+kind. The link into ``state_q[59]`` comes from ``own_hot_q[5]`` on
+``clk`` and has its delay cell, which was not enough there. The rule
+fixed the link that it was written for, but not the engine's worst scan
+hold, which stays under 8 ps.
+
+7.4 Results
+-----------
+
+The table below compares the final engine of slew-1 with flowfix-1.
+
+=========================================  ===================  ===================
+Figure (flow)                              slew-1               flowfix-1
+=========================================  ===================  ===================
+Threads                                    12                   6
+Detailed routes                            2 (3,087, 2,745 s)   1 (4,796 s)
+Markers after detailed route               0                    0
+Passes, peak memory (first route)          7, 28.2 GB           8, 26.0 GB
+Wire length                                -                    483,403 um
+Slew buffers after routing                 29 on 28 nets        none
+Pins over 320 ps at SS, final              0                    0 (worst 302.8 ps)
+Setup at SS before the hold swaps          +24.79 ps            +20.51 ps
+Hold at FF before the hold swaps           -3.77 ps             -6.79 ps
+Vt swaps                                   29                   138
+Setup at SS, final                         +24.72 ps            +20.51 ps
+Hold at FF, final                          +4.41 ps             +5.07 ps
+Endpoints under 8 ps at FF, final          1                    3
+Cells, taps aside                          73,636               73,437
+Utilization, taps included                 54.9%                54.8%
+=========================================  ===================  ===================
+
+The placed engine has 67,212 cells (52.8%, worst slack -5.2 ps), where
+clean-1 had 66,917, and the clock tree stage ended at setup +1.19 ps
+and hold +7.10 ps. Global route ended at setup +0.13 ps and hold
++5.82 ps with no overflow and 613,253 um of wire.
+
+Not run on this build: sign-off, the project's checks, CI and the top's
+flow. The flow's stage from stitching to detailed route was not run
+again with 4f300f2's net names. ``require_slew_limits`` was seen to
+fail on the unrepaired scan netlist (``2_3_scan.odb``, 14,775 pins
+over) and to pass on flowfix-1. It has no bad input in
+``tests/cases/flow_checks_bad.tcl`` yet.

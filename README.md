@@ -141,6 +141,9 @@ the final databases of clean-1's engine and clean-2's top.
 - Hold margins are small. One scan link inside the engine
   (`u_core.u_metric_file.g_bank[0].g_group[0].state_q[85]/SI`) keeps
   +4.41 ps at FF, under the 8 ps that the engine keeps for flat timing.
+  The stitching stage now gives such links a delay cell, which took
+  that link to +16.22 ps on the engine build flowfix-1, but three scan
+  inputs there still keep 5.07 to 6.62 ps (`runs/closure.rst` §7.3).
   At the top, sign-off reads +15.2 ps at FF on a scan chain head. Flat
   timing of both levels reads hold down to +1.9 ps at FF on the paths from
   the engines' output registers to row 3's stage registers, where the
@@ -149,6 +152,11 @@ the final databases of clean-1's engine and clean-2's top.
   64.3 and 71.8 ps from their engines' mean arrival at SS, over the
   62.5 ps that it borrows from sign-off's port rule. The moved chain
   heads and row 3's delay chain account for this spread.
+- The engine's repairs before routing aim 20% under the slew limit,
+  but on flowfix-1 one net of 32 loads read 303.0 ps on the extracted
+  route against 89.6 ps on its global-route estimate. The margin
+  therefore does not bound the extracted slew, and the ECO and final
+  stages stop on any pin over 320 ps at SS (`runs/closure.rst` §7.2).
 - The top's ECO rounds edit the clock tree under the clocks alone and
   read the SDC once, after the edits, because OpenSTA crashes some time
   after a port delay with a reference pin is replaced.
