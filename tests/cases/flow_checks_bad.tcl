@@ -18,7 +18,17 @@ read_sdc_strict $::env(SDC)
 require_constrained
 require_supplies
 require_legal_macros
+require_slew_limits [sta::cmd_scene]
 puts "good input passed"
+
+# Slew limit under every pin's slew
+set_max_transition 120 [current_design]
+if {![catch {require_slew_limits [sta::cmd_scene]} message]} {
+  lappend missed "slew over the limit"
+} else {
+  puts "caught: [lindex [split $message \n] end]"
+}
+read_sdc_strict $::env(SDC)
 
 # Register without a clock
 foreach inst [$block getInsts] {

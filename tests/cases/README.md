@@ -46,7 +46,9 @@ paths take 475 of the 576 pairs of state and predecessor index, against
 223 in `random` at TC 4.
 
 `floorplan_pin_moved.tcl` and `flow_checks_bad.tcl` are hand-written bad
-inputs for the floorplan check and the flow's stage checks.
+inputs for the floorplan check and the flow's stage checks. The slew
+check is fed a limit of 120 ps, under the slew of thousands of pins of a
+placed engine (the worst near 156 ps).
 
 The `collar_*.patch` files each put one deliberate fault into a copy of
 `rtl/psp_sram_collar.sv`, and `make test-capture-check` requires the
