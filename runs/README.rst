@@ -863,3 +863,14 @@ folder gives the cause and fix of each run that decided something.
      - 0 (router)
      -
      - ``closure.rst`` §8.1
+   * - ci-10
+     - both levels
+     - fba4d09
+     - ``.ci/run`` on a clean clone with an empty ``HOME``, ``CI_CORES=8``, beside signoff-clean-9's detailed route, 1,234 s, 15 passed, 0 failed (mutants of the top 821 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
