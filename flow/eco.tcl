@@ -45,6 +45,10 @@ read_sdc_strict $::env(SDC)
 set_propagated_clock [all_clocks]
 
 require_annotated
+
+# A pin just over the slew limit on the extracted route gets a faster
+# flavour of its driver, which keeps the footprint and the wires.
+set slew_swaps [vt_swap_slew slow]
 require_slew_limits slow
 
 # Hold at the top is timed flat, where the engine's own paths read 4 to 6
@@ -71,6 +75,7 @@ lassign [vt_swap_hold $hold_margin $setup_margin] swaps left
 require_consistent_timing
 
 set stream [open $report a]
+puts $stream "threshold-voltage swaps for slew: $slew_swaps"
 puts $stream "threshold-voltage swaps: $swaps"
 puts $stream "swaps turned back by the design's setup slack: [llength $::vt_swap_reverted]"
 puts $stream "endpoints left under the margin: [dict size $left]"

@@ -95,6 +95,55 @@ proc slower_master {name} {
   return ""
 }
 
+# faster_master: the next faster flavour of a cell, or empty.
+proc faster_master {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      set faster [string range $name 0 end-[string length $from]]$to
+      if {[llength [get_lib_cells -quiet */$faster]] > 0} {
+        return $faster
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+# vt_swap_slew: swap the driver of every pin over its slew limit in the
+# scene to the next faster flavour, until none is over or no faster
+# flavour is left. Returns the number of swaps.
+proc vt_swap_slew {scene} {
+  set swaps 0
+  while {1} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -scenes $scene -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> pin_name]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set inst [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $inst] [get_property $inst ref_name]
+      }
+    }
+    set swapped 0
+    dict for {inst master} $drivers {
+      set faster [faster_master $master]
+      if {$faster ne ""} {
+        replace_master $inst $faster
+        incr swapped
+      }
+    }
+    if {$swapped == 0} {
+      return $swaps
+    }
+    incr swaps $swapped
+  }
+}
+
 # worst_setup: the worst setup slack through a pin, in ps.
 proc worst_setup {pin} {
   set slack [get_property $pin slack_max]
