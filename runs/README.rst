@@ -833,7 +833,29 @@ folder gives the cause and fix of each run that decided something.
    * - signoff-clean-9
      - both levels
      - c6ccc0f
-     - the same command on a clean clone with an empty build folder, started 03:33; release 1.1 candidate
+     - the same command on a clean clone with an empty build folder: global route +0.15 ps and +9.22 ps, no slew pin; detailed route 5,432 s (held about 37 minutes beside another route for memory), 0 markers, 470,694 um; the ECO stage stopped on one pin at 320.04 ps of slew, so neither level was signed off and the project checks that need the final databases failed for want of them
+     - +0.15
+     - 0.000
+     - +9.22
+     - 0
+     - 0 (router)
+     -
+     - ``closure.rst`` §7.3
+   * - eco-check-2
+     - psp_engine
+     - cbcd5a9's ECO and final scripts on signoff-clean-9's routed database, in a scratch folder
+     - ``flow/eco.tcl``, ``flow/final.tcl`` and ``flow/final_timing.tcl``: 1 Vt swap for slew, 54 for hold; final setup +16.84 ps (SS), hold +7.99 ps, worst slew 305.8 ps, no unannotated driver
+     - +16.84
+     - 0.000
+     - +7.99
+     - 0
+     - 0 (router)
+     -
+     - ``closure.rst`` §7.3
+   * - signoff-clean-10
+     - both levels
+     - cbcd5a9
+     - the same command on a clean clone with an empty build folder, started 06:01; release 1.1 candidate, still building at the end of the session
      -
      -
      -

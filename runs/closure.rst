@@ -660,6 +660,41 @@ scan link. c6ccc0f names the nets apart, signoff-clean-8 was stopped in
 its detailed route, and the clean run started again on c6ccc0f
 (signoff-clean-9).
 
+7.3 Slew at the engine's ECO (signoff-clean-9)
+-----------------------------------------------
+
+signoff-clean-9 (c6ccc0f) repeated clean-8's global route to the last
+digit (+0.15 ps and +9.22 ps, no slew pin). Its detailed route ended
+with 0 markers and 470,694 um of wire in 5,432 s, about 37 minutes of
+which it was held, stopped, while another detailed route used the
+memory. The ECO stage then stopped::
+
+   Error: eco.tcl, 48 slew in slow: 1 pins over the limit, first _103874_/A2 320.00 320.04 -0.04 (VIOLATED)
+
+The slew margin of the repairs before routing does not bound the
+extracted slew (section 8.2), and one pin came out 0.04 ps over. The
+ECO stage now swaps the driver of every pin over the limit to the next
+faster Vt flavour before its hold swaps (cbcd5a9), which keeps the
+footprint and the wires. On a copy of clean-9's routed database
+(eco-check-2) it made one swap, and the ECO and final stages ran
+through.
+
+================================  ============  ============
+Figure                            Routed        Final
+================================  ============  ============
+SS setup                          +16.85 ps     +16.84 ps
+Hold (ECO margin 8 ps)            +1.79 ps      +7.99 ps
+Worst slew at SS                  320.04 ps     305.8 ps
+Vt swaps, slew and hold           1 and 54
+================================  ============  ============
+
+The run's project checks ran too and failed where they need the final
+databases (check-targets, flat timing, clock report, scan shift at the
+top). mutant-equiv failed because its patches and its free state
+processor still had 1.0's core. cbcd5a9 brings them to the new core and
+the five cases prove again. The clean run started again on cbcd5a9
+(signoff-clean-10) and was still building when this record was written.
+
 8. One detailed route per engine build (flowfix-1)
 ==================================================
 

@@ -23,9 +23,9 @@ degrees. A block takes 1,157 cycles, and the block sustains 265.5 Msym/s
 per stream where 1.0 gave 300 (specification, sections 2.3.1, 2.6 and
 4.6; `runs/tracking_study.rst`).
 
-The RTL, model, bench and flow of release 1.1 are at c6ccc0f. Release
-1.1 is not signed off yet. Its clean `make signoff` (signoff-clean-9) was
-started on a clean clone of c6ccc0f with an empty build folder and had
+The RTL, model, bench and flow of release 1.1 are at cbcd5a9. Release
+1.1 is not signed off yet. Its clean `make signoff` (signoff-clean-10) was
+started on a clean clone of cbcd5a9 with an empty build folder and had
 not ended when this README was written; the table below gives what has
 been measured on the new design so far, and every other figure belongs
 to release 1.0. Open items:
@@ -169,7 +169,7 @@ the final databases of clean-1's engine and clean-2's top.
   clock gates than the flop before it a delay cell, which took that link
   to +16.22 ps on the engine build flowfix-1, but three scan inputs there
   still keep 5.07 to 6.62 ps (`runs/closure.rst` §8.3). Release 1.1's
-  own figures come with signoff-clean-9.
+  own figures come with signoff-clean-10.
   At the top, sign-off reads +15.2 ps at FF on a scan chain head. Flat
   timing of both levels reads hold down to +1.9 ps at FF on the paths from
   the engines' output registers to row 3's stage registers, where the
@@ -214,7 +214,7 @@ None of them is committed.
 ## Release
 
 Release 1.1 is not made: it waits for its clean `make signoff`
-(signoff-clean-9, on c6ccc0f) and `signoff run --release` at both
+(signoff-clean-10, on cbcd5a9) and `signoff run --release` at both
 levels on that build. Release 1.0 stays buildable from its commit.
 
 Release 1.0 is commit 750e89e, the commit of the clean `make signoff`
