@@ -181,8 +181,11 @@ the final databases of clean-1's engine and clean-2's top.
 - The engine's repairs before routing aim 20% under the slew limit,
   but on flowfix-1 one net of 32 loads read 303.0 ps on the extracted
   route against 89.6 ps on its global-route estimate. The margin
-  therefore does not bound the extracted slew, and the ECO and final
-  stages stop on any pin over 320 ps at SS (`runs/closure.rst` §8.2).
+  therefore does not bound the extracted slew. The ECO stage swaps the
+  driver of a pin over 320 ps at SS to a faster flavour (one pin at
+  320.04 ps on signoff-clean-9), and the ECO and final stages stop on any
+  pin still over (`runs/closure.rst` §7.3 and §8.2). A pin that a swap
+  cannot bring under the limit stops the build.
 - The top's ECO rounds edit the clock tree under the clocks alone and
   read the SDC once, after the edits, because OpenSTA crashes some time
   after a port delay with a reference pin is replaced.
