@@ -896,3 +896,14 @@ folder gives the cause and fix of each run that decided something.
      -
      -
      -
+   * - ci-11
+     - both levels
+     - 66ad124
+     - ``.ci/run`` on a clean clone with an empty ``HOME``, ``CI_CORES=8``, beside signoff-clean-10's placement, 1,342 s, 15 passed, 0 failed (mutants of the top 864 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -65,7 +65,7 @@ decision-check`, and flow figures from the stage's own reports.
 | Engine die from the floorplan | 31,700 to 32,600 um2 | 164.646 x 197.640 um, 32,541 um2 | a726934, `make engine-floorplan` (place-search-2) |
 | Engine worst slack after placement, slow corner | within 5% of the period (62.5 ps) | -5.0 ps, on a rotator's stage 2 | a726934, `make engine-place THREADS=4` (place-search-2) |
 | Mutants of the top, all modules and control | at least 85% and 70% | 28 of 30 (93.3%) and 20 of 20 (100%) | fba4d09, ci-10, sign-off `mutants` |
-| CI time | 20 minutes | 1,234 s at 8 threads beside the clean run's detailed route | fba4d09, ci-10 |
+| CI time | 20 minutes | 1,234 s at 8 threads beside the clean run's detailed route (ci-10); 1,342 s beside its placement (ci-11) | fba4d09, ci-10; 66ad124, ci-11 |
 
 ### Release 1.0
 
