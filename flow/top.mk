@@ -100,7 +100,7 @@ $(TOP_STAMPS)/eco.sha: $(ENGINE_VIEWS) FORCE
 	@flow/stamp.sh $@ threads=$(TOP_THREADS) flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_repair.tcl flow/top_eco.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
 $(TOP_STAMPS)/eco_hold.sha: $(ENGINE_VIEWS) FORCE
-	@flow/stamp.sh $@ threads=$(TOP_THREADS) flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_repair.tcl flow/top_eco_hold.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
+	@flow/stamp.sh $@ threads=$(TOP_THREADS) flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_repair.tcl flow/top_eco_hold.tcl flow/top_eco_hold_fresh.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
 
 $(TOP_STAMPS)/eco_swap.sha: $(ENGINE_VIEWS) FORCE
 	@flow/stamp.sh $@ threads=$(TOP_THREADS) flow/platform.tcl flow/checks.tcl flow/hold_eco.tcl flow/top_repair.tcl flow/eco_extract.tcl flow/top_eco_swap.tcl $(TOP_SDC_FILES) $(ENGINE_VIEWS)
@@ -160,9 +160,12 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_eco_grt.odb $(TOP_STAMPS)/eco_route.sha
 	$(call run_top_stage,ECO_IN=5_2_eco_grt ECO_OUT=5_3_eco $(OPENROAD) flow/top_eco_route.tcl,5_3_eco)
 
 # A second round repairs hold and slew on the routed first round, whose
-# clock moves and new cells were timed without wires.
+# clock moves and new cells were timed without wires. Its hold is then
+# timed again in a session of its own, which sees the nets that the
+# round's slew repair split without their old parasitics.
 $(TOP)/5_4_eco_grt.odb: $(TOP)/5_3_eco.odb $(TOP_STAMPS)/eco_hold.sha
-	$(call run_top_stage,$(OPENROAD) flow/top_eco_hold.tcl,5_4_eco_grt)
+	$(call run_top_stage,$(OPENROAD) flow/top_eco_hold.tcl,5_4_1_eco_grt)
+	$(call run_top_stage,$(OPENROAD) flow/top_eco_hold_fresh.tcl,5_4_eco_grt)
 
 $(TOP)/5_5_eco.odb: $(TOP)/5_4_eco_grt.odb $(TOP_STAMPS)/eco_route.sha
 	$(call run_top_stage,ECO_IN=5_4_eco_grt ECO_OUT=5_5_eco $(OPENROAD) flow/top_eco_route.tcl,5_5_eco)

@@ -10,6 +10,8 @@
 # times the routed ECO with every net extracted, moves the chain heads'
 # clocks, and repairs slew and then hold as the first round does, under
 # prefixes of its own. The top then loses its signal wires again, and
+# top_eco_hold_fresh.tcl times the result in a session of its own and
+# repairs the hold that this session could not see, before
 # top_eco_route.tcl routes it.
 
 source flow/platform.tcl
@@ -80,6 +82,17 @@ set routed_insts [dict create]
 foreach inst [$block getInsts] {
   dict set routed_insts [$inst getName] [[$inst getMaster] getName]
 }
+# The cells and nets of the routed database, whose SPEF the next stage
+# reads, so that it can tell the nets made here from the ones that lost
+# their parasitics.
+set stream [open $out_dir/5_4_eco_routed.txt w]
+foreach inst [$block getInsts] {
+  puts $stream "inst [$inst getName]"
+}
+foreach net [$block getNets] {
+  puts $stream "net [$net getName]"
+}
+close $stream
 global_route -start_incremental
 
 # --------------------------------------------------------------------------
@@ -222,4 +235,4 @@ report_check_types -max_slew -max_capacitance -violators >> $report
 
 global_connect
 require_supplies
-write_db $out_dir/5_4_eco_grt.odb
+write_db $out_dir/5_4_1_eco_grt.odb
