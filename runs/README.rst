@@ -995,3 +995,14 @@ folder gives the cause and fix of each run that decided something.
      -
      -
      -
+   * - hold-diag-1
+     - llanes_psp
+     - 75b348d (flow), c7e876f (new stage)
+     - OpenROAD sessions of their own on signoff-clean-12's ``5_3_eco``, ``5_4_eco_grt`` and ``5_5_eco`` with their SPEF: the path ``g_row[0]`` to ``g_row[1].u_stage.up_in_start_q[4]/D`` read +15.69 ps before the second round, +23.51 ps in-session after ``split_net`` on its launching QN (stale 16.28 fF load), -11.24 ps fresh on the round's database, -9.44 ps routed; the new ``top_eco_hold_fresh.tcl`` on that database: 14 swaps, 4 delay cells, every endpoint at 20.00 ps or more, setup +19.82 ps; stopped as it should on a name list that claims the round's cells as routed
+     -
+     -
+     - -9.44 (routed), +20.00 (after the new stage, estimate)
+     -
+     -
+     -
+     - ``closure.rst`` §9.6
