@@ -30,8 +30,8 @@ The outlines below are read from the LEF views of the final databases.
 ==============  =================  ==============  =========================================
 Level           Die, um            Height / width  View
 ==============  =================  ==============  =========================================
-``psp_engine``  164.592 x 197.640  1.2008          ``build/views/psp_engine/psp_engine.lef``
-``llanes_psp``  406.188 x 815.670  2.0081          ``build/views/llanes_psp/llanes_psp.lef``
+``psp_engine``  164.538 x 197.370  1.1995          ``build/views/psp_engine/psp_engine.lef``
+``llanes_psp``  406.080 x 814.860  2.0066          ``build/views/llanes_psp/llanes_psp.lef``
 ==============  =================  ==============  =========================================
 
 .. outlines end
@@ -103,18 +103,18 @@ port registers is that instance's reference point.
 =============================================  =====  =====  =====
 Registers                                      SS     TT     FF
 =============================================  =====  =====  =====
-``psp_engine`` alone, every register           357.2  268.7  220.1
-``psp_engine`` alone, port registers           356.7  269.4  221.3
-``llanes_psp`` spine port registers, ``clk``   581.8  441.3  360.4
-``llanes_psp`` spine port registers, ``pclk``  84.6   61.9   50.0
-``u_engine0`` port registers, flat             543.4  426.6  361.0
-``u_engine1`` port registers, flat             543.3  426.6  360.9
-``u_engine2`` port registers, flat             676.0  537.1  458.2
-``u_engine3`` port registers, flat             675.3  536.3  457.5
-``u_engine4`` port registers, flat             820.8  661.4  569.3
-``u_engine5`` port registers, flat             824.9  665.4  573.2
-``u_engine6`` port registers, flat             950.7  767.7  661.6
-``u_engine7`` port registers, flat             955.0  771.8  665.6
+``psp_engine`` alone, every register           343.2  256.8  209.6
+``psp_engine`` alone, port registers           344.3  259.5  212.9
+``llanes_psp`` spine port registers, ``clk``   529.1  402.2  329.5
+``llanes_psp`` spine port registers, ``pclk``  98.1   72.5   58.6
+``u_engine0`` port registers, flat             512.8  401.3  338.9
+``u_engine1`` port registers, flat             513.7  402.2  339.7
+``u_engine2`` port registers, flat             642.4  509.4  433.3
+``u_engine3`` port registers, flat             647.9  514.5  438.3
+``u_engine4`` port registers, flat             794.3  638.3  548.8
+``u_engine5`` port registers, flat             793.6  637.6  548.2
+``u_engine6`` port registers, flat             926.0  746.9  643.1
+``u_engine7`` port registers, flat             931.4  752.0  648.1
 =============================================  =====  =====  =====
 
 .. clock insertion end
@@ -212,86 +212,86 @@ group that no timed path crosses in the mode, such as ``scan_out`` while
 =============  ==========  =========  ==========  =========  ===========  ==========  ===========  ==========
 Instance       Group       Direction  func setup  func hold  mbist setup  mbist hold  shift setup  shift hold
 =============  ==========  =========  ==========  =========  ===========  ==========  ===========  ==========
-``u_engine0``  ``in_*``    input      432.6       115.6      432.6        115.6       9182.6       115.6
-``u_engine0``  ``in_*``    output     878.2       83.8       878.2        83.8        9628.2       83.8
-``u_engine0``  ``out_*``   input      736.6       127.7      736.6        127.7       9486.6       127.7
-``u_engine0``  ``out_*``   output     690.0       35.4       690.0        35.4        9440.0       35.4
-``u_engine0``  ``cfg_*``   input      267.2       186.3      267.2        186.3       9017.2       186.3
-``u_engine0``  ``bist_*``  input      302.5       188.8      302.5        188.8       9052.5       188.8
-``u_engine0``  ``bist_*``  output     862.6       41.3       862.6        41.3        9612.6       41.3
-``u_engine0``  ``scan_*``  input      583.6       103.3      583.6        103.3       6933.6       103.3
-``u_engine0``  ``scan_*``  output     -           -          -            -           7018.3       128.6
-``u_engine0``  ``rst_n``   input      569.6       139.0      569.6        139.0       9319.6       139.0
-``u_engine1``  ``in_*``    input      433.3       116.2      433.3        116.2       9183.3       116.2
-``u_engine1``  ``in_*``    output     880.2       89.4       880.2        89.4        9630.2       89.4
-``u_engine1``  ``out_*``   input      746.9       118.9      746.9        118.9       9496.9       118.9
-``u_engine1``  ``out_*``   output     674.0       34.5       674.0        34.5        9424.0       34.5
-``u_engine1``  ``cfg_*``   input      269.1       180.9      269.1        180.9       9019.1       180.9
-``u_engine1``  ``bist_*``  input      301.5       187.7      301.5        187.7       9051.5       187.7
-``u_engine1``  ``bist_*``  output     877.1       48.1       877.1        48.1        9627.1       48.1
-``u_engine1``  ``scan_*``  input      535.3       133.2      535.3        133.2       6885.3       133.2
-``u_engine1``  ``scan_*``  output     -           -          -            -           7003.3       169.8
-``u_engine1``  ``rst_n``   input      671.5       94.7       671.5        94.7        9421.5       94.7
-``u_engine2``  ``in_*``    input      405.3       44.9       405.3        44.9        9155.3       44.9
-``u_engine2``  ``in_*``    output     882.8       72.7       882.8        72.7        9632.8       72.7
-``u_engine2``  ``out_*``   input      826.0       80.3       826.0        80.3        9576.0       80.3
-``u_engine2``  ``out_*``   output     693.2       45.5       693.2        45.5        9443.2       45.5
-``u_engine2``  ``cfg_*``   input      440.6       216.7      440.6        216.7       9190.6       216.7
-``u_engine2``  ``bist_*``  input      425.1       199.4      425.1        199.4       9175.1       199.4
-``u_engine2``  ``bist_*``  output     855.4       49.2       855.4        49.2        9605.4       49.2
-``u_engine2``  ``scan_*``  input      471.8       65.2       471.8        65.2        6821.8       65.2
-``u_engine2``  ``scan_*``  output     -           -          -            -           6672.0       323.7
-``u_engine2``  ``rst_n``   input      232.5       336.3      232.5        336.3       8982.5       336.3
-``u_engine3``  ``in_*``    input      544.7       41.7       544.7        41.7        9294.7       41.7
-``u_engine3``  ``in_*``    output     863.2       83.9       863.2        83.9        9613.2       83.9
-``u_engine3``  ``out_*``   input      812.6       80.5       812.6        80.5        9562.6       80.5
-``u_engine3``  ``out_*``   output     696.5       45.3       696.5        45.3        9446.5       45.3
-``u_engine3``  ``cfg_*``   input      575.1       173.2      575.1        173.2       9325.1       173.2
-``u_engine3``  ``bist_*``  input      542.0       156.7      542.0        156.7       9292.0       156.7
-``u_engine3``  ``bist_*``  output     865.9       43.8       865.9        43.8        9615.9       43.8
-``u_engine3``  ``scan_*``  input      453.9       127.0      453.9        127.0       6803.9       127.0
-``u_engine3``  ``scan_*``  output     -           -          -            -           6671.3       329.8
-``u_engine3``  ``rst_n``   input      339.9       274.1      339.9        274.1       9089.9       274.1
-``u_engine4``  ``in_*``    input      481.4       70.8       481.4        70.8        9231.4       70.8
-``u_engine4``  ``in_*``    output     812.7       94.8       812.7        94.8        9562.7       94.8
-``u_engine4``  ``out_*``   input      772.6       143.2      772.6        143.2       9522.6       143.2
-``u_engine4``  ``out_*``   output     614.3       21.7       614.3        21.7        9364.3       21.7
-``u_engine4``  ``cfg_*``   input      508.8       216.0      508.8        216.0       9258.8       216.0
-``u_engine4``  ``bist_*``  input      478.7       208.8      478.7        208.8       9228.7       208.8
-``u_engine4``  ``bist_*``  output     734.7       102.1      734.7        102.1       9484.7       102.1
-``u_engine4``  ``scan_*``  input      411.5       88.7       411.5        88.7        6761.5       88.7
-``u_engine4``  ``scan_*``  output     -           -          -            -           6338.1       516.2
-``u_engine4``  ``rst_n``   input      519.6       241.4      519.6        241.4       9269.6       241.4
-``u_engine5``  ``in_*``    input      560.9       53.0       560.9        53.0        9310.9       53.0
-``u_engine5``  ``in_*``    output     848.6       73.6       848.6        73.6        9598.6       73.6
-``u_engine5``  ``out_*``   input      840.7       106.0      840.7        106.0       9590.7       106.0
-``u_engine5``  ``out_*``   output     692.8       24.7       692.8        24.7        9442.8       24.7
-``u_engine5``  ``cfg_*``   input      570.3       187.4      570.3        187.4       9320.3       187.4
-``u_engine5``  ``bist_*``  input      530.9       179.5      530.9        179.5       9280.9       179.5
-``u_engine5``  ``bist_*``  output     732.6       60.7       732.6        60.7        9482.6       60.7
-``u_engine5``  ``scan_*``  input      323.1       112.5      323.1        112.5       6673.1       112.5
-``u_engine5``  ``scan_*``  output     -           -          -            -           6336.8       544.8
-``u_engine5``  ``rst_n``   input      613.1       201.4      613.1        201.4       9363.1       201.4
-``u_engine6``  ``in_*``    input      556.3       168.4      556.3        168.4       9306.3       168.4
-``u_engine6``  ``in_*``    output     673.6       180.0      673.6        180.0       9423.6       180.0
-``u_engine6``  ``out_*``   input      626.2       241.4      626.2        241.4       9376.2       241.4
-``u_engine6``  ``out_*``   output     580.5       4.1        580.5        4.1         9330.5       4.1
-``u_engine6``  ``cfg_*``   input      618.3       162.4      618.3        162.4       9368.3       162.4
-``u_engine6``  ``bist_*``  input      618.5       159.5      618.5        159.5       9368.5       159.5
-``u_engine6``  ``bist_*``  output     668.2       148.9      668.2        148.9       9418.2       148.9
-``u_engine6``  ``scan_*``  input      343.0       56.7       343.0        56.7        6693.0       56.7
-``u_engine6``  ``scan_*``  output     -           -          -            -           6053.8       671.3
-``u_engine6``  ``rst_n``   input      593.3       234.0      593.3        234.0       9343.3       234.0
-``u_engine7``  ``in_*``    input      604.5       165.8      604.5        165.8       9354.5       165.8
-``u_engine7``  ``in_*``    output     693.7       174.8      693.7        174.8       9443.7       174.8
-``u_engine7``  ``out_*``   input      537.8       263.3      537.8        263.3       9287.8       263.3
-``u_engine7``  ``out_*``   output     586.6       1.9        586.6        1.9         9336.6       1.9
-``u_engine7``  ``cfg_*``   input      619.6       158.5      619.6        158.5       9369.6       158.5
-``u_engine7``  ``bist_*``  input      620.1       155.6      620.1        155.6       9370.1       155.6
-``u_engine7``  ``bist_*``  output     628.6       139.2      628.6        139.2       9378.6       139.2
-``u_engine7``  ``scan_*``  input      271.3       109.1      271.3        109.1       6621.3       109.1
-``u_engine7``  ``scan_*``  output     -           -          -            -           5887.6       741.0
-``u_engine7``  ``rst_n``   input      595.2       231.6      595.2        231.6       9345.2       231.6
+``u_engine0``  ``in_*``    input      446.1       89.2       446.1        89.2        9196.1       89.2
+``u_engine0``  ``in_*``    output     904.9       77.7       904.9        77.7        9654.9       77.7
+``u_engine0``  ``out_*``   input      756.6       107.7      756.6        107.7       9506.6       107.7
+``u_engine0``  ``out_*``   output     703.6       67.5       703.6        67.5        9453.6       67.5
+``u_engine0``  ``cfg_*``   input      565.8       157.7      565.8        157.7       9315.8       157.7
+``u_engine0``  ``bist_*``  input      483.3       181.7      483.3        181.7       9233.3       181.7
+``u_engine0``  ``bist_*``  output     884.2       36.1       884.2        36.1        9634.2       36.1
+``u_engine0``  ``scan_*``  input      619.6       102.0      619.6        102.0       6969.6       102.0
+``u_engine0``  ``scan_*``  output     -           -          -            -           6981.2       143.9
+``u_engine0``  ``rst_n``   input      592.5       134.0      592.5        134.0       9342.5       134.0
+``u_engine1``  ``in_*``    input      447.2       40.0       447.2        40.0        9197.2       40.0
+``u_engine1``  ``in_*``    output     877.2       102.3      877.2        102.3       9627.2       102.3
+``u_engine1``  ``out_*``   input      809.5       81.7       809.5        81.7        9559.5       81.7
+``u_engine1``  ``out_*``   output     620.4       66.7       620.4        66.7        9370.4       66.7
+``u_engine1``  ``cfg_*``   input      570.1       152.7      570.1        152.7       9320.1       152.7
+``u_engine1``  ``bist_*``  input      486.5       177.3      486.5        177.3       9236.5       177.3
+``u_engine1``  ``bist_*``  output     871.1       85.3       871.1        85.3        9621.1       85.3
+``u_engine1``  ``scan_*``  input      562.5       113.5      562.5        113.5       6912.5       113.5
+``u_engine1``  ``scan_*``  output     -           -          -            -           6981.7       169.5
+``u_engine1``  ``rst_n``   input      699.8       89.1       699.8        89.1        9449.8       89.1
+``u_engine2``  ``in_*``    input      495.7       59.7       495.7        59.7        9245.7       59.7
+``u_engine2``  ``in_*``    output     874.2       81.9       874.2        81.9        9624.2       81.9
+``u_engine2``  ``out_*``   input      793.4       97.8       793.4        97.8        9543.4       97.8
+``u_engine2``  ``out_*``   output     675.0       51.5       675.0        51.5        9425.0       51.5
+``u_engine2``  ``cfg_*``   input      593.4       168.2      593.4        168.2       9343.4       168.2
+``u_engine2``  ``bist_*``  input      521.8       175.9      521.8        175.9       9271.8       175.9
+``u_engine2``  ``bist_*``  output     883.8       58.5       883.8        58.5        9633.8       58.5
+``u_engine2``  ``scan_*``  input      496.5       84.1       496.5        84.1        6846.5       84.1
+``u_engine2``  ``scan_*``  output     -           -          -            -           6645.1       371.3
+``u_engine2``  ``rst_n``   input      554.6       193.5      554.6        193.5       9304.6       193.5
+``u_engine3``  ``in_*``    input      623.9       55.4       623.9        55.4        9373.9       55.4
+``u_engine3``  ``in_*``    output     898.1       70.7       898.1        70.7        9648.1       70.7
+``u_engine3``  ``out_*``   input      840.3       74.5       840.3        74.5        9590.3       74.5
+``u_engine3``  ``out_*``   output     699.9       54.2       699.9        54.2        9449.9       54.2
+``u_engine3``  ``cfg_*``   input      725.1       113.0      725.1        113.0       9475.1       113.0
+``u_engine3``  ``bist_*``  input      657.7       116.4      657.7        116.4       9407.7       116.4
+``u_engine3``  ``bist_*``  output     873.6       62.8       873.6        62.8        9623.6       62.8
+``u_engine3``  ``scan_*``  input      458.6       87.6       458.6        87.6        6808.6       87.6
+``u_engine3``  ``scan_*``  output     -           -          -            -           6663.4       348.0
+``u_engine3``  ``rst_n``   input      698.0       139.2      698.0        139.2       9448.0       139.2
+``u_engine4``  ``in_*``    input      504.1       85.0       504.1        85.0        9254.1       85.0
+``u_engine4``  ``in_*``    output     780.1       141.9      780.1        141.9       9530.1       141.9
+``u_engine4``  ``out_*``   input      851.4       69.4       851.4        69.4        9601.4       69.4
+``u_engine4``  ``out_*``   output     550.3       76.8       550.3        76.8        9300.3       76.8
+``u_engine4``  ``cfg_*``   input      587.4       170.7      587.4        170.7       9337.4       170.7
+``u_engine4``  ``bist_*``  input      512.0       169.8      512.0        169.8       9262.0       169.8
+``u_engine4``  ``bist_*``  output     756.2       128.7      756.2        128.7       9506.2       128.7
+``u_engine4``  ``scan_*``  input      467.1       61.8       467.1        61.8        6817.1       61.8
+``u_engine4``  ``scan_*``  output     -           -          -            -           6301.0       537.1
+``u_engine4``  ``rst_n``   input      556.5       197.6      556.5        197.6       9306.5       197.6
+``u_engine5``  ``in_*``    input      525.1       43.5       525.1        43.5        9275.1       43.5
+``u_engine5``  ``in_*``    output     869.6       86.3       869.6        86.3        9619.6       86.3
+``u_engine5``  ``out_*``   input      853.5       69.3       853.5        69.3        9603.5       69.3
+``u_engine5``  ``out_*``   output     630.5       71.7       630.5        71.7        9380.5       71.7
+``u_engine5``  ``cfg_*``   input      611.5       163.1      611.5        163.1       9361.5       163.1
+``u_engine5``  ``bist_*``  input      600.9       151.2      600.9        151.2       9350.9       151.2
+``u_engine5``  ``bist_*``  output     761.3       114.8      761.3        114.8       9511.3       114.8
+``u_engine5``  ``scan_*``  input      377.5       102.0      377.5        102.0       6727.5       102.0
+``u_engine5``  ``scan_*``  output     -           -          -            -           6296.5       487.1
+``u_engine5``  ``rst_n``   input      655.2       163.6      655.2        163.6       9405.2       163.6
+``u_engine6``  ``in_*``    input      575.3       169.6      575.3        169.6       9325.3       169.6
+``u_engine6``  ``in_*``    output     786.1       121.8      786.1        121.8       9536.1       121.8
+``u_engine6``  ``out_*``   input      588.9       248.9      588.9        248.9       9338.9       248.9
+``u_engine6``  ``out_*``   output     725.7       19.7       725.7        19.7        9475.7       19.7
+``u_engine6``  ``cfg_*``   input      654.4       151.5      654.4        151.5       9404.4       151.5
+``u_engine6``  ``bist_*``  input      603.6       167.6      603.6        167.6       9353.6       167.6
+``u_engine6``  ``bist_*``  output     689.3       137.9      689.3        137.9       9439.3       137.9
+``u_engine6``  ``scan_*``  input      363.8       77.2       363.8        77.2        6713.8       77.2
+``u_engine6``  ``scan_*``  output     -           -          -            -           6013.4       712.2
+``u_engine6``  ``rst_n``   input      662.6       196.0      662.6        196.0       9412.6       196.0
+``u_engine7``  ``in_*``    input      576.8       139.8      576.8        139.8       9326.8       139.8
+``u_engine7``  ``in_*``    output     767.0       129.2      767.0        129.2       9517.0       129.2
+``u_engine7``  ``out_*``   input      625.7       225.8      625.7        225.8       9375.7       225.8
+``u_engine7``  ``out_*``   output     747.7       16.9       747.7        16.9        9497.7       16.9
+``u_engine7``  ``cfg_*``   input      657.9       148.1      657.9        148.1       9407.9       148.1
+``u_engine7``  ``bist_*``  input      607.1       163.5      607.1        163.5       9357.1       163.5
+``u_engine7``  ``bist_*``  output     729.2       109.9      729.2        109.9       9479.2       109.9
+``u_engine7``  ``scan_*``  input      330.1       74.8       330.1        74.8        6680.1       74.8
+``u_engine7``  ``scan_*``  output     -           -          -            -           5913.0       724.1
+``u_engine7``  ``rst_n``   input      666.0       191.8      666.0        191.8       9416.0       191.8
 =============  ==========  =========  ==========  =========  ===========  ==========  ===========  ==========
 
 .. port budgets end
