@@ -1006,3 +1006,14 @@ folder gives the cause and fix of each run that decided something.
      -
      -
      - ``closure.rst`` §9.6
+   * - signoff-clean-12-eco
+     - both levels
+     - c7e876f
+     - ``make signoff SIGNOFF_ENGINE_JOBS=6 SIGNOFF_TOP_JOBS=14 SIGNOFF_FLAGS=--record`` in signoff-clean-12's build folder; only the top's ``5_4`` stage had new inputs, so make redid the top from there (second round as before, then 14 swaps and 4 delay cells in the fresh hold session, ECO route 1,101 s with 0 markers, one setup swap) and ran both sign-offs, every project check and the views; exit 0 in 6,191 s; **SIGNOFF PASS** at both levels (engine 28, top 29: setup +14.6 ps at SS, hold +10.3 ps at FF); flat timing +12.8 ps and +8.0 ps
+     - +14.6 (top)
+     - 0.000
+     - +10.3 (top)
+     - 0
+     - 0 (router, sign-off)
+     - 3,030 (spine)
+     - ``closure.rst`` §9.7, ``signoff-clean-12-eco.txt``
