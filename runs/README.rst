@@ -1017,3 +1017,36 @@ folder gives the cause and fix of each run that decided something.
      - 0 (router, sign-off)
      - 3,030 (spine)
      - ``closure.rst`` §9.7, ``signoff-clean-12-eco.txt``
+   * - release-engine-3
+     - psp_engine
+     - 1a240db (build of c7e876f)
+     - ``signoff run signoff/psp_engine.toml --release -j 3`` on signoff-clean-12-eco's build, beside release-top-2 and ci-15, about 2,690 s: **SIGNOFF PASS**, 29 passed, every figure within 2% of ``runs/signoff.csv``
+     - +12.8
+     - 0.000
+     - +6.3
+     - 0
+     - 0
+     - 9,997
+     - ``release-1.1.txt``
+   * - release-top-2
+     - llanes_psp
+     - 1a240db (build of c7e876f)
+     - ``signoff run signoff/llanes_psp.toml --release -j 8`` on signoff-clean-12-eco's build, about 2,630 s: **SIGNOFF PASS**, 30 passed
+     - +14.6
+     - 0.000
+     - +10.3
+     - 0
+     - 0
+     - 3,030 (spine)
+     - ``release-1.1.txt``
+   * - ci-15
+     - both levels
+     - 1a240db
+     - ``.ci/run`` on a clean clone with an empty ``HOME``, ``CI_CORES=4``, beside release-engine-3 and release-top-2, 912 s, 17 passed, 0 failed (mutants of the top 911 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -11,7 +11,7 @@ in `doc/interface.rst`, the integration notes are in
 `doc/integration.rst`, and the review findings are in
 `doc/design_review.rst`.
 
-<img src="runs/llanes_psp_small.png" alt="The clean build's top after its second ECO route (5_5_eco, clean-2)" width="220">
+<img src="runs/llanes_psp_small.png" alt="Release 1.1's top after its second ECO route (5_5_eco, signoff-clean-12-eco)" width="220">
 
 ## Status
 
@@ -33,16 +33,21 @@ and each engine takes only values that CFG held, so `presetn` alone in
 traffic leaves every block at the old TC or at 4 (specification, section
 3.2).
 
-Release 1.1 is not signed off yet. The clean `make signoff` on 0cbc77c
-(signoff-clean-11) failed the engine's sign-off on the slew of one clock
-leaf at TT and the engine's utilization target, and its top stopped at
-scan stitching; 7133dc3 and 75b348d mend the causes (`runs/closure.rst`
-§9). The second clean run (signoff-clean-12, on 75b348d from an empty
-build folder) signed off the engine (**SIGNOFF PASS**, 28 checks). Its
-top passed 28 checks and failed `slack` on one hold endpoint, -8.8 ps at
-FF between row 0's and row 1's stages (**SIGNOFF FAIL**). The table
-below gives what has been measured on the new design, and every other
-figure belongs to release 1.0. Open items:
+Both levels are signed off. signoff-clean-12 built both levels with
+`make signoff` on a clean clone of 75b348d from an empty build folder:
+the engine ended **SIGNOFF PASS**, and the top failed `slack` on one
+hold endpoint (-8.8 ps at FF), because the second ECO round had timed a
+net that its slew repair split with the net's old load
+(`runs/closure.rst` §9.6). c7e876f times that round's hold again in a
+session of its own. `make signoff` at c7e876f in the same build folder
+(signoff-clean-12-eco) rebuilt the top from that stage on, since no
+other stage's inputs differ between the two commits, and exited 0 in
+6,191 s: **SIGNOFF PASS** at both levels (engine 28 checks, top 29),
+every project check passing, and the views built
+(`runs/signoff-clean-12-eco.txt`). `signoff run --release` then passed
+at both levels (section Release).
+
+Open items, each listed as a weakness below:
 
 - The decision-error limit of one in 1,000 pairs is missed by the
   full-scale `workload`, `sweep` and `walk` cases (5 and 0 errors in
@@ -55,13 +60,6 @@ figure belongs to release 1.0. Open items:
 - The phase search costs 133 cycles a block, so the rate is 265.5
   Msym/s per stream against the 300 of the requirements, above the 218
   that the limits hold (review P1).
-- Top hold: `g_row[1].u_stage.up_in_start_q[4]/D` misses by 8.8 ps at
-  FF in every mode. It carries nine RVT hold cells already, so it needs
-  another ECO round, and the 29 ps it lost between the second ECO
-  round's estimate and its route is not explained yet (`runs/closure.rst`
-  §9.5).
-- The project checks on the final databases, the views, the scan chain
-  map and the release runs have not been run on signoff-clean-12.
 
 Release 1.0 is commit 750e89e. Its `make signoff` (signoff-clean-6)
 ended **SIGNOFF PASS** at both levels with every project check passing,
@@ -69,37 +67,51 @@ and `signoff run --release` passed at both levels (section Release).
 
 ## Targets and results
 
-### Release 1.1 so far
+### Release 1.1
 
-The figures below were measured on the release 1.1 design with the
-mends of 0cbc77c. Sign-off figures come from `signoff run --only` in the
-development checkout, decision errors from `make decision-check`, and
-flow figures from the stage's own reports in signoff-clean-12.
+Sign-off figures and project checks come from signoff-clean-12-eco
+(`make signoff` at c7e876f, `runs/signoff-clean-12-eco.txt`). The
+engine's databases and its sign-off inputs are those of
+signoff-clean-12 (75b348d, built from an empty folder), whose stages
+have the same inputs at c7e876f; its flow figures come from that run's
+stage reports. Decision errors come from `make decision-check`. The
+SRAMs have only a typical timing view, so every figure that includes
+them rests on that view with a 10% derate and is an estimate.
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| Throughput per stream | at least 218 Msym/s | 265.5 Msym/s (`workload`, exactly one block per 1,157 cycles an engine) | 9ced0df, sign-off `bench`, both levels (bench-mends) |
-| Bench runs on RTL, both levels | all pass | engine 15 of 15 items, top 16 of 16, every case beat for beat against the model | 9ced0df, sign-off `bench` (bench-mends) |
-| Coverage, lines and branches | 90% | engine 98.8% and 99.1%, top 99.2% and 99.3% | 9ced0df, sign-off `coverage` (bench-mends) |
+| Throughput per stream | at least 218 Msym/s | 265.5 Msym/s (`workload`, one block per 1,157 cycles an engine) | c7e876f, signoff-clean-12-eco, sign-off `bench`, both levels |
+| Bench runs on RTL, both levels | all pass | engine 15 of 15 items, top 16 of 16, every case beat for beat against the model | c7e876f, signoff-clean-12-eco, sign-off `bench` |
+| Bench runs on the synthesized and final netlists | all pass | engine 24 of 24, top 24 of 24 | c7e876f, signoff-clean-12-eco, sign-off `gatesim` |
+| Coverage, lines and branches | 90% | engine 98.8% and 99.1%, top 99.2% and 99.3% | c7e876f, signoff-clean-12-eco, sign-off `coverage` |
+| Mutants over all modules | at least 85% | engine 28 of 30 (93.3%), top 28 of 30 (93.3%) | c7e876f, signoff-clean-12-eco, sign-off `mutants` |
+| Mutants in control logic | at least 70% | engine 18 of 20 (90%), top 19 of 20 (95%); the top's control survivor is caught by `make tc-filter-check` | c7e876f, signoff-clean-12-eco, sign-off `mutants` |
 | Decision errors, tracking cases | at most 1 in 1,000 pairs a stream | `sweep_inner` 0 and 0, `walk_inner` 0 and 0 in 768; `workload` 5 and 0 in 1,152, `sweep` 49 and 19, `walk` 114 and 121 in 768 (listed misses, input clipping) | 9ced0df, `make decision-check` |
 | Acquisition from random start phases, inner points, 40 dB | at most 1 in 1,000 pairs a stream | 0.066 and 0.087; one block in 5,556 picks a phase 2.25 to 5.18 degrees off on one stream | 028a115, tracking-study-3 (model) |
+| No control output unknown after reset | none | none | c7e876f, signoff-clean-12-eco, `make xcheck` |
 | Engine cells after synthesis | at most 78,000 | 63,022 | 75b348d, signoff-clean-12, sign-off `size` |
-| Engine die from the floorplan | 31,700 to 32,600 um2 | 164.592 x 197.640 um, 32,530 um2 | 75b348d, signoff-clean-12 |
+| Engine die (goal) | 31,700 to 32,600 um2 | 164.538 x 197.370 um, 32,475 um2, aspect 1.1995 | 75b348d, signoff-clean-12, sign-off `goals` |
 | Engine worst slack after placement, slow corner | within 5% of the period (62.5 ps) | -4.0 ps, 53.0% utilization | 75b348d, signoff-clean-12 |
 | Engine after global route, slow corner | nearly met before detailed routing | -11.89 ps, hold +10.00 ps, no overflow | 75b348d, signoff-clean-12 |
-| Engine setup and hold, sign-off | met in every mode and corner | setup +12.8 ps (SS), hold +6.3 ps (FF) | 75b348d, signoff-clean-12 |
-| Engine clock slew at TT | at most 60 ps | 53.1 ps | 75b348d, signoff-clean-12, sign-off `clocks` |
-| Engine utilization, final | 54% (band 53 to 55%) | 54.7% | 75b348d, signoff-clean-12, sign-off `placement` and `flow/check_floorplan.py --final` |
-| Engine router markers and DRC | 0 | 0 and 0 | 75b348d, signoff-clean-12 |
-| Engine power and IR drop | IR drop at most 0.5% | 48.7 mW, 0.41% | 75b348d, signoff-clean-12 (estimate: typical-only SRAM view) |
-| Engine sign-off | SIGNOFF PASS | **PASS**, 28 checks | 75b348d, signoff-clean-12 |
-| Top setup and hold, sign-off | met in every mode and corner | setup +20.4 ps (SS); hold **-8.8 ps** at FF on one endpoint (miss) | 75b348d, signoff-clean-12 |
-| Top clock slew at TT, power, IR drop | slew at most 60 ps | 46.9 ps, 396.4 mW, 2.115% | 75b348d, signoff-clean-12 (estimate: typical-only SRAM view) |
-| Top router markers and DRC | 0 | 0 and 0 | 75b348d, signoff-clean-12 |
-| Top sign-off | SIGNOFF PASS | **FAIL** on `slack` alone, 28 checks pass | 75b348d, signoff-clean-12 |
-| Mutants of the top, all modules and control, in sign-off | at least 85% and 70% | 93.3% and 95.0%; the control survivor is caught by `make tc-filter-check` | 75b348d, signoff-clean-12 |
-| Mutants of the top, all modules and control | at least 85% and 70% | 28 of 30 (93.3%) and 20 of 20 (100%) | 9ced0df, sign-off `mutants` (bench-mends) |
-| CI time | 20 minutes | 900 s at 8 threads beside the clean run's project checks, 17 of 17 steps | c9acafe, ci-14 |
+| Engine detailed routing, M1 to M6 | no marker | 0 markers, one detailed route (2,060 s) | 75b348d, signoff-clean-12 |
+| Engine setup and hold, sign-off | met in every mode and corner | setup +12.8 ps (SS), hold +6.3 ps (FF) | c7e876f, signoff-clean-12-eco, engine sign-off `slack` |
+| Engine clock slew at TT | at most 60 ps | 53.1 ps | c7e876f, signoff-clean-12-eco, sign-off `clocks` |
+| Engine utilization | 54% (band 53 to 55%) | 54.7% | c7e876f, signoff-clean-12-eco, `make check-targets` |
+| SLVT share | at most 28% | engine 3.9% (2,854 of 72,991 cells), spine 2.4% (502 of 21,148) | c7e876f, signoff-clean-12-eco, `make check-targets` |
+| At most one test mux between an SRAM pin and its flop | 1 | 1 to flops, 2 between SRAM pins (the traceback loop, as planned), 1,346 pins | c7e876f, signoff-clean-12-eco, `make check-targets` |
+| Scan chains | at most 300 flops | engine 26 chains of 288 to 289; top 208 through the engines, 9 of 299 to 300 (clk), 1 of 63 (pclk) | c7e876f, signoff-clean-12-eco, `make check-targets` |
+| Scan shift through every chain | all pass | engine 26 of 26, top 218 of 218 on the final netlists | c7e876f, signoff-clean-12-eco, `make scan-sim-engine scan-sim-top` |
+| Full MBIST, one fault per SRAM | each SRAM flags its own bit alone | 48 of 48 | c7e876f, signoff-clean-12-eco, `make sram-map-check` |
+| SRAM collar capture in scan | all pass | WIDTH 64 and 128 pass | c7e876f, signoff-clean-12-eco, `make capture-check` |
+| Engine power and IR drop | IR drop at most 0.5% | 48.7 mW, 0.31% VDD, 0.41% VSS | c7e876f, signoff-clean-12-eco, sign-off `power` and `ir` (estimate: typical-only SRAM view) |
+| Top setup and hold, sign-off, three modes | met | setup +14.6 ps (SS, `out_ready` to `u_collector.out_data_q[33]`), hold +10.3 ps (FF, row 2's stage to row 3's), shift setup +729.8 ps (SS) | c7e876f, signoff-clean-12-eco, top sign-off `slack` |
+| Top clock slew at TT, port registers at the mean arrival | slew at most 60 ps; within 62.5 ps | 40.6 ps; 13.7 ps (SS), 23.2 ps (TT), 27.9 ps (FF) over 283 port registers in func | c7e876f, signoff-clean-12-eco, top sign-off `clocks` |
+| Top static IR drop, power | at most 2.5% | 2.104% VDD, 2.115% VSS; 396.4 mW | c7e876f, signoff-clean-12-eco, sign-off `ir` and `power` (estimate) |
+| Top routing, M1 to M7, supply to M9 | no marker | routes and ECO routes 0 markers; sign-off routing, drc and lvs pass | c7e876f, signoff-clean-12-eco |
+| Flat timing of both levels, four modes, both corners | met | all eight sessions pass: setup +12.8 ps (func, SS, inside an engine), +661.2 ps (shift and capture, SS); hold +8.0 ps (FF, inside `u_engine0`); no unclocked endpoint | c7e876f, signoff-clean-12-eco, `make flat-timing` |
+| Engine sign-off, three modes | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed | c7e876f, signoff-clean-12-eco, `make signoff` |
+| Top sign-off, three modes | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (`levels` on the engine's run) | c7e876f, signoff-clean-12-eco, `make signoff` |
+| CI time | 20 minutes | 912 s at 4 threads beside both release runs, 17 of 17 steps | 1a240db, ci-15 |
 
 ### Release 1.0
 
@@ -151,8 +163,10 @@ save about 11,000 cells an engine, but with the phase search it gives
 193.3 Msym/s per stream, under the required 218 Msym/s, and its trellis
 words would have to be gathered over SRAM words
 (`runs/engine_synthesis.rst`). Nothing was added or removed to meet the
-estimate. The counts below are release 1.0's; release 1.1's engine
-synthesizes to 63,214 cells (a726934).
+estimate. The counts below are release 1.0's. Release 1.1's engine
+synthesizes to 63,022 cells (75b348d, signoff-clean-12) and ends with
+72,991 cells; its spine ends with 21,148 (signoff-clean-12-eco, `make
+check-targets`, fill and taps aside).
 
 | Level | First estimate | Synthesized | Placed, final |
 |---|---|---|---|
@@ -205,23 +219,27 @@ the final databases of clean-1's engine and clean-2's top.
 - Every timing figure that includes an SRAM rests on the SRAMs'
   typical-only view with a 10% derate, and every power and IR figure on
   their stated power, so they are estimates.
-- Hold margins are small. In release 1.0 one scan link inside the engine
-  (`u_core.u_metric_file.g_bank[0].g_group[0].state_q[85]/SI`) kept
-  +4.41 ps at FF, under the 8 ps that the engine keeps for flat timing.
-  The stitching stage now gives every scan link into a flop behind more
-  clock gates than the flop before it a delay cell, which took that link
-  to +16.22 ps on the engine build flowfix-1, but three scan inputs there
-  still keep 5.07 to 6.62 ps (`runs/closure.rst` §8.3). On release
-  1.1's signoff-clean-12 one engine endpoint keeps +7.43 ps at FF in the
-  flow, and sign-off reads +6.3 ps on the engine.
-  At the top, sign-off reads +15.2 ps at FF on a scan chain head. Flat
-  timing of both levels reads hold down to +1.9 ps at FF on the paths from
-  the engines' output registers to row 3's stage registers, where the
-  top's flow, through the engine's views, reads 18 ps or more. The
-  clock report puts the registers of row 0's and row 3's stages up to
-  64.3 and 71.8 ps from their engines' mean arrival at SS, over the
-  62.5 ps that it borrows from sign-off's port rule. The moved chain
-  heads and row 3's delay chain account for this spread.
+- Hold margins are small. The engine's sign-off reads +6.3 ps at FF
+  (`scan_in[3]` to `u_capture.in_data_q[80]/SI`), and its flow leaves one
+  endpoint at +7.43 ps, under the 8 ps that the engine keeps for flat
+  timing. Flat timing of both levels reads +8.0 ps at FF inside
+  `u_engine0`, and the top's sign-off +10.3 ps at FF between row 2's
+  and row 3's stages. Each row's stage is clocked at its engines' mean
+  arrival, so the paths from one row's stage to the next cross up to
+  175 ps of clock skew at FF and rest on long chains of hold cells; the
+  miss of signoff-clean-12 was such a path (`runs/closure.rst` §9.5 and
+  §9.6). The clock report puts the registers of row 0's and row 2's
+  stages up to 81.2 and 76.6 ps from their engines' mean arrival at SS,
+  over the 62.5 ps that it borrows from sign-off's port rule. Row 0's
+  stage holds six of the nine spine chain heads, whose clocks the second
+  ECO round moved 42 to 78 ps later; the spread was not traced register
+  by register.
+- The first ECO round (`flow/top_eco.tcl`) times the nets that its slew
+  repair splits with their old extracted load, as the second round did
+  in signoff-clean-12, so its hold repair is sized on that view. The
+  second round extracts the first round's route, and its hold is timed
+  again in a session of its own (c7e876f), so the error does not reach
+  the layout.
 - The engine's repairs before routing aim 20% under the slew limit,
   but on flowfix-1 one net of 32 loads read 303.0 ps on the extracted
   route against 89.6 ps on its global-route estimate. The margin
@@ -247,38 +265,58 @@ the final databases of clean-1's engine and clean-2's top.
 `build/views/` with a manifest: GDS, LEF, Liberty at the slow, typical
 and fast corners (each written in a session of its own, from an SDC
 without `set_driving_cell`), the final netlist, SPEF at each corner and
-the SDC of each mode. `make views` built them at 750e89e from the
-clean build's final databases of both levels, after signoff-clean-6.
-None of them is committed.
+the SDC of each mode. `make signoff` built them in signoff-clean-12-eco
+from the final databases of both levels, and `make views` wrote the
+manifest again at 1a240db, which differs from c7e876f only in records
+under `runs/`, so that it names a clean checkout. None of them is
+committed.
 
 | Exit criterion | Shown by | State |
 |---|---|---|
-| Sign-off passes for the engine and the top in all three modes | `make signoff` (signoff-clean-6, 750e89e) | **SIGNOFF PASS** at both levels, 28 and 29 checks |
-| Full MBIST on the netlist, correct status per macro | sign-off `gatesim` runs `mbist` and `mbist_fault` on the synthesized and final netlists of both levels (24 of 24 items each); `make sram-map-check` runs one `mbist_fault` per SRAM | passes; each of the 48 SRAMs flags its own bit and no other (signoff-clean-6) |
-| Functional SRAM paths meet timing with the test logic in place | `runs/sram_paths.txt` (`make sram-paths`, on the slew-1 engine's extraction) | every pin group of both macro kinds met, traceback loop first |
-| Hand-over list | `make views` (`build/views/manifest.tsv`), `doc/integration.rst` (`make integration-tables`), `doc/sram_bist_map.rst` (`make sram-map`), `doc/scan_chains.rst` (`make scan-map`) | views built at 750e89e on signoff-clean-6's databases; the tables and maps in `doc/` are generated from signoff-clean-6's runs |
+| Sign-off passes for the engine and the top in all three modes | `make signoff` (signoff-clean-12-eco, c7e876f) | **SIGNOFF PASS** at both levels, 28 and 29 checks |
+| Full MBIST on the netlist, correct status per macro | sign-off `gatesim` runs `mbist` and `mbist_fault` on the synthesized and final netlists of both levels, and `mbist_fault_reset` at the top (24 of 24 items each); `make sram-map-check` runs one `mbist_fault` per SRAM | passes; each of the 48 SRAMs flags its own bit and no other (signoff-clean-12-eco) |
+| Functional SRAM paths meet timing with the test logic in place | `runs/sram_paths.txt` (`make sram-paths`, on the slew-1 engine's extraction, release 1.0) | every pin group of both macro kinds met, traceback loop first; not run on release 1.1's engine |
+| Hand-over list | `make views` (`build/views/manifest.tsv`), `doc/integration.rst` (`make integration-tables`), `doc/sram_bist_map.rst` (`make sram-map`), `doc/scan_chains.rst` (`make scan-map`) | views of signoff-clean-12-eco; `doc/integration.rst` and `doc/scan_chains.rst` generated from that run at 303ce10; `make sram-map` there left `doc/sram_bist_map.rst` unchanged |
 
 ## Release
 
-Release 1.1 is not made: it waits for a clean `make signoff` that signs
-off both levels (signoff-clean-12, on 75b348d, failed the top on one
-hold endpoint) and for `signoff run --release` at both levels on that
-build. Release 1.0 stays buildable from its commit.
+Release 1.1 is built by commit c7e876f: its `make signoff`
+(signoff-clean-12-eco, on the build folder of signoff-clean-12) gives
+the figures of the table above. The commits after c7e876f change only
+records, generated documents and this README. `signoff run --release`
+passed on that build at both levels, with every figure within its
+tolerance (2%) of `runs/signoff.csv`:
+
+| Run | Command | Verdict |
+|---|---|---|
+| release-engine-3 | `signoff run signoff/psp_engine.toml --release -j 3` | **SIGNOFF PASS**, 29 passed |
+| release-top-2 | `signoff run signoff/llanes_psp.toml --release -j 8` | **SIGNOFF PASS**, 30 passed |
+
+The verdict lines are in `runs/release-1.1.txt`. The hand-off views are
+those of section Hand-off. `signoff/pending` holds one row,
+`decision-errors` (input clipping), which names a project check and no
+sign-off check; the known weaknesses above stay with the release.
+
+What changed from 1.0: the phase search (throughput 300 to 265.5 Msym/s
+per stream, `workload` decision errors 149 and 69 to 5 and 0), the three
+RTL mends, the TC filter in each engine's ACS core, the engine's CTS
+leaf clusters and setup swaps, and the top's fresh hold session. Engine
+setup and hold at sign-off moved from +24.7 and +4.4 ps to +12.8 and
++6.3 ps, the top's from +24.2 and +15.2 ps to +14.6 and +10.3 ps, top
+power from 398.3 to 396.4 mW, and flat hold from +1.9 to +8.0 ps.
 
 Release 1.0 is commit 750e89e, the commit of the clean `make signoff`
-(signoff-clean-6) whose figures the table above gives.
-`signoff run --release` passed on that build at both levels, with
-figures within 2% of `runs/signoff.csv`:
+(signoff-clean-6) whose figures section Release 1.0 gives. Release 1.0
+stays buildable from its commit. `signoff run --release` passed on that
+build at both levels:
 
 | Run | Command | Verdict |
 |---|---|---|
 | release-engine-2 | `signoff run signoff/psp_engine.toml --release -j 3` | **SIGNOFF PASS**, 29 passed |
 | release-top-1 | `signoff run signoff/llanes_psp.toml --release -j 14` | **SIGNOFF PASS**, 30 passed |
 
-The verdict lines are in `runs/release-1.0.txt`. The hand-off views of
-the release were built by `make views` at 750e89e (manifest
-`build/views/manifest.tsv`). Nothing was pending in `signoff/pending` at release 1.0.
-The known weaknesses above stay with the release.
+The verdict lines are in `runs/release-1.0.txt`. Nothing was pending in
+`signoff/pending` at release 1.0.
 
 ## Building
 
@@ -290,8 +328,8 @@ driven by make, with every checkpoint in `build/`.
 | `make engine-synth` | engine netlist `build/psp_engine/1_synth.v` |
 | `make engine-place` | placed engine `build/psp_engine/3_place.odb`, with scan chains |
 | `make engine-cts`, `engine-grt`, `engine-route`, `engine-eco`, `engine-final` | the engine's clock tree, global and detailed routing (one detailed route, with repairs before routing that aim 20% under the slew limit), hold ECO by Vt swaps on the extracted route, fill, netlist, DEF and SPEF; the ECO and final stages stop on any pin over 320 ps at SS |
-| `make top-final`, `top-gds`, `engine-gds` | the top's clock tree, routing, two ECO rounds with their routes, setup swaps on the extracted route, fill, and the GDS of both levels |
-| `make signoff` | both levels to GDS, `signoff run` on each (the engine's beside the top's flow), the project's own checks, then the hand-off views; the project's checks run four at a time (`SIGNOFF_SCRIPT_JOBS`); the top's sign-off starts once the engine's has ended; the clean build ran `make signoff SIGNOFF_ENGINE_JOBS=14 SIGNOFF_TOP_JOBS=12 SIGNOFF_FLAGS=--record` |
+| `make top-final`, `top-gds`, `engine-gds` | the top's clock tree, routing, two ECO rounds with their routes (the second round's hold timed again in a session of its own before its route), setup swaps on the extracted route, fill, and the GDS of both levels |
+| `make signoff` | both levels to GDS, `signoff run` on each (the engine's beside the top's flow), the project's own checks, then the hand-off views; the project's checks run four at a time (`SIGNOFF_SCRIPT_JOBS`); the top's sign-off starts once the engine's has ended; release 1.1's build ran `make signoff SIGNOFF_ENGINE_JOBS=14 SIGNOFF_TOP_JOBS=12 SIGNOFF_FLAGS=--record` from an empty build folder at 75b348d (signoff-clean-12), then `make signoff SIGNOFF_ENGINE_JOBS=6 SIGNOFF_TOP_JOBS=14 SIGNOFF_FLAGS=--record` at c7e876f in the same folder (signoff-clean-12-eco); the stages' thread counts are pinned in the flow and in their stamps (engine 12, top 10), and the job counts set only how many sign-off tools run at once |
 | `make xcheck`, `scan-sim-engine`, `scan-sim-top`, `flat-timing`, `clock-report`, `check-targets`, `sram-map-check` | the project's own checks, each with a `test-` target that feeds it bad inputs |
 | `make views` | GDS, LEF, Liberty and SPEF at three corners, netlist and mode SDCs of both levels in `build/views/`, with `manifest.tsv` |
 | `make sram-map`, `scan-map`, `integration-tables` | the generated `doc/sram_bist_map.rst`, `doc/scan_chains.rst` and the measured tables of `doc/integration.rst` |
