@@ -14,9 +14,10 @@ requirements alone. Each finding below was shown on a concrete failing
 case. The table gives the case, its severity, the fix now in the
 specification (``doc/plan.rst``) and the test or run that covers it. A
 second reading of the specification added the rows C1 to C5. The status
-column gives what the covering test or run showed on the clean build, in
-``make signoff`` on 750e89e (run signoff-clean-6), whose runs are listed
-in ``runs/README.rst``.
+column gives what the covering test or run showed on release 1.1's
+build, ``make signoff`` at c7e876f (run signoff-clean-12-eco, in the
+build folder of signoff-clean-12), whose runs are listed in
+``runs/README.rst``.
 
 2. Findings
 ===========
@@ -46,7 +47,7 @@ The findings of the first review are listed below.
        the RTL and on the synthesized and final netlists.
      - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
        and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
-       on the synthesized and final netlists (signoff-clean-6, 750e89e).
+       on the synthesized and final netlists (signoff-clean-12-eco, c7e876f).
        Closed.
    * - R2
      - high
@@ -58,7 +59,7 @@ The findings of the first review are listed below.
        low for long stretches), on the RTL and the netlists.
      - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
        and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
-       on the synthesized and final netlists (signoff-clean-6, 750e89e).
+       on the synthesized and final netlists (signoff-clean-12-eco, c7e876f).
        Closed.
    * - R3
      - high
@@ -69,7 +70,7 @@ The findings of the first review are listed below.
      - The scan shift simulation through every chain (``make scan-sim-
        engine``, ``make scan-sim-top``).
      - 26 of 26 engine chains and 218 of 218 top chains on the final
-       netlists (signoff-clean-6, 750e89e). Closed.
+       netlists (signoff-clean-12-eco, c7e876f). Closed.
    * - R4
      - medium
      - MBIST started in mid-traffic overwrites the SRAMs under running
@@ -80,7 +81,7 @@ The findings of the first review are listed below.
      - Bench run ``mbist_traffic``, on the RTL and the netlists.
      - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
        and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
-       on the synthesized and final netlists (signoff-clean-6, 750e89e).
+       on the synthesized and final netlists (signoff-clean-12-eco, c7e876f).
        Closed.
    * - R5
      - medium
@@ -88,12 +89,13 @@ The findings of the first review are listed below.
        so fail flags read about half failed and a stale strobe raises
        ``out_valid``.
      - Every clock gate passes the clock while its domain's reset is
-       asserted, and each MBIST start clears the fail flags.
+       asserted, each MBIST start clears the collars' fail flags, and
+       the controller loads its copy of them with MBIST_DONE.
      - Gate-level bench runs from random starts and the MBIST runs on
        the netlists (sign-off ``gatesim``), and the four-state run
        after reset (``make xcheck``).
      - ``gatesim`` 24 of 24 at both levels, and ``make xcheck`` passed
-       (signoff-clean-6, 750e89e). Closed.
+       (signoff-clean-12-eco, c7e876f). Closed.
    * - R6
      - medium
      - A shift SDC that holds ``scan_en`` at 1 passes no edge through a
@@ -103,9 +105,9 @@ The findings of the first review are listed below.
      - Sign-off timing in ``shift`` at both levels, and the flat
        timing's endpoint count (``make flat-timing``).
      - Sign-off slack passes in all three modes at both levels (shift
-       setup +3,644 ps in the engine and +596.2 ps at the top, SS), and
-       flat shift timing finds no unclocked endpoint among 135,949
-       (signoff-clean-6, 750e89e). Closed.
+       setup +3,609 ps in the engine and +729.8 ps at the top, SS), and
+       flat shift timing finds no unclocked endpoint among 138,101
+       (signoff-clean-12-eco, c7e876f). Closed.
    * - R7
      - medium
      - Port budgets that leave out the engine's clock insertion miss
@@ -115,14 +117,14 @@ The findings of the first review are listed below.
        port-register arrival.
      - Flat timing with extracted parasitics at the fast corner (``make
        flat-timing``) and the clock report (``make clock-report``).
-     - Flat timing passes at both corners. Its worst hold, +1.9 ps at
-       FF, is on the paths from engine 7's output registers to row 3's
-       stage. The clock report puts each row stage's mean within 23 ps
-       of its engines' mean port-register arrival at SS. The spread of
-       two rows exceeds the 62.5 ps that the report borrows from
-       sign-off's port rule (row 0 64.3 ps, row 3 71.8 ps at SS, from
-       the moved chain heads and row 3's delay chain), while every row
-       is within it at FF (signoff-clean-6, 750e89e). Met, with small
+     - Flat timing passes at both corners. Its worst hold, +8.0 ps at
+       FF, lies inside ``u_engine0``. The clock report puts each row
+       stage's mean within 59 ps of its engines' mean port-register
+       arrival at SS. The spread of two rows exceeds the 62.5 ps that
+       the report borrows from sign-off's port rule (row 0 81.2 ps, row
+       2 76.6 ps at SS; row 0 70.3 ps at FF); row 0's stage holds six of
+       the nine spine chain heads, whose clocks the second ECO round
+       moved later (signoff-clean-12-eco, c7e876f). Met, with small
        margins.
    * - R8
      - low
@@ -155,8 +157,8 @@ The findings of the first review are listed below.
        the synthesized and final netlists.
      - Passed at both levels in sign-off, on the RTL (``bench``) and on
        the synthesized and final netlists (``gatesim``), with
-       ``reset_clk``, ``reset_apb`` and ``reset_both`` (signoff-clean-6,
-       750e89e). Closed.
+       ``reset_clk``, ``reset_apb`` and ``reset_both`` (signoff-clean-12-eco,
+       c7e876f). Closed.
    * - R11
      - high (estimate)
      - One source point per bump gives about 3.3% of static drop at the
@@ -165,9 +167,9 @@ The findings of the first review are listed below.
        shared as 0.5% in the engine and 2.5% at the top.
      - Sign-off ``ir`` at both levels, with the top fed at the bump
        points.
-     - Engine 0.318% (VDD) and 0.287% (VSS) against its 0.5% share;
-       top 2.051% (VDD) and 2.139% (VSS) against its 2.5% share, fed at
-       the 2,160 bump points (signoff-clean-6, 750e89e). Closed.
+     - Engine 0.306% (VDD) and 0.408% (VSS) against its 0.5% share;
+       top 2.104% (VDD) and 2.115% (VSS) against its 2.5% share, fed at
+       the 2,160 bump points (signoff-clean-12-eco, c7e876f). Closed.
 
 3. Second Reading
 =================
@@ -198,7 +200,7 @@ The cases below came from a second reading of the specification.
        with the transmitted symbols as well as with the model.
      - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
        and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
-       on the synthesized and final netlists (signoff-clean-6, 750e89e).
+       on the synthesized and final netlists (signoff-clean-12-eco, c7e876f).
        Closed.
    * - C2
      - high
@@ -212,7 +214,7 @@ The cases below came from a second reading of the specification.
        cycle after done).
      - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
        and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
-       on the synthesized and final netlists (signoff-clean-6, 750e89e).
+       on the synthesized and final netlists (signoff-clean-12-eco, c7e876f).
        Closed.
    * - C3
      - medium
@@ -223,10 +225,9 @@ The cases below came from a second reading of the specification.
        only at the flops' scan-enable pins and fails on any unclocked
        flop.
      - Flat shift timing at both corners (``make flat-timing``).
-     - Flat shift timing passes at both corners, with setup +596.2 ps
-       at SS, hold +1.9 ps at FF and no unclocked endpoint among
-       135,949
-       (signoff-clean-6, 750e89e). Closed.
+     - Flat shift timing passes at both corners, with setup +661.2 ps
+       at SS, hold +8.0 ps at FF and no unclocked endpoint among
+       138,101 (signoff-clean-12-eco, c7e876f). Closed.
    * - C4
      - medium
      - The BIST comparator read the macro's pins, which scan cannot
@@ -236,8 +237,8 @@ The cases below came from a second reading of the specification.
      - The capture check (``make capture-check``), which loads the
        bypass flops through the chains, captures once and unloads, at
        both SRAM widths.
-     - ``make capture-check`` passed at both widths (2,639 cycles each,
-       signoff-clean-6, 750e89e), and it catches the collar survivors
+     - ``make capture-check`` passed at both widths (2,642 cycles each,
+       signoff-clean-12-eco, c7e876f), and it catches the collar survivors
        of both levels' mutant runs. Closed.
    * - C5
      - medium
@@ -246,10 +247,9 @@ The cases below came from a second reading of the specification.
      - The project's flat timing adds a capture run with ``test_mode``
        1, ``scan_en`` 0 and 10 ns clocks at both corners.
      - Flat capture timing at both corners (``make flat-timing``).
-     - Flat capture timing passes at both corners, with setup +596.2
-       ps at SS, hold +1.9 ps at FF and no unclocked endpoint among
-       134,565
-       (signoff-clean-6, 750e89e). Closed.
+     - Flat capture timing passes at both corners, with setup +661.2
+       ps at SS, hold +8.0 ps at FF and no unclocked endpoint among
+       136,693 (signoff-clean-12-eco, c7e876f). Closed.
 
 4. Findings of the Specification Work
 =====================================
@@ -281,7 +281,7 @@ cases below.
        ``truth`` run.
      - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
        and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
-       on the synthesized and final netlists (signoff-clean-6, 750e89e).
+       on the synthesized and final netlists (signoff-clean-12-eco, c7e876f).
        Closed.
    * - S2
      - high
@@ -296,7 +296,7 @@ cases below.
        symbols).
      - Passed at both levels in sign-off: ``bench`` 15 of 15 (engine)
        and 16 of 16 (top) on the RTL, ``gatesim`` 24 of 24 at each level
-       on the synthesized and final netlists (signoff-clean-6, 750e89e).
+       on the synthesized and final netlists (signoff-clean-12-eco, c7e876f).
        Closed.
    * - S3
      - medium
