@@ -1050,3 +1050,14 @@ folder gives the cause and fix of each run that decided something.
      -
      -
      -
+   * - ci-16
+     - both levels
+     - 9b92e43
+     - ``.ci/run`` on a clean clone with an empty ``HOME``, ``CI_CORES=8``, alone on the machine, 898 s, 17 passed, 0 failed (mutants of the top 897 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     -

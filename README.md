@@ -111,7 +111,7 @@ them rests on that view with a 10% derate and is an estimate.
 | Flat timing of both levels, four modes, both corners | met | all eight sessions pass: setup +12.8 ps (func, SS, inside an engine), +661.2 ps (shift and capture, SS); hold +8.0 ps (FF, inside `u_engine0`); no unclocked endpoint | c7e876f, signoff-clean-12-eco, `make flat-timing` |
 | Engine sign-off, three modes | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed | c7e876f, signoff-clean-12-eco, `make signoff` |
 | Top sign-off, three modes | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (`levels` on the engine's run) | c7e876f, signoff-clean-12-eco, `make signoff` |
-| CI time | 20 minutes | 912 s at 4 threads beside both release runs, 17 of 17 steps | 1a240db, ci-15 |
+| CI time | 20 minutes | 898 s at 8 threads, 17 of 17 steps (912 s at 4 threads beside both release runs, ci-15 on 1a240db) | 9b92e43, ci-16 |
 
 ### Release 1.0
 
